@@ -40,17 +40,20 @@ $(TOP_BUILD)/synth.v: $(TOP_SOURCES) $(TOP_SDC) flow/top/config.mk
 
 # OWN STAGES
 # Each stage reads the database of the one before, so a change restarts only from its own stage.
-$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl $(TOP_SDC) $(TOP_VIEWS)
-	$(TOP_OPENROAD) flow/top/floorplan.tcl > $(TOP_BUILD)/floorplan.log 2>&1 || (tail -20 $(TOP_BUILD)/floorplan.log; false)
+# A stage reruns when the content of its inputs changes: its checksum file is rewritten only then.
+TOP_SUMS := $(TOP_BUILD)/checksums
+define top_stage
+$(TOP_SUMS)/$(1).md5: $(2) flow/top/$(1).tcl $(TOP_SDC) $(TOP_VIEWS) $(3)
+	$$(update_checksums)
 
-$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/floorplan.odb flow/top/scan.tcl
-	$(TOP_OPENROAD) flow/top/scan.tcl > $(TOP_BUILD)/scan.log 2>&1 || (tail -20 $(TOP_BUILD)/scan.log; false)
-
-$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/scan.odb flow/top/pdn.tcl
-	$(TOP_OPENROAD) flow/top/pdn.tcl > $(TOP_BUILD)/pdn.log 2>&1 || (tail -20 $(TOP_BUILD)/pdn.log; false)
-
-$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/pdn.odb flow/top/place.tcl $(TOP_VIEWS)
-	$(TOP_OPENROAD) flow/top/place.tcl > $(TOP_BUILD)/place.log 2>&1 || (tail -20 $(TOP_BUILD)/place.log; false)
+$(TOP_BUILD)/$(4).odb: $(TOP_SUMS)/$(1).md5
+	$(TOP_OPENROAD) flow/top/$(1).tcl > $(TOP_BUILD)/$(1).log 2>&1 || (tail -20 $(TOP_BUILD)/$(1).log; false)
+	@grep -E "STA-03[0-9][0-9]|not found" $(TOP_BUILD)/$(1).log && exit 1 || true
+endef
+$(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth.v,,floorplan))
+$(eval $(call top_stage,scan,$(TOP_BUILD)/floorplan.odb,,scan))
+$(eval $(call top_stage,pdn,$(TOP_BUILD)/scan.odb,,pdn))
+$(eval $(call top_stage,place,$(TOP_BUILD)/pdn.odb,,placed))
 
 # TIMING
 # One session per mode and corner, after placement and on the routed SPEF.
@@ -101,15 +104,31 @@ ci-top: $(TOP_BUILD)/synth.v
 	signoff run signoff/rib_top.toml --early $(TOP_BUILD)/synth.v -D slice_views=$(TOP_BUILD)/no_slice_views
 
 # CLOCK TREES
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb flow/top/cts.tcl flow/clock_leaves.tcl $(TOP_SDC) $(TOP_VIEWS)
-	$(TOP_OPENROAD) flow/top/cts.tcl > $(TOP_BUILD)/cts.log 2>&1 || (tail -20 $(TOP_BUILD)/cts.log; false)
+$(eval $(call top_stage,cts,$(TOP_BUILD)/placed.odb,flow/clock_leaves.tcl flow/top/corners.tcl,cts))
 
 # ROUTING
-$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb flow/top/grt.tcl flow/top/corners.tcl $(TOP_SDC) $(TOP_VIEWS)
-	$(TOP_OPENROAD) flow/top/grt.tcl > $(TOP_BUILD)/grt.log 2>&1 || (tail -20 $(TOP_BUILD)/grt.log; false)
+$(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb,flow/top/corners.tcl,grt))
+$(eval $(call top_stage,route,$(TOP_BUILD)/grt.odb,flow/top/corners.tcl flow/kit_rc.tcl,route))
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/grt.odb flow/top/route.tcl flow/top/corners.tcl $(TOP_SDC) $(TOP_VIEWS)
-	$(TOP_OPENROAD) flow/top/route.tcl > $(TOP_BUILD)/route.log 2>&1 || (tail -20 $(TOP_BUILD)/route.log; false)
+# TIMING ECO AND PARASITICS
+# As in the slice: each routed database is extracted in a session of its own (flow/extract.tcl),
+# the setup misses are repaired at the slow corner and then the hold misses at the fast one, each
+# on its own corner's SPEF.
+TOP_EXTRACT = EXTRACT_DB=$(TOP_BUILD)/$(1).odb EXTRACT_SPEF=$(TOP_BUILD)/$(1).spef \
+  $(TOP_OPENROAD) flow/extract.tcl > $(TOP_BUILD)/extract_$(1).log 2>&1 || (tail -20 $(TOP_BUILD)/extract_$(1).log; false)
+
+$(TOP_SUMS)/eco.md5: $(TOP_BUILD)/route.odb flow/top/eco.tcl flow/top/corners.tcl flow/extract.tcl \
+    flow/kit_rc.tcl $(TOP_SDC) $(TOP_VIEWS)
+	$(update_checksums)
+
+$(TOP_BUILD)/final.odb: $(TOP_SUMS)/eco.md5
+	$(call TOP_EXTRACT,route)
+	ECO_CORNER=slow ECO_INPUT=route ECO_OUTPUT=eco_setup $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco_setup.log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/eco_setup.log; false)
+	$(call TOP_EXTRACT,eco_setup)
+	ECO_CORNER=fast ECO_INPUT=eco_setup ECO_OUTPUT=final $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco_hold.log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/eco_hold.log; false)
+	$(call TOP_EXTRACT,final)
 
 # GDS
 TOP_STORE_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist

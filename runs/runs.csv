@@ -23,3 +23,4 @@ top_grt_region_adjustment,rib_top,grt,,,,1537,,,,4dcd08c
 top_grt_metal2_4_blocked,rib_top,grt,,,,287,,,,4e80e6c
 top_grt_all_layers_blocked,rib_top,grt,-14.263,,-7.792,0,,,,d9c83f0
 top_grt_final_views,rib_top,grt,-5.657,-290.6,,0,,,,0512dd3
+top_grt_hub_adjustment,rib_top,grt,-0.158,-0.679,-0.233,0,,,23750,

@@ -26,25 +26,35 @@ before legalization. The obstructions are removed before detailed routing.
 Timing at global route
 ----------------------
 
-In the last run, on the slice's final views, global route gave::
+The run on the slice's final views with 0.3, 0.3 and 0.05 gave -11.10 ns before repair and
+-5.66 ns after it, against -0.25 ns with placement parasitics on the same netlist and tree.
 
-   worst slack max -11.096
-   worst slack min -5.396
-   [INFO RSZ-0099] Repairing 125 out of 125 (100.00%) violating endpoints...
-   final |  93 |  205 |  27 |  0 |  38 | +0.0% | -5.657 | -290.6 | -39.7 | 44 | u_back.u_stream.column\[2\]$_DFFE_PN0P_/D
-   [WARNING RSZ-0062] Unable to repair all setup violations.
+Diagnosis (global route of the tree-stage database alone, ``build/rib_top/cts.odb``, same
+settings): the worst path starts at ``u_back.u_stream.sending``, whose four pins lie within
+460 um of each other in the spine, and its net carried 1.03 pF (5.3 ns of wire). Its route guide
+runs west to the channel beside the north-west store SRAM, north to the die's top edge, east
+along it to the die's east edge, south and back west: about 5 mm. The router had cleared its
+overflow with 43 extra iterations, and these detours are what they left. Counting the guides that
+cross the cut x = 2,000 um inside the spine (242 um high): 807 nets on Metal3 and Metal5, 206
+of them the slices' drain data, against about 400 Metal3 tracks (at 0.3) and about 550 Metal5
+tracks. The hub between the store SRAMs is the one place where every east-west net passes.
 
-The same netlist and tree read -0.246 ns with placement parasitics. The 5 to 11 ns lost at global
-route point to long detours of nets that the placement takes straight, such as the stream and reset
-nets between the arm and the spine ends. The paths have not been read in detail yet, and this is the
-next work on the top: read the worst paths and the congestion map, then decide between placing the
-spine's pipeline stages against the slice edges and opening tracks over the slices.
+Three trials from the same database, global route and timing only:
 
-Hold at the ``core_clk`` to ``axil_clk`` crossings also stays open. With ``axil_clk`` aimed at 4.7 ns
-from its own pin, the capture flops sit 1.0 ns after the ``core_clk`` flops in the SDC's model of the
-divider, and the tree stage's repair left -1.25 ns at the first scan step into
-``u_axil_bridge.reg_address[7]`` and -0.71 ns at ``s_axil_rdata[25]``. Hold repair stopped with
-``RSZ-0064`` after four buffers there.
+============================================  =========  ===========  ==============  ============
+Setting                                       Overflow   Route time   Setup (slow)    Setup TNS
+============================================  =========  ===========  ==============  ============
+0.3, 0.3, 0.05 above (before)                 0          4 min 22 s   -11.096 ns      --
+0.15, 0.1, 0.05 on Metal4, 0 above            0          31 s         -1.402 ns       -31.8 ns
+the same with -critical_nets_percentage 20    0          31 s         -1.398 ns       -31.0 ns
+the same with -use_cugr                       0          4 s          -1.434 ns       -25.5 ns
+============================================  =========  ===========  ==============  ============
+
+Total wire demand fell from 392,434 to 319,308 gcell tracks. The second row stands: the timing-
+driven option gained nothing, and CUGR, which has not been taken through detailed routing here,
+was left aside. The worst path is now the register read mux from ``u_axil_bridge.reg_address`` to
+``u_regs.reg_read_data`` across the ``axil_clk`` to ``core_clk`` crossing, with weak gates on
+long nets that repair resizes.
 
 What went unchecked
 -------------------

@@ -1,5 +1,6 @@
 set top_stage cts
 source flow/top/corners.tcl
+source flow/top/slices.tcl
 
 # SLICE EDGE ANTENNAS
 # The slice abstract carries no antenna figures, so a top net into a slice input, or from a
@@ -55,14 +56,20 @@ foreach inst [$block getInsts] {
 }
 
 # GLOBAL ROUTE
-# The top's rows are a quarter full, but the spine and the strips between the store SRAMs and
-# the slices carry every bus. With 0.5 and 0.4 on Metal2 and Metal3 and 0.15 above, 287 gcells
-# overflowed along the east slices' west edges, most on Metal5, so every layer keeps more.
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.3
+# Every east-west net of the design crosses the 242 um spine at the hub between the store SRAMs,
+# where about 800 nets cross x = 2,000 um (206 of them the slices' drain data). With 0.3 on Metal2
+# and Metal3 and 0.05 above, the hub's horizontal tracks (about 950) overflowed, and the router's
+# extra iterations cleared the overflow with detours round the slices and along the die's edges:
+# u_back.u_stream.sending, whose pins lie within 460 um, took about 5 mm (1.0 pF) and setup read
+# -11.1 ns. With 0.15 on Metal2, 0.1 on Metal3 and none above Metal4, the same tree routed without
+# overflow or extra iterations in 31 s, and setup read -1.40 ns before repair (the worst now the
+# register read mux at the axil_clk crossing). The top's rows are a quarter full, so the detailed
+# router has room outside the hub.
+set_global_routing_layer_adjustment Metal2 0.15
+set_global_routing_layer_adjustment Metal3 0.1
 set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.05
-set_global_routing_layer_adjustment TopMetal1 0.05
+set_global_routing_layer_adjustment Metal5 0
+set_global_routing_layer_adjustment TopMetal1 0
 pin_access
 global_route -verbose -congestion_report_file $build/grt_congestion.rpt
 estimate_parasitics -global_routing
@@ -81,42 +88,6 @@ if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
   puts "repair_design left cells over the slices: $message"
 }
 set_case_analysis 0 [get_ports scan_en]
-# repair_design buffers nets that cross a slice over the slice itself, where there is no row
-# within the legalizer's reach (DPL-0036). Each such buffer is moved to the nearest edge of its
-# slice first.
-proc move_off_slices {} {
-  set block [ord::get_db_block]
-  set slices {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "rib_slice"} { lappend slices [$inst getBBox] }
-  }
-  set margin [ord::microns_to_dbu 6]
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isCore]} continue
-    lassign [$inst getLocation] x y
-    foreach box $slices {
-      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
-      set choices [list \
-        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $margin}] $y] \
-        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $margin}] $y] \
-        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin}]] \
-        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}]]]
-      set core [$block getCoreArea]
-      set inside {}
-      foreach choice $choices {
-        lassign $choice distance cx cy
-        if {$cx > [$core xMin] && $cx < [$core xMax] && $cy > [$core yMin] && $cy < [$core yMax]} {
-          lappend inside $choice
-        }
-      }
-      lassign [lindex [lsort -integer -index 0 $inside] 0] distance new_x new_y
-      $inst setLocation $new_x $new_y
-      incr moved
-    }
-  }
-  puts "cells moved off the slices: $moved"
-}
 move_off_slices
 global_route -start_incremental
 detailed_placement
@@ -134,7 +105,13 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion_timing.rpt
 
 # ANTENNAS
-repair_antennas -iterations 5 -ratio_margin 30
+# The repaired database is kept, so that the antenna step can be studied on its own.
+write_db $build/grt_repaired.odb
+# Jumpers only at global route. With diodes too (-iterations 5 -ratio_margin 30), the first round
+# found 136 violations, jumpers took them to 48, and the repair then placed 16,292 diodes and
+# spent over 20 minutes in its next check. Violations that remain on the routed wires are
+# repaired with diodes after detailed routing (route.tcl).
+repair_antennas -jumper_only -ratio_margin 30
 check_placement -verbose
 global_connect
 

@@ -29,18 +29,13 @@ if {![design_is_routed]} {
 check_placement -verbose
 
 # DATABASE
-# The database is written ahead of extraction, because extract_parasitics drops the router's
-# minimum-area patches from the wires, and sign-off then counted 9,900 minimum-area markers.
-# The database keeps the kit's layer and via resistances, which sign-off's extraction reads
+# The routed database is extracted in a session of its own (flow/extract.tcl), because
+# extract_parasitics drops the router's minimum-area patches from the wires, and sign-off then
+# counted 9,900 minimum-area markers in the slice. The database keeps the kit's layer and via resistances, which sign-off's extraction reads
 # for the routing layers, and not the estimate values that setRC.tcl left in it.
 source flow/kit_rc.tcl
 restore_kit_resistances $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
-
-# PARASITICS
-# As in the slice, timing is read from this SPEF one corner per session.
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_db $build/route.odb
+write_def $build/route.def
+write_verilog $build/route.v
 report_design_area
-write_spef $build/final.spef

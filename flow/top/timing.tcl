@@ -21,7 +21,7 @@ if {$stage ne "placed"} {
 read_sdc constraints/rib_top.$mode.sdc
 source $platform/setRC.tcl
 if {$stage eq "final"} {
-  read_spef $build/final.spef
+  read_spef $build/final_$corner.spef
 } else {
   estimate_parasitics -placement
 }

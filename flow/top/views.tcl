@@ -17,7 +17,7 @@ read_liberty $slice_views/$slice.lib
 set ::clock_tree_built 1
 read_sdc constraints/rib_top.func.sdc
 # The views take the route stage's SPEF, as the slice's do.
-read_spef $build/final.spef
+read_spef $build/final_$corner.spef
 
 file mkdir $build/views
 if {$corner eq "slow"} {
