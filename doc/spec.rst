@@ -506,7 +506,7 @@ Every frame is compared beat by beat, and every counter at each checkpoint. The 
      - passes
    * - BIST and TAP on the final netlist
      - the bench on the final netlist (``signoff`` gatesim)
-     - planned
+     - passes on the slice's final netlist; the top's is open
 
 .. list-table:: Checks outside the bench
    :header-rows: 1
@@ -516,20 +516,28 @@ Every frame is compared beat by beat, and every counter at each checkpoint. The 
      - Run
      - State
    * - Shift through every scan chain
-     - scan shift simulation
-     - planned
+     - scan shift simulation (``make slice-scan-shift top-scan-shift``)
+     - passes on the slice's final netlist and the top's placed netlist
    * - No control output unknown after reset
-     - four-state Icarus simulation
-     - planned
+     - four-state Icarus simulation (``make xcheck``)
+     - passes on the RTL, idle inputs only
    * - Timing through both levels
-     - flat timing run
-     - planned
+     - flat timing run (``make flat-timing``)
+     - open: needs the top's final netlist and SPEF
    * - Insertion delay of 4.4 to 5.1 ns at the port registers
-     - clock-tree run, not built yet
-     - planned
+     - flat timing run, clock part
+     - open: needs the top's final netlist and SPEF
    * - Static IR drop at 1.25 times the virus power
-     - IR run at the scaled power
-     - planned
+     - IR run at the scaled power (``make slice-ir-virus top-ir-virus``)
+     - open at the top; see the README for the slice
    * - Timing, layout, IR, DRC and LVS of each level
      - ``signoff`` run of each level
-     - planned
+     - the slice passes; the top is open
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 3300137, the last commit that changed ``rtl/``.
+Both levels were taken from it to layout: the slice to GDS and sign-off, the top through its routing runs in ``runs/``.
+Coverage of all bench runs together on it is 98.8% of lines and 95.4% of branches (CI, ``signoff run --only coverage``).
+From here on an RTL change needs a reason from a report, a review finding or a failing test, and its commit message names that reason.

@@ -56,6 +56,19 @@ was left aside. The worst path is now the register read mux from ``u_axil_bridge
 ``u_regs.reg_read_data`` across the ``axil_clk`` to ``core_clk`` crossing, with weak gates on
 long nets that repair resizes.
 
+Tie cells and antennas
+----------------------
+
+The next run's antenna repair at global route stalled: after jumpers, 48 violations remained and
+the repair placed 16,292 diodes, then spent over 20 minutes in its next check. The same repair,
+one round, on the repaired database (``grt_repaired.odb``, which the stage now keeps) placed
+19,402 diodes, 19,261 of them on one net: the output of a single ``sg13g2_tiehi`` that drove 527
+pins, every mask pin of the four store SRAMs on both sides of the hub among them. The top had no
+``repair_tie_fanout``, which the slice has. With one tie cell a pin (526 tiehi and 274 tielo
+cells) at the start of the global-route stage, the repair found 138 violations, jumpers took them
+to 51 and 113 diodes to none, and timing after repair read setup -0.092 ns (TNS -0.220 ns) and
+hold -0.142 ns at the slow and fast corners with both loaded.
+
 What went unchecked
 -------------------
 

@@ -2,6 +2,14 @@ set top_stage cts
 source flow/top/corners.tcl
 source flow/top/slices.tcl
 
+# TIE CELLS
+# One tiehi cell drove 527 pins, among them every mask pin of the four store SRAMs on both sides
+# of the hub, and the antenna repair then placed 19,261 diodes on that one net without clearing
+# it. Every tied pin gets its own tie cell, as in the slice.
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+detailed_placement
+
 # SLICE EDGE ANTENNAS
 # The slice abstract carries no antenna figures, so a top net into a slice input, or from a
 # slice output to a top gate, can break the ratio in the GDS while check_antennas passes. Each
@@ -107,11 +115,11 @@ global_route -end_incremental -congestion_report_file $build/grt_congestion_timi
 # ANTENNAS
 # The repaired database is kept, so that the antenna step can be studied on its own.
 write_db $build/grt_repaired.odb
-# Jumpers only at global route. With diodes too (-iterations 5 -ratio_margin 30), the first round
-# found 136 violations, jumpers took them to 48, and the repair then placed 16,292 diodes and
-# spent over 20 minutes in its next check. Violations that remain on the routed wires are
-# repaired with diodes after detailed routing (route.tcl).
-repair_antennas -jumper_only -ratio_margin 30
+# With one tie cell driving every store SRAM mask pin, the first round found 136 violations,
+# jumpers took them to 48, and the diodes then went 19,261 to the tie net alone, which they did
+# not clear; 141 more went to other nets, most of them four to a net on the input data lanes.
+# The ties are split above, so that net no longer exists; the log gives this run's count.
+repair_antennas -iterations 3 -ratio_margin 30
 check_placement -verbose
 global_connect
 
