@@ -69,9 +69,25 @@ cells) at the start of the global-route stage, the repair found 138 violations, 
 to 51 and 113 diodes to none, and timing after repair read setup -0.092 ns (TNS -0.220 ns) and
 hold -0.142 ns at the slow and fast corners with both loaded.
 
+Detailed route
+--------------
+
+``flow/top/route.tcl`` on that global route (8 threads) finished with 0 router violations after
+23 optimization iterations, 0 antenna violations (``check_antennas``), 245,785 filler cells,
+2,401,834 um of wire and 211,061 vias. The iterations fell from 23,704 violations to 80 by the
+14th, and the last 80 took about 1.5 hours of the run's 3 hours 10 minutes. In the report of the
+10th iteration (279 markers) they sat at the east side of the hub (x 2,000 to 2,200 um, y 1,000
+to 1,400 um), beside the port gaps of the two east slices, most of them Metal2 shorts to VSS and
+Metal2 spacing. The database is ``build/rib_top/route.odb``.
+
 What went unchecked
 -------------------
 
-- No detailed route, GDS, extraction or sign-off run of the top exists.
+- The timing ECO, extraction, GDS, views and the sign-off run of the top had not run when this
+  record was written; the ECO stage (``flow/top/eco.tcl``) is written and was started on
+  ``route.odb``. Routed timing of the top is therefore not known: the last figures are those of
+  global route (setup -0.092 ns, hold -0.142 ns, both corners loaded).
 - The flat timing, IR at 1.25 times the virus power and the top's scan shift have run only on the
   top's tree-stage netlist with placement parasitics (figures in ``signoff/pending``).
+- The port-gap crowding at the east slices' inner ends, which cost most of the routing time, is
+  not addressed.

@@ -12,8 +12,9 @@ register block, memory BIST and a JTAG TAP.
 ![rib_slice routed: slot SRAM strips north and south, the central band, TopMetal1 straps with the two corridors, and the port gap at the south-east corner](runs/rib_slice_routed.png)
 
 The design is **not signed off**. The slice is routed, streamed to GDS and signed off (SIGNOFF PASS);
-the top has its clock trees and a clean global route, but its timing there and its detailed route
-are open, and every open item is in `signoff/pending` and below.
+the top is detailed-routed with no router or antenna violation, but its routed timing ECO, GDS and
+sign-off run are open, and every open item is in `signoff/pending` and below. RTL freeze is declared
+at commit 3300137 (`doc/spec.rst`, section RTL freeze).
 
 ## Targets and results
 
@@ -21,12 +22,12 @@ Figures come from the runs named in the last column, on the commit named below t
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | slice: **SIGNOFF PASS** (28 checks, DRC and LVS clean). Top: not run, its routing is not finished | `runs/signoff.rst` |
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 8.5106 ns, slack >= 0 | slice +0.258 ns (sign-off, routed, every mode); top -0.246 ns after its tree (placement parasitics), -5.66 ns at global route | `runs/signoff.rst`, `runs/top_cts.rst`, `runs/top_route.rst` |
-| hold, fast corner, 50 ps uncertainty | slack >= 0 | slice +0.056 ns (sign-off); top -1.25 ns at `core_clk` to `axil_clk` crossings after its tree | `runs/signoff.rst`, `runs/top_cts.rst` |
+| sign-off | SIGNOFF PASS at every level | slice: **SIGNOFF PASS** (28 checks, DRC and LVS clean). Top: not run; detailed route done (0 violations), ECO and GDS not yet | `runs/signoff.rst`, `runs/top_route.rst` |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 8.5106 ns, slack >= 0 | slice +0.258 ns (sign-off, routed, every mode); top -0.092 ns at global route after repair (both corners loaded); not yet timed routed | `runs/signoff.rst`, `runs/top_cts.rst`, `runs/top_route.rst` |
+| hold, fast corner, 50 ps uncertainty | slack >= 0 | slice +0.056 ns (sign-off); top -0.142 ns at global route after repair, at the first scan step into the `axil_clk` bridge | `runs/signoff.rst`, `runs/top_route.rst` |
 | throughput, reference workload | >= 3,380 returns per 1,000 cycles | 3,526, on the RTL and on the slice's final netlist | bench `+test=workload` |
 | share of returns that change their list, same run | >= 99% | 100% | bench `+test=workload` |
-| size | about 75,000 placed cells, 20 SRAMs | slice 15,548 placed (routed); top 22,046 at its tree; about 84,000 in all, 20 SRAMs | `runs/signoff.csv`, `runs/top_cts.rst` |
+| size | about 75,000 placed cells, 20 SRAMs | slice 15,548 placed (routed); top 24,481 at global route (with one tie cell a pin and 113 antenna diodes); about 86,700 in all, 20 SRAMs | `runs/signoff.csv`, `runs/top_route.rst` |
 | outline | 3:2 rectangle | 3,552.24 x 2,368.16 um (goal `die_area_um2` 8,412,273 um2 in the specification) | `runs/top_placement.rst` |
 | slice utilization | 53% | 55.7% placed, 58.5% routed | `make slice-channels` |
 | plain channels | at most 25 um | widest plain channel 4.75 um in the slice; at the top every gap holds rows | `make slice-channels`, `make top-channels` |
@@ -36,8 +37,9 @@ Figures come from the runs named in the last column, on the commit named below t
 | mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 16 of 20 | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | 98.8% of lines, 95.4% of branches | `signoff run --only coverage` |
 
-The slice figures come from the runs on commit 0512dd3; the top's from the runs named in its records
-on the same commit's flow; bench, coverage and mutant figures from CI, on RTL unchanged since commit
+The slice figures come from the runs on commit 0512dd3; the top's global and detailed route figures
+from the runs on commit 0617d9d (`runs/top_route.rst`), its tree-stage, flat-timing and IR figures
+from the runs named in their records on 0512dd3's flow; bench, coverage and mutant figures from CI, on RTL unchanged since commit
 3300137.
 
 ## State of the work
@@ -51,10 +53,12 @@ Done:
 - The slice from RTL to GDS (`make slice-route slice-gds`): floorplan, scan, grid, placement,
   clock tree, global and detailed routing, a timing ECO at each corner on the routed parasitics,
   fill and GDS, with its views (LEF, Liberty per corner in sessions of their own, GDS).
-- The top's flow through global route on the slice's views (`make top-grt`), with a clock trunk and
-  delay-cell roots that put every register of both levels between 4.53 and 5.00 ns (placement
-  parasitics). Its detailed route, GDS and views stages (`make top-route top-gds top-views`) are
-  written and have not yet completed.
+- The top through detailed routing on the slice's views (`make build/rib_top/route.odb`): clock
+  trunk and delay-cell roots that put every register of both levels between 4.53 and 5.00 ns
+  (placement parasitics), one tie cell a pin, global route with no overflow (setup -0.092 ns,
+  hold -0.142 ns after repair), antenna repair to 0, and detailed route with 0 violations
+  (`runs/top_route.rst`).
+- RTL freeze at commit 3300137, declared in `doc/spec.rst`.
 - `make signoff` (`scripts/signoff.sh`) runs both levels to GDS, `signoff` on each and the own
   checks; `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels.
 - Own checks, each seen to fail on its bad input under `tests/cases/`: scan shift through every
@@ -67,14 +71,12 @@ Done:
 
 Open:
 
-- The top's routing (`runs/top_route.rst`): global route is clean of overflow, but setup reads
-  -5.66 ns after repair there, against -0.25 ns with placement parasitics, and hold at the
-  `core_clk` to `axil_clk` crossings misses by up to 1.25 ns. No detailed route, GDS or sign-off
-  run of the top exists yet; `signoff/pending` lists what is open.
+- The top's timing ECO on the routed SPEF (`flow/top/eco.tcl`, slow corner then fast), its GDS,
+  views and sign-off run have not completed; routed timing of the top is not yet known. The last
+  80 router violations, at the east slices' port gaps beside the hub, took half of the 3-hour
+  detailed route (`runs/top_route.rst`).
 - The top's own checks on a final netlist: flat timing, scan shift, channels and IR at 1.25 times
   the virus power have run only on the top's tree-stage database (figures in `signoff/pending`).
-- RTL freeze is not declared. The top's remaining misses may call for RTL changes on the
-  `core_clk` to `axil_clk` read path.
 - Survivors that the bench cannot reach at the ports: an extra read of an unused store SRAM
   (power only), a stuck bit in the BIST fail status (no SRAM fault can be injected through the
   ports), a lane-enable interlock that no legal input sequence exercises (each reasoned from the
