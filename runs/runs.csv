@@ -26,3 +26,4 @@ top_grt_final_views,rib_top,grt,-5.657,-290.6,,0,,,,0512dd3
 top_grt_hub_adjustment,rib_top,grt,-0.158,-0.679,-0.233,0,,,23750,
 top_grt_ties_split,rib_top,grt,-0.092,-0.220,-0.142,0,,,,
 top_route_detailed,rib_top,route,,,,0,0,,24481,0617d9d
+top_route_extracted,rib_top,route,-1.516,-301.0,,0,0,,,dc4f094

@@ -80,13 +80,33 @@ Detailed route
 to 1,400 um), beside the port gaps of the two east slices, most of them Metal2 shorts to VSS and
 Metal2 spacing. The database is ``build/rib_top/route.odb``.
 
+Timing ECO, first attempt
+-------------------------
+
+``flow/extract.tcl`` extracted ``route.odb`` and the slow pass of ``flow/top/eco.tcl`` read
+``route_slow.spef`` (one corner loaded; 156 drivers reported unannotated). Routed timing at the
+slow corner, func mode, before any repair::
+
+   worst slack max -1.516
+   worst slack min 0.080
+   [INFO RSZ-0094] Found 286 endpoints with setup violations.
+   0* | ... | -1.516 | -301.0 | -72.4 | 286 | u_regs.reg_read_data\[2\]$_DFFE_PN0P_/D
+
+So the routed top is 1.4 ns worse than its global route read (-0.092 ns with both corners
+loaded), with the worst endpoints again at the register read mux across the ``axil_clk`` to
+``core_clk`` crossing. The repair then stopped::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'rebuffer2559/X' and net
+   'net2559' at grid (1760400, 615600): found route to 1 pins, expected 2
+
+The same sequence (``global_route -start_incremental``, ``repair_timing``) served the slice. Why
+the top's global routes miss a pin of a routed net is not found yet; no final database exists.
+
 What went unchecked
 -------------------
 
-- The timing ECO, extraction, GDS, views and the sign-off run of the top had not run when this
-  record was written; the ECO stage (``flow/top/eco.tcl``) is written and was started on
-  ``route.odb``. Routed timing of the top is therefore not known: the last figures are those of
-  global route (setup -0.092 ns, hold -0.142 ns, both corners loaded).
+- The timing ECO stopped on RSZ-0074 (above), so GDS, views and the sign-off run of the top have
+  not run. The fast corner's routed hold was not read.
 - The flat timing, IR at 1.25 times the virus power and the top's scan shift have run only on the
   top's tree-stage netlist with placement parasitics (figures in ``signoff/pending``).
 - The port-gap crowding at the east slices' inner ends, which cost most of the routing time, is

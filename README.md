@@ -23,7 +23,7 @@ Figures come from the runs named in the last column, on the commit named below t
 | target | specification | measured | run |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS at every level | slice: **SIGNOFF PASS** (28 checks, DRC and LVS clean). Top: not run; detailed route done (0 violations), ECO and GDS not yet | `runs/signoff.rst`, `runs/top_route.rst` |
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 8.5106 ns, slack >= 0 | slice +0.258 ns (sign-off, routed, every mode); top -0.092 ns at global route after repair (both corners loaded); not yet timed routed | `runs/signoff.rst`, `runs/top_cts.rst`, `runs/top_route.rst` |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 8.5106 ns, slack >= 0 | slice +0.258 ns (sign-off, routed, every mode); top -0.092 ns at global route after repair (both corners loaded), -1.516 ns routed before its ECO (own extraction) | `runs/signoff.rst`, `runs/top_cts.rst`, `runs/top_route.rst` |
 | hold, fast corner, 50 ps uncertainty | slack >= 0 | slice +0.056 ns (sign-off); top -0.142 ns at global route after repair, at the first scan step into the `axil_clk` bridge | `runs/signoff.rst`, `runs/top_route.rst` |
 | throughput, reference workload | >= 3,380 returns per 1,000 cycles | 3,526, on the RTL and on the slice's final netlist | bench `+test=workload` |
 | share of returns that change their list, same run | >= 99% | 100% | bench `+test=workload` |
@@ -71,8 +71,10 @@ Done:
 
 Open:
 
-- The top's timing ECO on the routed SPEF (`flow/top/eco.tcl`, slow corner then fast), its GDS,
-  views and sign-off run have not completed; routed timing of the top is not yet known. The last
+- The top's routed timing: on its own extraction, before repair, func slow setup is -1.516 ns
+  (286 endpoints, worst at the register read mux across the `axil_clk` to `core_clk` crossing),
+  and the timing ECO (`flow/top/eco.tcl`) stops on RSZ-0074 in `repair_timing`. GDS, views and the
+  sign-off run of the top have not run; the fast corner's routed hold was not read. The last
   80 router violations, at the east slices' port gaps beside the hub, took half of the 3-hour
   detailed route (`runs/top_route.rst`).
 - The top's own checks on a final netlist: flat timing, scan shift, channels and IR at 1.25 times
