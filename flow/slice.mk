@@ -108,9 +108,23 @@ define stream_out
 	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py
 endef
 
+# A DEF component whose macro KLayout finds in no LEF of the tech file becomes a dummy macro of no
+# size, and a turned or mirrored one then lands beside its place: with a LEF path that did not
+# resolve, three of the top's four slices were streamed out of place. The stream-out log must not
+# name one; stream-log-selftest shows the check failing on such a log.
+check_stream_log = ! grep -H "creating dummy macro" $(1) || { echo "$(1): a DEF macro had no LEF"; false; }
+
+.PHONY: stream-log-selftest
+stream-log-selftest:
+	@$(call check_stream_log,tests/cases/stream_out_clean.log)
+	@if $(call check_stream_log,tests/cases/stream_out_dummy_macro.log); then \
+	  echo "stream-log-selftest: the dummy macro was not caught"; false; \
+	else echo "stream-log-selftest: the dummy macro was caught"; fi
+
 $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb
 	$(call stream_out,$@,rib_slice,$(SRAM_REF)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef,$(SRAM_REF)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds) \
 	  > $(SLICE_LOGS)/gds.log 2>&1 || (tail -20 $(SLICE_LOGS)/gds.log; false)
+	@$(call check_stream_log,$(SLICE_LOGS)/gds.log) || { rm -f $@; false; }
 
 # VIEWS
 # One session per corner, so each view gets its own corner's delays. The top is placed on views

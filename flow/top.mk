@@ -113,11 +113,12 @@ $(eval $(call top_stage,route,$(TOP_BUILD)/grt.odb,flow/top/corners.tcl flow/kit
 # TIMING ECO AND PARASITICS
 # As in the slice: each routed database is extracted in a session of its own (flow/extract.tcl),
 # the setup misses are repaired at the slow corner and then the hold misses at the fast one, each
-# on its own corner's SPEF.
+# on its own corner's SPEF. A last pass with both corners loaded buffers the nets over their slew
+# or capacitance limits and balances the hold cells against setup.
 TOP_EXTRACT = EXTRACT_DB=$(TOP_BUILD)/$(1).odb EXTRACT_SPEF=$(TOP_BUILD)/$(1).spef \
   $(TOP_OPENROAD) flow/extract.tcl > $(TOP_BUILD)/extract_$(1).log 2>&1 || (tail -20 $(TOP_BUILD)/extract_$(1).log; false)
 
-$(TOP_SUMS)/eco.md5: $(TOP_BUILD)/route.odb flow/top/eco.tcl flow/top/corners.tcl flow/extract.tcl \
+$(TOP_SUMS)/eco.md5: $(TOP_BUILD)/route.odb flow/top/eco.tcl flow/top/slices.tcl flow/top/corners.tcl flow/extract.tcl \
     flow/kit_rc.tcl $(TOP_SDC) $(TOP_VIEWS)
 	$(update_checksums)
 
@@ -126,8 +127,11 @@ $(TOP_BUILD)/final.odb: $(TOP_SUMS)/eco.md5
 	ECO_CORNER=slow ECO_INPUT=route ECO_OUTPUT=eco_setup $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco_setup.log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/eco_setup.log; false)
 	$(call TOP_EXTRACT,eco_setup)
-	ECO_CORNER=fast ECO_INPUT=eco_setup ECO_OUTPUT=final $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco_hold.log 2>&1 \
+	ECO_CORNER=fast ECO_INPUT=eco_setup ECO_OUTPUT=eco_hold $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco_hold.log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/eco_hold.log; false)
+	$(call TOP_EXTRACT,eco_hold)
+	ECO_CORNER=both ECO_INPUT=eco_hold ECO_OUTPUT=final $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco_both.log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/eco_both.log; false)
 	$(call TOP_EXTRACT,final)
 
 # GDS
@@ -135,6 +139,7 @@ TOP_STORE_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_SLICE_VIEWS)/rib_slice.gds
 	$(call stream_out,$@,rib_top,$(SRAM_REF)/lef/$(TOP_STORE_SRAM).lef $(abspath $(TOP_SLICE_VIEWS))/rib_slice.lef,$(SRAM_REF)/gds/$(TOP_STORE_SRAM).gds $(abspath $(TOP_SLICE_VIEWS))/rib_slice.gds) \
 	  > $(TOP_BUILD)/gds.log 2>&1 || (tail -20 $(TOP_BUILD)/gds.log; false)
+	@$(call check_stream_log,$(TOP_BUILD)/gds.log) || { rm -f $@; false; }
 
 .PHONY: top-cts top-grt top-route top-gds
 top-cts: $(TOP_BUILD)/cts.odb

@@ -18,6 +18,9 @@ step slice_early signoff run signoff/rib_slice.toml --early build/rib_slice/plac
 # TOP
 step top_early make ci-top
 
+# STREAM-OUT LOG CHECK
+step stream_log_selftest make stream-log-selftest
+
 # RESET FOUR-STATE SIMULATION
 step reset_xcheck make xcheck
 step reset_xcheck_selftest make xcheck-selftest

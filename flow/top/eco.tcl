@@ -1,7 +1,8 @@
 # TIMING ECO ON THE ROUTED TOP
-# One corner per pass, as in the slice: setup at the slow corner, then hold at the fast one, each
-# on its own corner's SPEF from flow/extract.tcl. With both corners loaded, a divided or forwarded
-# clock's latency mixes the corners.
+# Setup at the slow corner, then hold at the fast one, each on its own corner's SPEF from
+# flow/extract.tcl, as in the slice; then a pass with both corners (ECO_CORNER=both) that buffers
+# the nets over their slew or capacitance limits, gives the reset synchronizers the hold delay of
+# the shift mode, and takes back the delay cells that the hold pass overdid.
 set corner $::env(ECO_CORNER)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -11,21 +12,32 @@ set build $::env(TOP_BUILD)
 set corner_files(slow) [list sg13g2_stdcell_slow_1p08V_125C ${store_sram}_slow_1p08V_125C rib_slice_slow]
 set corner_files(fast) [list sg13g2_stdcell_fast_1p32V_m40C ${store_sram}_fast_1p32V_m55C rib_slice_fast]
 
-read_db $build/$::env(ECO_INPUT).odb
-lassign $corner_files($corner) cells sram slice
-read_liberty $platform/lib/$cells.lib
-read_liberty $sram_ref/lib/$sram.lib
-read_liberty $slice_views/$slice.lib
-set ::clock_tree_built 1
-read_sdc constraints/rib_top.func.sdc
-source $platform/setRC.tcl
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
+if {$corner eq "both"} {
+  # BALANCE PASS
+  # Both corners, each with its own SPEF, so that a delay cell is judged for setup at the slow
+  # corner and for hold at the fast one at once. The clocks of the top come from its ports, and
+  # the top has no divided or forwarded clock.
+  set top_stage $::env(ECO_INPUT)
+  source flow/top/corners.tcl
+  read_spef -corner slow $build/${top_stage}_slow.spef
+  read_spef -corner fast $build/${top_stage}_fast.spef
+} else {
+  read_db $build/$::env(ECO_INPUT).odb
+  lassign $corner_files($corner) cells sram slice
+  read_liberty $platform/lib/$cells.lib
+  read_liberty $sram_ref/lib/$sram.lib
+  read_liberty $slice_views/$slice.lib
+  set ::clock_tree_built 1
+  read_sdc constraints/rib_top.func.sdc
+  source $platform/setRC.tcl
+  set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+  set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
+  read_spef $build/$::env(ECO_INPUT)_$corner.spef
+}
 set_thread_count 8
 set block [ord::get_db_block]
 source flow/top/slices.tcl
 
-read_spef $build/$::env(ECO_INPUT)_$corner.spef
 report_parasitic_annotation
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -61,6 +73,159 @@ proc mend_hold {rounds} {
   puts "hold mend: $count delay cells"
 }
 
+# ELECTRICAL BUFFERS
+# Sign-off on the first final database found slews up to 3.8 ns at the store SRAMs' BIST enable
+# pins, 364 fF on the configuration registers' outputs, and 73 fF on store SRAM data outputs at
+# the fast corner (64 fF allowed). repair_design stops on RSZ-0074 as repair_timing's buffering
+# does, so each driver of a net that report_check_types lists gets one sg13g2_buf_8 at its own pin
+# that takes all its loads.
+proc buffer_electrical {report} {
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set drivers {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {![string match "*VIOLATED*" $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} continue
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set name [get_full_name $driver]
+      if {[lsearch -exact $drivers $name] < 0} { lappend drivers $name }
+    }
+  }
+  close $file
+  set count 0
+  foreach name $drivers {
+    set pin [get_pins $name]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] valid x y
+    if {[catch {
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name electrical_$count -net_name electrical_net_$count
+    } message]} {
+      puts "electrical: $name not buffered: $message"
+    } else {
+      puts "electrical: $name buffered"
+      incr count
+    }
+  }
+  puts "electrical buffers: $count"
+}
+
+# RESET SYNCHRONIZER HOLD
+# In the shift mode the resets come straight from their ports, timed by the tester like scan
+# data, and their first synchronizer stages missed hold by up to 0.283 ns (sign-off, slow corner).
+# The functional SDC loaded here gives those paths no hold check, so each first stage's D pin gets
+# one delay cell; the paths are bounded by an 8.5 ns maximum delay in the functional mode.
+proc delay_reset_synchronizers {} {
+  set count 0
+  foreach pin [get_pins {u_rst_core_sync.first_stage*/D u_rst_axil_sync.first_stage*/D}] {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] \
+      -load_pins $pin -buffer_name reset_hold_$count -net_name reset_hold_net_$count
+    incr count
+  }
+  puts "reset synchronizer delay cells: $count"
+}
+
+# HOLD CELL TRIM
+# The fast pass, with only the fast corner loaded, put chains of up to ten delay cells on the
+# core_clk to axil_clk crossings and on the first scan step into the bridge, where the divider's
+# offset leaves a narrow window; at the slow corner each cell costs about 0.65 ns, and on the
+# first final database setup read -0.897 ns there (scan_in[4] to u_axil_bridge.reg_address[7])
+# and -0.53 ns at s_axil_rdata. With both corners loaded, each delay cell on a path that misses
+# setup is swapped for the fastest of buf_2, dlygate4sd1_1 and dlygate4sd2_1 that keeps the hold
+# slack through it at the margin and gains setup slack through it, or kept as it is. Only the
+# hold repair's own cells (hold*, hold_mend_*) are touched. After replace_cell with both corners
+# loaded, report_worst_slack read -11.2 ns while the worst path of every group read -0.678 ns;
+# the figures that this pass prints come from the path search.
+proc trim_hold_cells {rounds hold_margin} {
+  set faster {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set swaps 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1]
+    if {[llength $paths] == 0} break
+    set cells {}
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+        set inst [get_cells -of_objects $pin]
+        set name [get_full_name $inst]
+        if {[string match hold* $name] && [lsearch -exact $faster [get_property $inst ref_name]] > 0
+            && [lsearch -exact $cells $name] < 0} {
+          lappend cells $name
+        }
+      }
+    }
+    set round_swaps 0
+    foreach name $cells {
+      set master [get_property [get_cells $name] ref_name]
+      set out [get_pins $name/X]
+      set setup_before [get_property $out slack_max]
+      foreach choice $faster {
+        if {$choice eq $master} break
+        replace_cell [get_cells $name] $choice
+        if {[get_property $out slack_min] >= $hold_margin && [get_property $out slack_max] > $setup_before} {
+          incr round_swaps
+          break
+        }
+        replace_cell [get_cells $name] $master
+      }
+    }
+    puts "hold cell trim round $round: [llength $cells] delay cells on failing paths, $round_swaps swapped"
+    incr swaps $round_swaps
+    if {$round_swaps == 0} break
+  }
+  puts "hold cell trim: $swaps swaps"
+}
+
+# SLOW STAGES
+# On the routed top the worst setup paths run along the spine with single stages that drive up
+# to 0.2 pF of wire from a one-drive gate (the register read mux: a nand4_1 with a 3.5 ns slew
+# and 2.9 ns of delay at the slow corner). Sizing cannot mend these, and repair_timing's own
+# buffering stops on RSZ-0074 (below). Each output on a failing path whose slew at this corner
+# exceeds the limit gets one buffer at its own location that takes all its loads, and sizing
+# runs again; until no path fails or the rounds run out.
+proc buffer_slow_stages {rounds slew_limit} {
+  set block [ord::get_db_block]
+  set count 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1]
+    if {[llength $paths] == 0} break
+    set drivers [dict create]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set slew [get_property $pin slew_max]
+        if {$slew > $slew_limit} {
+          dict set drivers [get_full_name $pin] $slew
+        }
+      }
+    }
+    if {[dict size $drivers] == 0} break
+    dict for {name slew} $drivers {
+      set pin [get_pins $name]
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      lassign [$inst getLocation] x y
+      if {[catch {
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name slow_stage_$count -net_name slow_stage_net_$count
+      } message]} {
+        puts "slow stage: $name ($slew ns) not buffered: $message"
+      } else {
+        puts "slow stage: $name ($slew ns) buffered"
+        incr count
+      }
+    }
+    puts "slow stage round $round: [dict size $drivers] drivers"
+    repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_buffering -skip_buffer_removal \
+      -skip_gate_cloning
+  }
+  puts "slow stage buffers: $count"
+}
+
 # REPAIR
 # Setup to a margin of 0.1 ns on the routed parasitics, hold to 0.05 ns with the scan enable
 # free, so that shift paths are repaired too. test_mode stays at 0, as in the tree stage: the
@@ -71,14 +236,47 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# GLOBAL ROUTE FOR THE REPAIR
+# The guides saved in the routed database are those of the global route stage, from before the
+# antenna repair and the last legalization. The routes are made again on the present placement,
+# with the global route stage's layer adjustments and slice obstructions (flow/top/grt.tcl), so
+# that the nets that the repair changes are routed again as that stage routed them. The
+# obstructions go again before detailed routing.
+close_slices
+set_global_routing_layer_adjustment Metal2 0.15
+set_global_routing_layer_adjustment Metal3 0.1
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0
+set_global_routing_layer_adjustment TopMetal1 0
+global_route -congestion_report_file $build/eco_${corner}_congestion.rpt
 global_route -start_incremental
 if {$corner eq "slow"} {
-  repair_timing -setup -setup_margin 0.1 -skip_last_gasp
-} else {
+  # Sizing and pin swaps only. Every move that restructures a net (buffering, buffer removal,
+  # cloning) builds the net's tree from its global route, and on the routed top that failed
+  # with RSZ-0074 ("found route to 1 pins, expected 2") on net2559 with the saved guides, on
+  # net1 and reg_address[5] with routes made afresh here; without a global route in the session
+  # repair_timing crashed in the router's callback. Sizing alone took the routed -1.516 ns to
+  # -0.671 ns in a trial on the same database.
+  repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning
+  # In a trial on the same database the sizing left -0.671 ns, and one round of eight buffers and
+  # sizing again gave +0.104 ns on the session's estimates for the changed nets.
+  buffer_slow_stages 3 0.6
+} elseif {$corner eq "fast"} {
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 0.05
   mend_hold 8
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  buffer_electrical $build/eco_both_electrical.rpt
+  delay_reset_synchronizers
+  trim_hold_cells 4 0.05
+  foreach delay {max min} {
+    set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+    puts "worst $delay path after the pass: [get_full_name [get_property $path endpoint]] [get_property $path slack]"
+  }
+  report_check_types -max_slew -max_capacitance -violators > $build/eco_both_electrical_after.rpt
 }
 move_off_slices
 detailed_placement
@@ -102,6 +300,7 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
+open_slices
 detailed_route -output_drc $build/eco_${corner}_drc.rpt -verbose 1
 
 # ANTENNAS AND FILL

@@ -34,3 +34,27 @@ proc move_off_slices {} {
   }
   puts "cells moved off the slices: $moved"
 }
+
+# Metal2 to Metal4 closed to top signals over the slices, 1.5 um inside their edges, for a
+# global route. flow/top/grt.tcl writes the same obstructions inline; the ECO's global route
+# needs them too, and both remove them before detailed routing.
+proc close_slices {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set inset [ord::microns_to_dbu 1.5]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rib_slice"} continue
+    set box [$inst getBBox]
+    foreach layer {Metal2 Metal3 Metal4} {
+      odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+        [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
+    }
+  }
+}
+
+proc open_slices {} {
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
