@@ -176,6 +176,15 @@ module rib_top_tb;
     cycle <= cycle + 1;
 
   // RESET TRACKING
+  // The outputs are defined from the second clk edge of the first reset on. Before it, the
+  // flops hold their power-up values, and no output check takes notice of them.
+  int power_up_edges;
+
+  always @(posedge clk) begin
+    if (!rst_n && power_up_edges < 2)
+      power_up_edges <= power_up_edges + 1;
+  end
+
   int core_reset_edges;
   int axil_reset_edges;
   bit engine_off;
@@ -184,9 +193,9 @@ module rib_top_tb;
   always @(posedge clk) begin
     if (core_reset_edges >= 2 && (in_ready != 4'b0000 || m_axis_tvalid))
       report_error($sformatf("in_ready %b or m_axis_tvalid %b high during rst_n", in_ready, m_axis_tvalid));
-    if (engine_off && in_ready != 4'b0000)
+    if (power_up_edges >= 2 && engine_off && in_ready != 4'b0000)
       report_error($sformatf("in_ready %b high while the engine is disabled", in_ready));
-    if (!engine_off && (in_ready & lanes_off) != 4'b0000)
+    if (power_up_edges >= 2 && !engine_off && (in_ready & lanes_off) != 4'b0000)
       report_error($sformatf("in_ready %b high on a disabled lane (%b)", in_ready, lanes_off));
     if (!rst_n)
       core_reset_edges <= core_reset_edges + 1;
@@ -302,14 +311,9 @@ module rib_top_tb;
     stall_pending = 1'b0;
   endtask
 
-  // The outputs are defined from the second clk edge of the first reset on. Before it, the
-  // flops hold their power-up values, and the sink takes no notice of them.
-  int power_up_edges;
-
-  always @(posedge clk) begin
-    if (!rst_n && power_up_edges < 2)
-      power_up_edges <= power_up_edges + 1;
-  end
+  // The outputs are defined from the second clk edge of the first reset on (power_up_edges,
+  // under RESET TRACKING). Before it, the flops hold their power-up values, and the sink takes
+  // no notice of them.
 
   always @(posedge clk) begin
     bit [63:0] expected;
