@@ -38,6 +38,16 @@ output_ns = [0.0, 3.4]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the only responses are OKAY (0) and SLVERR (2), so bit 0 of each is always 0 (Interface, rib_top ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb"]
+reason = "no register has a writable bit above 15, and a write always writes the whole register, so the strobes are ignored (Interface, rib_top ports and AXI4-Lite registers)"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rib_top.func.sdc"]
