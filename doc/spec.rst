@@ -506,7 +506,7 @@ Every frame is compared beat by beat, and every counter at each checkpoint. The 
      - passes
    * - BIST and TAP on the final netlist
      - the bench on the final netlist (``signoff`` gatesim)
-     - passes on the slice's final netlist; the top's is open
+     - passes on the final netlists of both levels (top sign-off run, flow of 55dbe47)
 
 .. list-table:: Checks outside the bench
    :header-rows: 1
@@ -517,22 +517,22 @@ Every frame is compared beat by beat, and every counter at each checkpoint. The 
      - State
    * - Shift through every scan chain
      - scan shift simulation (``make slice-scan-shift top-scan-shift``)
-     - passes on the slice's final netlist and the top's placed netlist
+     - passes on the final netlists of both levels (eight top chains of 1,673 to 1,745 flops)
    * - No control output unknown after reset
      - four-state Icarus simulation (``make xcheck``)
      - passes on the RTL, idle inputs only
    * - Timing through both levels
      - flat timing run (``make flat-timing``)
-     - open: needs the top's final netlist and SPEF
+     - fails on the final netlists: func slow setup -1.091 ns, shift hold -0.090 ns
    * - Insertion delay of 4.4 to 5.1 ns at the port registers
      - flat timing run, clock part
-     - open: needs the top's final netlist and SPEF
+     - port registers from 4.844 ns pass; all registers 4.743 to 5.548 ns and a spread of 0.805 ns fail
    * - Static IR drop at 1.25 times the virus power
      - IR run at the scaled power (``make slice-ir-virus top-ir-virus``)
-     - open at the top; see the README for the slice
+     - passes on the final databases: top 0.865% VDD, 0.637% VSS; stacked 0.845% and 0.682%
    * - Timing, layout, IR, DRC and LVS of each level
      - ``signoff`` run of each level
-     - the slice passes; the top is open
+     - the slice passes; the top is open (``runs/signoff.rst``)
 
 RTL freeze
 ==========

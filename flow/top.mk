@@ -89,6 +89,13 @@ $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.odb flow/top/picture.py
 	TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) $(PYTHON) flow/top/picture.py
 	cp $@ runs/rib_top_placed.png
 
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb flow/top/picture.py
+	TOP_PICTURE_STAGE=final TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) $(PYTHON) flow/top/picture.py
+	cp $@ runs/rib_top_routed.png
+
+.PHONY: top-picture-routed
+top-picture-routed: $(TOP_BUILD)/final.png
+
 # EARLY SIGNOFF
 # Judged on the placed database once there is one, else on the synthesized netlist.
 TOP_EARLY_INPUT = $(if $(wildcard $(TOP_BUILD)/placed.odb),$(TOP_BUILD)/placed.odb,$(TOP_BUILD)/synth.v)

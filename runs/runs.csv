@@ -27,3 +27,5 @@ top_grt_hub_adjustment,rib_top,grt,-0.158,-0.679,-0.233,0,,,23750,
 top_grt_ties_split,rib_top,grt,-0.092,-0.220,-0.142,0,,,,
 top_route_detailed,rib_top,route,,,,0,0,,24481,0617d9d
 top_route_extracted,rib_top,route,-1.516,-301.0,,0,0,,,dc4f094
+top_eco_first_final,rib_top,eco,-0.897,-11.504,-0.251,,0,,,55dbe47
+top_eco_both_corners,rib_top,eco,-0.693,-2.93,0.050,,0,443220,24874,55dbe47

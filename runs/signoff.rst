@@ -51,7 +51,52 @@ Run's failure                                           Cause and fix
 Top
 ---
 
-The full run of the top has not been made. Its routing was still at global route when this record
-was written (see ``runs/top_route.rst``), so neither ``final.odb`` nor ``final.gds`` of the top
-exists, and every check that needs the layout is open. ``signoff/pending`` lists the top as a whole.
-The early checks of the top pass in CI on its synthesized netlist.
+Three runs of ``signoff run signoff/rib_top.toml`` were made on the flow of commit 55dbe47, each
+with its own ``--out``:
+
+============================  ======================================  ==========================================
+Run                           Database                                Outcome
+============================  ======================================  ==========================================
+first full run                the first final database (slow and      SIGNOFF FAIL: DRC with the extra rules
+                              fast passes only)                       clean (108 min), LVS clean, levels passes;
+                                                                      setup -0.904 ns, shift hold -0.283 ns,
+                                                                      structure, electrical, gatesim, equiv, rtl
+                                                                      open; stale pending rows failed
+full run on the final         ``build/rib_top/final.odb`` after the   every check but DRC as in the next row;
+                              both-corner pass                        DRC still running when this record was
+                                                                      written
+all checks but DRC, with the  the same                                SIGNOFF OPEN items only, 23 passed: slack,
+pending list of this commit                                           electrical, clocks, equiv, rtl, record
+============================  ======================================  ==========================================
+
+Figures of the run on the final database (all checks but DRC):
+
+=====================================  ==========================================
+Figure                                 Value
+=====================================  ==========================================
+Setup slack, func and bist, slow       -0.693 ns, 21 of 7,016 endpoints
+Hold slack                             +0.050 ns, every mode and corner
+Power at the typical corner, workload  263.8 mW, the slices at their own runs' 53.76 mW
+Static IR drop, workload               8.11 mV (0.68%) VDD, 5.96 mV (0.50%) VSS against 1.0%
+Cells, cell area (sign-off figure)     24,874 placed (fillers aside), 443,220 um2
+Wire                                   2.40 m
+=====================================  ==========================================
+
+The open items and their figures are the rows of ``signoff/pending``:
+
+- slack: the crossing and read-mux paths that ``runs/top_route.rst`` (Final database) names.
+- electrical: one store SRAM output at 72.5 fF (64 fF allowed) and one BIST enable buffer with
+  fanout 10 in the shift mode (8 allowed), left after the ECO's electrical buffers.
+- clocks: slew of 209.6 ps at the typical corner (150 ps allowed) at ten ``axil_clk`` pins.
+- equiv: the eight slice scan inputs that the flow stitches at layout; ``[[inserted]]`` takes top
+  ports only, so the row starts with ``tool:``, and the top scan shift simulation, which passes on
+  the final netlists, stands in.
+- rtl: ``s_axil_wready``, ``s_axil_bresp[1]``, the BIST status registers of ``u_regs`` and store
+  SRAM BIST address pins differ from the RTL or are not proved; ``equiv`` proves the final netlist
+  equal to the synthesized one apart from the slice scan inputs. The cause was not looked into.
+- record: the top has no row in ``runs/signoff.csv``; no run was made with ``--record``.
+
+Failures of the first full run that this commit's flow and files address: the bench judged
+``in_ready`` at the first clk edge from a random start (gatesim, all eleven tests from one seed),
+the constant response bits and unread write-data bits were not listed (structure), the shift
+mode's reset synchronizer hold and the electrical violations (both-corner ECO pass).

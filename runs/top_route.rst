@@ -1,8 +1,9 @@
 Top routing runs
 ================
 
-The top is routed by ``flow/top/grt.tcl`` and ``flow/top/route.tcl`` on the routed slice's views.
-None of the runs so far reached detailed routing. They decided how top signals treat the slices.
+The top is routed by ``flow/top/grt.tcl`` and ``flow/top/route.tcl`` on the routed slice's views
+and repaired by ``flow/top/eco.tcl``. The first runs, below, decided how top signals treat the
+slices.
 
 ======================================================  ===============  ===========================
 Slice treatment at global route                         Overflow         Outcome
@@ -99,15 +100,141 @@ loaded), with the worst endpoints again at the register read mux across the ``ax
    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'rebuffer2559/X' and net
    'net2559' at grid (1760400, 615600): found route to 1 pins, expected 2
 
-The same sequence (``global_route -start_incremental``, ``repair_timing``) served the slice. Why
-the top's global routes miss a pin of a routed net is not found yet; no final database exists.
+The same sequence (``global_route -start_incremental``, ``repair_timing``) served the slice.
+
+Timing ECO, second attempt
+--------------------------
+
+The routed timing was read path by path first (``route.odb`` with ``route_slow.spef`` and
+``route_fast.spef``, one corner a session, func mode). At the slow corner the worst stages are
+one-drive gates that drive long wires along and across the spine:
+
+==============================================  ===================================  ========  =======  =======
+Endpoint (slack)                                Stage                                Load      Slew     Delay
+==============================================  ===================================  ========  =======  =======
+``u_regs.reg_read_data[2]`` (-1.516 ns)         ``_21276_`` nand4_1 at y 1,002 um,   0.199 pF  3.52 ns  2.87 ns
+                                                to a wire buffer at y 624 um
+``u_front.u_window.g_lane[0].head_data[33]``    ``_19693_`` nor2_1 at x 1,241 um,    0.131 pF  1.67 ns  1.31 ns
+(-1.42 ns)                                      to its load at x 1,766 um
+==============================================  ===================================  ========  =======  =======
+
+At the fast corner four endpoints miss hold, the worst -0.157 ns at the first scan step into
+``u_axil_bridge.reg_address[7]`` (``SCD``).
+
+``repair_timing``'s moves were then tried one at a time on the same database and SPEF (slow
+pass of ``flow/top/eco.tcl``, stopped after the repair):
+
+===============================================================  ===========================================
+Trial                                                            Outcome
+===============================================================  ===========================================
+All moves, guides saved in the database (first attempt)          RSZ-0074 at ``net2559``
+Buffering skipped (unbuffer, size, swap, clone)                  RSZ-0074 at ``net2559``
+All moves, ``set_dont_touch`` on ``net2559``                     RSZ-0074 at ``net2559``
+All moves, global route made afresh in the session               RSZ-0074 at ``net2559``; after a first
+                                                                 sizing pass, RSZ-0074 at ``reg_address[5]``
+Sizing pass, then ``repair_design``                              RSZ-0074 at ``net1`` (8 loads)
+Placement estimates set before ``read_spef``                     EST-0104, inconsistent parasitics state
+No global route in the session                                   crash in the router's callback on the
+                                                                 first resize (``GRouteDbCbk``)
+Sizing and pin swaps only                                        -0.671 ns, 5 endpoints
+Sizing, then one buffer at each slow stage, sizing again         +0.104 ns on the session's estimates
+===============================================================  ===========================================
+
+Every move that restructures a net builds the net's tree from its global route, and on the
+routed top that fails on more than one net; the cause inside the tool was not looked into. The
+last row stands: ``buffer_slow_stages`` in ``flow/top/eco.tcl`` gives every output on a failing
+path whose slow-corner slew exceeds 0.6 ns one ``sg13g2_buf_8`` at its own location that takes
+all its loads (eight in the trial), and sizing runs again. The routes of the session are made
+afresh with the global route stage's adjustments and slice obstructions, so that the changed
+nets are routed as that stage routed them.
+
+Outcome of the slow and fast passes (``make top-route``, flow of this record):
+
+==================================================  ===========================================
+Pass                                                Result
+==================================================  ===========================================
+Slow, on ``route.odb`` and ``route_slow.spef``      sizing: 157 cells up, 43 pin swaps, -1.516
+                                                    to -0.671 ns; eight buffers at slews of 0.63
+                                                    to 3.52 ns and 4 more resized: +0.104 ns on
+                                                    the session's estimates; 492 nets routed
+                                                    again, 0 violations after 27 iterations, 2
+                                                    antenna violations repaired to 0 (36 min)
+Fast, on ``eco_setup.odb`` and its fast SPEF        hold -0.296 ns over 38 endpoints with the scan
+                                                    enable free, repaired to +0.050 ns with 14
+                                                    cells (``mend_hold`` added none); 52 nets
+                                                    routed again, 0 violations, 1 antenna
+                                                    violation repaired to 0 (26 min)
+==================================================  ===========================================
+
+Timed on its own extraction (``make top-final-timing``), that database read, func mode: setup
+-0.897 ns at the slow corner (TNS -11.504 ns) and hold +0.049 ns at the fast one; shift mode hold
+-0.251 ns (slow) and -0.153 ns (fast). The worst setup path runs from ``scan_in[4]`` through ten
+delay cells (6.0 ns at the slow corner) into ``u_axil_bridge.reg_address[7]/SCD``, and the next
+ones from ``u_regs.core_ready`` through up to nine delay cells into ``s_axil_rdata``: at the
+``core_clk`` to ``axil_clk`` crossings the divider's offset (1.25 ns setup, 1.05 ns hold
+uncertainty) leaves a window that a delay cell, 2.5 times slower at the slow corner than at the
+fast one, cannot be placed in from one corner alone. The shift-mode hold misses are at the reset
+synchronizers' first stages, whose ports the functional SDC does not check for hold.
+
+Both-corner pass
+----------------
+
+A third pass (``ECO_CORNER=both``) loads both corners with their own SPEF:
+
+- ``buffer_electrical``: one ``sg13g2_buf_8`` at the pin of each driver that
+  ``report_check_types`` lists for slew or capacitance (22: the BIST enable tree, the
+  configuration registers' outputs and store SRAM data outputs).
+- ``delay_reset_synchronizers``: one ``sg13g2_dlygate4sd3_1`` in front of each reset
+  synchronizer's first stage, for the shift mode's hold.
+- ``trim_hold_cells``: each hold cell on a path that misses setup is swapped for the fastest of
+  ``buf_2``, ``dlygate4sd1_1`` and ``dlygate4sd2_1`` that keeps its hold slack at 0.05 ns and
+  gains setup; 15 of 95 were swapped, and a second round found none more. The session then read
+  setup -0.678 ns (``scan_in[4]`` to ``reg_address[7]/SCD``) and hold +0.049 ns.
+
+After the swaps, ``report_worst_slack -max`` read -11.2 ns in that session while the worst path
+of every group read -0.678 ns; the pass prints its figures from the path search.
+
+The pass routed 237 nets again (24 cells added): 0 router violations, 1 antenna violation
+repaired to 0; 245,232 fillers, 2,405,327 um of wire and 213,500 vias (37 min, 8 threads).
+
+Final database
+--------------
+
+``build/rib_top/final.odb`` is the both-corner pass's database, extracted by ``flow/extract.tcl``
+and timed by ``make top-final-timing`` (one mode and corner a session, own extraction):
+
+=====  ======  ===============================  ===============
+Mode   Corner  Setup (TNS)                      Hold
+=====  ======  ===============================  ===============
+func   slow    -0.690 ns (-2.923 ns), 21 ends   +0.206 ns
+func   fast    +2.601 ns                        +0.050 ns
+shift  slow    +6.167 ns                        +0.206 ns
+shift  fast    +7.623 ns                        +0.050 ns
+bist   slow    -0.690 ns (-2.923 ns)            +0.206 ns
+bist   fast    +2.601 ns                        +0.050 ns
+=====  ======  ===============================  ===============
+
+The misses left are the first scan step into ``u_axil_bridge.reg_address[7]/SCD`` (-0.69 ns), ten
+``s_axil_rdata`` bits (-0.23 ns at worst), both across the crossing with hold cells on them, and
+the register read mux and the ``pushed`` event counter inside ``core_clk`` (-0.20 ns at worst).
+What would close them, not done here:
+
+- In the func and bist modes the scan enable is held at 0, so no first chain flop samples its
+  scan data input, yet the scan flop's setup and hold checks on ``SCD`` hold regardless. A false
+  path from ``scan_in*`` to the ``SCD`` pins in those modes, with that reason, would leave the
+  path to the shift mode, where it is timed. An SDC change restarts every top stage.
+- The read data crosses from ``core_clk`` to ``axil_clk`` in one cycle, in the window that the
+  divider's offset leaves. Taking ``s_axil_rdata`` one ``axil_clk`` cycle after the acknowledge,
+  or registering the read word on the core side a cycle earlier, would give the path a whole cycle
+  and no hold cells; an RTL change after the freeze, whose reason is this record.
 
 What went unchecked
 -------------------
 
-- The timing ECO stopped on RSZ-0074 (above), so GDS, views and the sign-off run of the top have
-  not run. The fast corner's routed hold was not read.
-- The flat timing, IR at 1.25 times the virus power and the top's scan shift have run only on the
-  top's tree-stage netlist with placement parasitics (figures in ``signoff/pending``).
+- ``repair_timing``'s restructuring moves and ``repair_design`` fail with RSZ-0074 on the routed
+  top; the cause inside the tool was not looked into, and the own buffering steps stand in.
+- The buffers of ``buffer_slow_stages`` and ``buffer_electrical`` sit at their driver's pin; the
+  session judges the nets that they split only by estimates, and the extraction afterwards by
+  what was routed.
 - The port-gap crowding at the east slices' inner ends, which cost most of the routing time, is
   not addressed.

@@ -5,6 +5,8 @@ import klayout.lay as lay
 platform = os.environ["FLOW_HOME"] + "/platforms/ihp-sg13g2"
 sram_lef = os.environ["PDK_ROOT"] + "/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"
 build = os.environ["TOP_BUILD"]
+# placed (default) or final
+stage = os.environ.get("TOP_PICTURE_STAGE", "placed")
 
 # LAYOUT
 options = db.LoadLayoutOptions()
@@ -18,7 +20,7 @@ options.lefdef_config.produce_lef_labels = False
 options.lefdef_config.produce_pin_names = False
 options.lefdef_config.produce_cell_outlines = False
 view = lay.LayoutView()
-view.load_layout(build + "/placed.def", options, True)
+view.load_layout(build + "/" + stage + ".def", options, True)
 view.load_layer_props(platform + "/sg13g2.lyp")
 view.max_hier()
 view.set_config("text-visible", "false")
@@ -35,4 +37,4 @@ while not layer.at_end():
 view.zoom_fit()
 
 # 800 pixels wide, at the die's own aspect ratio
-view.save_image(build + "/placed.png", 800, 534)
+view.save_image(build + "/" + stage + ".png", 800, 534)

@@ -11,10 +11,13 @@ register block, memory BIST and a JTAG TAP.
 
 ![rib_slice routed: slot SRAM strips north and south, the central band, TopMetal1 straps with the two corridors, and the port gap at the south-east corner](runs/rib_slice_routed.png)
 
-The design is **not signed off**. The slice is routed, streamed to GDS and signed off (SIGNOFF PASS);
-the top is detailed-routed with no router or antenna violation, but its routed timing ECO, GDS and
-sign-off run are open, and every open item is in `signoff/pending` and below. RTL freeze is declared
-at commit 3300137 (`doc/spec.rst`, section RTL freeze).
+The design is **not signed off**. The slice is routed, streamed to GDS and signed off (SIGNOFF PASS).
+The top is routed, repaired by its timing ECO, streamed to GDS with its views, and its sign-off run
+is open: setup misses by 0.693 ns at the slow corner, and electrical, clock-slew, RTL-comparison
+and flat-timing items are open. Every open item is in `signoff/pending` and below. RTL freeze is
+declared at commit 3300137 (`doc/spec.rst`, section RTL freeze).
+
+![rib_top routed: the four slices in the quadrants, the store SRAMs in the vertical spine, the TopMetal1 straps of the cross-shaped top](runs/rib_top_routed.png)
 
 ## Targets and results
 
@@ -22,25 +25,25 @@ Figures come from the runs named in the last column, on the commit named below t
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | slice: **SIGNOFF PASS** (28 checks, DRC and LVS clean). Top: not run; detailed route done (0 violations), ECO and GDS not yet | `runs/signoff.rst`, `runs/top_route.rst` |
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 8.5106 ns, slack >= 0 | slice +0.258 ns (sign-off, routed, every mode); top -0.092 ns at global route after repair (both corners loaded), -1.516 ns routed before its ECO (own extraction) | `runs/signoff.rst`, `runs/top_cts.rst`, `runs/top_route.rst` |
-| hold, fast corner, 50 ps uncertainty | slack >= 0 | slice +0.056 ns (sign-off); top -0.142 ns at global route after repair, at the first scan step into the `axil_clk` bridge | `runs/signoff.rst`, `runs/top_route.rst` |
+| sign-off | SIGNOFF PASS at every level | slice: **SIGNOFF PASS** (28 checks, DRC and LVS clean). Top: open (LVS clean; slack, electrical, clocks, equiv, rtl, levels and record open, DRC in `runs/signoff.rst`) | `runs/signoff.rst`, `runs/top_route.rst` |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 8.5106 ns, slack >= 0 | slice +0.258 ns (sign-off, routed, every mode); top -0.693 ns in func and bist (sign-off, 21 endpoints, across the `core_clk` to `axil_clk` crossing and in the register read mux), -1.516 ns routed before its ECO | `runs/signoff.rst`, `runs/top_cts.rst`, `runs/top_route.rst` |
+| hold, fast corner, 50 ps uncertainty | slack >= 0 | slice +0.056 ns (sign-off); top passes in every mode and corner (sign-off; +0.050 ns at the fast corner, own timing) | `runs/signoff.rst`, `runs/top_route.rst` |
 | throughput, reference workload | >= 3,380 returns per 1,000 cycles | 3,526, on the RTL and on the slice's final netlist | bench `+test=workload` |
 | share of returns that change their list, same run | >= 99% | 100% | bench `+test=workload` |
-| size | about 75,000 placed cells, 20 SRAMs | slice 15,548 placed (routed); top 24,481 at global route (with one tie cell a pin and 113 antenna diodes); about 86,700 in all, 20 SRAMs | `runs/signoff.csv`, `runs/top_route.rst` |
+| size | about 75,000 placed cells, 20 SRAMs | slice 15,548 placed (routed); top 24,874 in its final database (800 tie cells, 1,214 antenna diodes); about 87,000 in all, 20 SRAMs | `runs/signoff.csv`, `runs/top_route.rst` |
 | outline | 3:2 rectangle | 3,552.24 x 2,368.16 um (goal `die_area_um2` 8,412,273 um2 in the specification) | `runs/top_placement.rst` |
 | slice utilization | 53% | 55.7% placed, 58.5% routed | `make slice-channels` |
 | plain channels | at most 25 um | widest plain channel 4.75 um in the slice; at the top every gap holds rows | `make slice-channels`, `make top-channels` |
-| clock insertion, skew | <= 5.1 ns, <= 0.7 ns; 4.4 to 5.1 ns at port registers | 4.53 to 5.00 ns over 13,436 sinks of both levels, port registers from 4.70 ns (flat, top at its tree stage, placement parasitics) | `make flat-timing`, `runs/top_cts.rst` |
-| static IR drop at 1.25 x virus power | 2% per rail (1.0% top, 0.6% slice at the virus power) | slice 0.044% at the workload in sign-off; at 1.25 x virus: slice 0.057%, top 0.856% VDD and 0.629% VSS, stacked 0.843% (top at its tree stage, estimate) | `runs/signoff.rst`, `make top-ir-virus` |
-| scan | every chain shifts | slice 2 chains (1,300 and 1,299 flops) on the routed slice; top 8 chains on the placed top | `make slice-scan-shift top-scan-shift` |
+| clock insertion, skew | <= 5.1 ns, <= 0.7 ns; 4.4 to 5.1 ns at port registers | **fails**: 4.743 to 5.548 ns, spread 0.805 ns over 13,436 sinks of both levels on the final netlists and SPEF, the slices' registers latest; port registers from 4.844 ns (flat) | `make flat-timing`, `runs/top_cts.rst` |
+| static IR drop at 1.25 x virus power | 2% per rail (1.0% top, 0.6% slice at the virus power) | sign-off at the workload: slice 0.044%, top 0.68% VDD and 0.50% VSS (264 mW). At 1.25 x virus on the final databases: slice 0.056% and 0.057%, top 0.865% VDD and 0.637% VSS, stacked 0.845% and 0.682% (271.0 mW at 1.0 x); hot spots at the west arm's end between `u_slice0` and `u_slice2` | `runs/signoff.rst`, `make top-ir-virus` |
+| scan | every chain shifts | slice 2 chains (1,300 and 1,299 flops) on the routed slice; top 8 chains (1,673 to 1,745 flops) on the final netlists of both levels | `make slice-scan-shift top-scan-shift` |
 | mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 16 of 20 | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | 98.8% of lines, 95.4% of branches | `signoff run --only coverage` |
 
-The slice figures come from the runs on commit 0512dd3; the top's global and detailed route figures
-from the runs on commit 0617d9d (`runs/top_route.rst`), its tree-stage, flat-timing and IR figures
-from the runs named in their records on 0512dd3's flow; bench, coverage and mutant figures from CI, on RTL unchanged since commit
-3300137.
+The slice figures come from the runs on commit 0512dd3; the top's final figures (ECO, sign-off,
+flat timing, scan shift, channels, IR at the virus power) from the runs on the flow of commit
+55dbe47 (`runs/top_route.rst`, `runs/signoff.rst`); bench, coverage and mutant figures from CI, on
+RTL unchanged since commit 3300137.
 
 ## State of the work
 
@@ -48,16 +51,18 @@ Done:
 
 - Specification, interface, integration notes and the design review table in `doc/`.
 - Hand-written RTL of both levels (`rtl/`), with a self-checking top-level testbench and reference
-  model (`tb/`). All bench runs pass on the RTL, and on the slice's final netlist in `signoff`'s
-  gate simulation from random and all-ones starts.
+  model (`tb/`). All bench runs pass on the RTL, and on the final netlists of both levels (and the
+  top's synthesized one) in `signoff`'s gate simulation from random and all-ones starts.
 - The slice from RTL to GDS (`make slice-route slice-gds`): floorplan, scan, grid, placement,
   clock tree, global and detailed routing, a timing ECO at each corner on the routed parasitics,
   fill and GDS, with its views (LEF, Liberty per corner in sessions of their own, GDS).
-- The top through detailed routing on the slice's views (`make build/rib_top/route.odb`): clock
-  trunk and delay-cell roots that put every register of both levels between 4.53 and 5.00 ns
-  (placement parasitics), one tie cell a pin, global route with no overflow (setup -0.092 ns,
-  hold -0.142 ns after repair), antenna repair to 0, and detailed route with 0 violations
-  (`runs/top_route.rst`).
+- The top to GDS on the slice's views (`make top-route top-gds top-views`): clock trunk and
+  delay-cell roots, one tie cell a pin, global route with no overflow, detailed route with 0
+  violations, and a timing ECO in three passes (slow-corner sizing and buffers, fast-corner hold,
+  then both corners for slew and capacitance, the reset synchronizers and the hold cells), each
+  routed again to 0 violations and 0 antenna violations; LEF and Liberty per corner
+  (`runs/top_route.rst`). LVS, DRC figures and the rest of the top's sign-off run are in
+  `runs/signoff.rst`.
 - RTL freeze at commit 3300137, declared in `doc/spec.rst`.
 - `make signoff` (`scripts/signoff.sh`) runs both levels to GDS, `signoff` on each and the own
   checks; `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels.
@@ -66,19 +71,28 @@ Done:
   insertion through both levels (`make flat-timing flat-timing-selftest`), channel widths and
   slice utilization (`make slice-channels top-channels channels-selftest`), IR drop at 1.25 times
   the virus power (`make virus-activity top-ir-virus ir-virus-selftest`), and the four-state reset
-  simulation (`make xcheck xcheck-selftest`).
+  simulation (`make xcheck xcheck-selftest`). The GDS rules of both levels also fail when KLayout's
+  stream-out log names a DEF macro that it found in no LEF (`make stream-log-selftest`).
 - Coverage and mutants run in CI with the bench (`signoff run --only ...,coverage,mutants`).
 
 Open:
 
-- The top's routed timing: on its own extraction, before repair, func slow setup is -1.516 ns
-  (286 endpoints, worst at the register read mux across the `axil_clk` to `core_clk` crossing),
-  and the timing ECO (`flow/top/eco.tcl`) stops on RSZ-0074 in `repair_timing`. GDS, views and the
-  sign-off run of the top have not run; the fast corner's routed hold was not read. The last
-  80 router violations, at the east slices' port gaps beside the hub, took half of the 3-hour
-  detailed route (`runs/top_route.rst`).
-- The top's own checks on a final netlist: flat timing, scan shift, channels and IR at 1.25 times
-  the virus power have run only on the top's tree-stage database (figures in `signoff/pending`).
+- The top's setup: -0.693 ns in func and bist at the slow corner (21 endpoints): the first scan
+  step from `scan_in[4]` into `u_axil_bridge.reg_address[7]/SCD` and `s_axil_rdata`, both through
+  hold cells across the `core_clk` to `axil_clk` crossing, and the register read mux. The fixes
+  named in `runs/top_route.rst` (a func-mode false path to the scan data pins, or a whole cycle for
+  the read data across the crossing in the RTL) restart the top's flow.
+- The top's other open sign-off items: one store SRAM output over its capacitance limit and one
+  buffer over the fanout limit in the shift mode; clock pin slew at the typical corner at ten
+  `axil_clk` pins; the RTL comparison (outputs `s_axil_wready`, `s_axil_bresp[1]` and the BIST
+  status registers, cause not found); the slice scan inputs in `equiv`, which the configuration
+  cannot list as inserted (a `tool:` row; the top scan shift stands in); levels and record.
+- Flat timing through both levels fails on the final netlists: insertion up to 5.548 ns and spread
+  0.805 ns (the slice clock pins at 4.16 ns), setup -1.091 ns, shift hold -0.090 ns at the
+  AXI4-Lite outputs.
+- `repair_timing`'s restructuring moves and `repair_design` fail with RSZ-0074 on the routed top;
+  own buffering steps in `flow/top/eco.tcl` stand in. The last router violations at the east
+  slices' port gaps took half of the 3-hour detailed route.
 - Survivors that the bench cannot reach at the ports: an extra read of an unused store SRAM
   (power only), a stuck bit in the BIST fail status (no SRAM fault can be injected through the
   ports), a lane-enable interlock that no legal input sequence exercises (each reasoned from the
@@ -96,14 +110,14 @@ Verilator, KLayout, GNU make, Python 3 and the IHP SG13G2 kit with its SRAMs (`$
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what is missing, then `make ci` |
-| `make ci` | bench, coverage and mutants, the slice through global placement with its checks and their self-test, the slice's floorplan check, the early checks of both levels, and the four-state reset simulation with its self-test |
+| `make ci` | bench, coverage and mutants, the slice through global placement with its checks and their self-test, the slice's floorplan check, the early checks of both levels, the stream-out log check's self-test, and the four-state reset simulation with its self-test |
 | `make slice-route slice-gds slice-views` | the slice to GDS and its views (`build/rib_slice`) |
 | `make top-route top-gds top-views` | the top to GDS and its views (`build/rib_top`) |
 | `make signoff`, `make handoff` | both levels, `signoff` on each and the own checks; the hand-off views in `build/handoff` |
 | `make slice-final-timing`, `make top-final-timing` | setup and hold of each mode, one corner a session, on the routed SPEF |
 | `make flat-timing`, `make slice-scan-shift top-scan-shift`, `make slice-channels top-channels`, `make virus-activity top-ir-virus` | the own checks of the specification, each with a `-selftest` target on its bad inputs |
 | `make slice-ir`, `make top-ir` | static IR estimate of a placed level |
-| `make slice-picture`, `make top-picture` | the layout pictures |
+| `make slice-picture`, `make top-picture`, `make top-picture-routed` | the layout pictures |
 | `make xcheck`, `make xcheck-selftest` | four-state reset simulation of `rib_top` in Icarus: every control output must be known at each clock edge for 800 clk cycles after the resets, held at their minimum lengths; the self-test must catch the bad case in `tests/cases/` |
 | `signoff run signoff/rib_top.toml --only lock,design,bench` | the bench on the RTL |
 
