@@ -62,14 +62,15 @@ first full run                the first final database (slow and      SIGNOFF FA
                                                                       setup -0.904 ns, shift hold -0.283 ns,
                                                                       structure, electrical, gatesim, equiv, rtl
                                                                       open; stale pending rows failed
-full run on the final         ``build/rib_top/final.odb`` after the   every check but DRC as in the next row;
-                              both-corner pass                        DRC still running when this record was
-                                                                      written
-all checks but DRC, with the  the same                                SIGNOFF OPEN items only, 23 passed: slack,
-pending list of this commit                                           electrical, clocks, equiv, rtl, record
+full run on the final         ``build/rib_top/final.odb`` after the   DRC with the extra rules clean (109 min),
+                              both-corner pass                        LVS clean; the other checks as in the
+                                                                      next row; stale pending rows failed
+all checks but DRC, with      the same                                23 passed; open slack, electrical, clocks,
+this commit's pending list                                            equiv, rtl, record; failed only on the
+and a levels row                                                      levels row, which passes and is removed
 ============================  ======================================  ==========================================
 
-Figures of the run on the final database (all checks but DRC):
+Figures of the runs on the final database:
 
 =====================================  ==========================================
 Figure                                 Value
@@ -82,6 +83,7 @@ Cells, cell area (sign-off figure)     24,874 placed (fillers aside), 443,220 um
 Wire                                   2.40 m
 =====================================  ==========================================
 
+DRC markers on the final GDS: 0, with the kit's deck and its extra rules (density not checked).
 The open items and their figures are the rows of ``signoff/pending``:
 
 - slack: the crossing and read-mux paths that ``runs/top_route.rst`` (Final database) names.
@@ -93,7 +95,10 @@ The open items and their figures are the rows of ``signoff/pending``:
   the final netlists, stands in.
 - rtl: ``s_axil_wready``, ``s_axil_bresp[1]``, the BIST status registers of ``u_regs`` and store
   SRAM BIST address pins differ from the RTL or are not proved; ``equiv`` proves the final netlist
-  equal to the synthesized one apart from the slice scan inputs. The cause was not looked into.
+  equal to the synthesized one apart from the slice scan inputs. Two leads, reasoned from the RTL
+  and not checked: ``s_axil_wready`` always equals ``s_axil_awready`` and ``s_axil_bresp`` equals
+  ``s_axil_rresp``, so synthesis may have merged each pair's flops, and the BIST status registers
+  take the slices' fail outputs, which the check sees as the slice's RTL on one side only.
 - record: the top has no row in ``runs/signoff.csv``; no run was made with ``--record``.
 
 Failures of the first full run that this commit's flow and files address: the bench judged

@@ -13,8 +13,8 @@ register block, memory BIST and a JTAG TAP.
 
 The design is **not signed off**. The slice is routed, streamed to GDS and signed off (SIGNOFF PASS).
 The top is routed, repaired by its timing ECO, streamed to GDS with its views, and its sign-off run
-is open: setup misses by 0.693 ns at the slow corner, and electrical, clock-slew, RTL-comparison
-and flat-timing items are open. Every open item is in `signoff/pending` and below. RTL freeze is
+is open: DRC and LVS are clean, but setup misses by 0.693 ns at the slow corner, and electrical,
+clock-slew, RTL-comparison and flat-timing items are open. Every open item is in `signoff/pending` and below. RTL freeze is
 declared at commit 3300137 (`doc/spec.rst`, section RTL freeze).
 
 ![rib_top routed: the four slices in the quadrants, the store SRAMs in the vertical spine, the TopMetal1 straps of the cross-shaped top](runs/rib_top_routed.png)
@@ -25,7 +25,7 @@ Figures come from the runs named in the last column, on the commit named below t
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | slice: **SIGNOFF PASS** (28 checks, DRC and LVS clean). Top: open (LVS clean; slack, electrical, clocks, equiv, rtl, levels and record open, DRC in `runs/signoff.rst`) | `runs/signoff.rst`, `runs/top_route.rst` |
+| sign-off | SIGNOFF PASS at every level | slice: **SIGNOFF PASS** (28 checks, DRC and LVS clean). Top: open (DRC with the extra rules and LVS clean; slack, electrical, clocks, equiv, rtl and record open) | `runs/signoff.rst`, `runs/top_route.rst` |
 | core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 8.5106 ns, slack >= 0 | slice +0.258 ns (sign-off, routed, every mode); top -0.693 ns in func and bist (sign-off, 21 endpoints, across the `core_clk` to `axil_clk` crossing and in the register read mux), -1.516 ns routed before its ECO | `runs/signoff.rst`, `runs/top_cts.rst`, `runs/top_route.rst` |
 | hold, fast corner, 50 ps uncertainty | slack >= 0 | slice +0.056 ns (sign-off); top passes in every mode and corner (sign-off; +0.050 ns at the fast corner, own timing) | `runs/signoff.rst`, `runs/top_route.rst` |
 | throughput, reference workload | >= 3,380 returns per 1,000 cycles | 3,526, on the RTL and on the slice's final netlist | bench `+test=workload` |
@@ -61,8 +61,7 @@ Done:
   violations, and a timing ECO in three passes (slow-corner sizing and buffers, fast-corner hold,
   then both corners for slew and capacitance, the reset synchronizers and the hold cells), each
   routed again to 0 violations and 0 antenna violations; LEF and Liberty per corner
-  (`runs/top_route.rst`). LVS, DRC figures and the rest of the top's sign-off run are in
-  `runs/signoff.rst`.
+  (`runs/top_route.rst`). The top's sign-off runs, DRC and LVS clean, are in `runs/signoff.rst`.
 - RTL freeze at commit 3300137, declared in `doc/spec.rst`.
 - `make signoff` (`scripts/signoff.sh`) runs both levels to GDS, `signoff` on each and the own
   checks; `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels.
@@ -86,7 +85,8 @@ Open:
   buffer over the fanout limit in the shift mode; clock pin slew at the typical corner at ten
   `axil_clk` pins; the RTL comparison (outputs `s_axil_wready`, `s_axil_bresp[1]` and the BIST
   status registers, cause not found); the slice scan inputs in `equiv`, which the configuration
-  cannot list as inserted (a `tool:` row; the top scan shift stands in); levels and record.
+  cannot list as inserted (a `tool:` row; the top scan shift stands in); and the record row, since
+  no top run was made with `--record`.
 - Flat timing through both levels fails on the final netlists: insertion up to 5.548 ns and spread
   0.805 ns (the slice clock pins at 4.16 ns), setup -1.091 ns, shift hold -0.090 ns at the
   AXI4-Lite outputs.
