@@ -165,17 +165,23 @@ if {[info exists ::env(FLAT_NETLIST_CASE)] && $::env(FLAT_NETLIST_CASE) ne ""} {
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-set sdc_file [require_file constraints/rib_top.$mode.sdc]
-sta::redirect_string_begin
-set sdc_error [catch {read_sdc $sdc_file} sdc_result]
-set sdc_messages [sta::redirect_string_end]
-puts -nonewline $sdc_messages
-if {$sdc_error} {
-  fail sdc "$sdc_file: $sdc_result"
-  finish
+# The func and bist modes also read the scan-input exception, as sign-off's modes do.
+set sdc_files [list [require_file constraints/rib_top.$mode.sdc]]
+if {$mode ne "shift"} {
+  lappend sdc_files [require_file constraints/rib_top_scan_capture.sdc]
 }
-if {[regexp -line {^.*not found.*$} $sdc_messages line]} {
-  fail sdc $line
+foreach sdc_file $sdc_files {
+  sta::redirect_string_begin
+  set sdc_error [catch {read_sdc $sdc_file} sdc_result]
+  set sdc_messages [sta::redirect_string_end]
+  puts -nonewline $sdc_messages
+  if {$sdc_error} {
+    fail sdc "$sdc_file: $sdc_result"
+    finish
+  }
+  if {[regexp -line {^.*not found.*$} $sdc_messages line]} {
+    fail sdc $line
+  }
 }
 
 # SLICE MODES

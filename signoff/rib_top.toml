@@ -50,7 +50,7 @@ reason = "no register has a writable bit above 15, and a write always writes the
 
 [[mode]]
 name = "func"
-sdc = ["constraints/rib_top.func.sdc"]
+sdc = ["constraints/rib_top.func.sdc", "constraints/rib_top_scan_capture.sdc"]
 
 [[mode]]
 name = "shift"
@@ -58,7 +58,7 @@ sdc = ["constraints/rib_top.shift.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/rib_top.bist.sdc"]
+sdc = ["constraints/rib_top.bist.sdc", "constraints/rib_top_scan_capture.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -73,10 +73,16 @@ gds = "$slice_views/rib_slice.gds"
 lib = { slow = "$slice_views/rib_slice_slow.lib", typical = "$slice_views/rib_slice_typ.lib", fast = "$slice_views/rib_slice_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps the top's flops for scan flops and stitches eight chains through the slices"
+reason = "the flow swaps the top's flops for scan flops and stitches eight chains through the slices, whose scan_in pins the RTL ties to 0; with scan_en at 0 the slices do not read them"
+
+[[retimed]]
+registers = ["u_axil_bridge.s_axil_wready", "u_axil_bridge.s_axil_bresp[1]",
+             "u_back.u_store.g_memory[*].u_sram.bist_wr_addr[*]", "u_back.u_stream.read_layer[0]",
+             "u_back.u_stream.beat_word[75]", "u_front.u_crossbar.g_lane[3].item[45]"]
+reason = "synthesis merged each with a register of the same next state, so the netlist has no register of that name: s_axil_wready is a buffer of s_axil_awready, s_axil_rresp[1] one of s_axil_bresp[1], and the store SRAMs' BIST write and read addresses come from one register (read in the synthesized netlist); for the stream and crossbar bits the partners were read from the check's list of unmatched registers (u_back.u_stream.queue, u_front.u_crossbar.g_slice[*].out_data[45]), not traced"
 
 [[crossing]]
 scheme = "synchroniser"

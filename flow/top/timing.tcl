@@ -19,6 +19,10 @@ if {$stage ne "placed"} {
   set ::clock_tree_built 1
 }
 read_sdc constraints/rib_top.$mode.sdc
+if {$stage eq "final" && $mode ne "shift"} {
+  # Added at the routed ECO's closing pass, as sign-off's func and bist modes read it.
+  read_sdc constraints/rib_top_scan_capture.sdc
+}
 source $platform/setRC.tcl
 if {$stage eq "final"} {
   read_spef $build/final_$corner.spef
