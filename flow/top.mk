@@ -73,7 +73,7 @@ endef
 top-timing: $(TOP_BUILD)/placed.odb flow/top/timing.tcl $(TOP_SDC) $(TOP_VIEWS)
 	$(call top_timing,placed)
 
-top-final-timing: $(TOP_BUILD)/final.odb flow/top/timing.tcl $(TOP_SDC) $(TOP_VIEWS)
+top-final-timing: $(TOP_BUILD)/final.odb flow/top/timing.tcl $(TOP_SDC) constraints/rib_top_scan_capture.sdc $(TOP_VIEWS)
 	$(call top_timing,final)
 
 # STATIC IR ESTIMATE
@@ -121,7 +121,9 @@ $(eval $(call top_stage,route,$(TOP_BUILD)/grt.odb,flow/top/corners.tcl flow/kit
 # As in the slice: each routed database is extracted in a session of its own (flow/extract.tcl),
 # the setup misses are repaired at the slow corner and then the hold misses at the fast one, each
 # on its own corner's SPEF. A last pass with both corners loaded buffers the nets over their slew
-# or capacitance limits and balances the hold cells against setup.
+# or capacitance limits and balances the hold cells against setup. A closing pass, with the scan-input
+# exception of the functional and BIST modes loaded, takes the sign-off run's last electrical and
+# clock-slew misses and the setup misses left.
 TOP_EXTRACT = EXTRACT_DB=$(TOP_BUILD)/$(1).odb EXTRACT_SPEF=$(TOP_BUILD)/$(1).spef \
   $(TOP_OPENROAD) flow/extract.tcl > $(TOP_BUILD)/extract_$(1).log 2>&1 || (tail -20 $(TOP_BUILD)/extract_$(1).log; false)
 
@@ -129,7 +131,7 @@ $(TOP_SUMS)/eco.md5: $(TOP_BUILD)/route.odb flow/top/eco.tcl flow/top/slices.tcl
     flow/kit_rc.tcl $(TOP_SDC) $(TOP_VIEWS)
 	$(update_checksums)
 
-$(TOP_BUILD)/final.odb: $(TOP_SUMS)/eco.md5
+$(TOP_BUILD)/eco_both.odb: $(TOP_SUMS)/eco.md5
 	$(call TOP_EXTRACT,route)
 	ECO_CORNER=slow ECO_INPUT=route ECO_OUTPUT=eco_setup $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco_setup.log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/eco_setup.log; false)
@@ -137,8 +139,17 @@ $(TOP_BUILD)/final.odb: $(TOP_SUMS)/eco.md5
 	ECO_CORNER=fast ECO_INPUT=eco_setup ECO_OUTPUT=eco_hold $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco_hold.log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/eco_hold.log; false)
 	$(call TOP_EXTRACT,eco_hold)
-	ECO_CORNER=both ECO_INPUT=eco_hold ECO_OUTPUT=final $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco_both.log 2>&1 \
+	ECO_CORNER=both ECO_INPUT=eco_hold ECO_OUTPUT=eco_both $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco_both.log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/eco_both.log; false)
+	$(call TOP_EXTRACT,eco_both)
+
+$(TOP_SUMS)/eco_close.md5: $(TOP_BUILD)/eco_both.odb flow/top/eco.tcl flow/top/eco_close.tcl flow/top/slices.tcl flow/top/corners.tcl \
+    flow/extract.tcl flow/kit_rc.tcl $(TOP_SDC) constraints/rib_top_scan_capture.sdc $(TOP_VIEWS)
+	$(update_checksums)
+
+$(TOP_BUILD)/final.odb: $(TOP_SUMS)/eco_close.md5
+	ECO_CORNER=close ECO_INPUT=eco_both ECO_OUTPUT=final $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco_close.log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/eco_close.log; false)
 	$(call TOP_EXTRACT,final)
 
 # GDS

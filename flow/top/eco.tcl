@@ -2,7 +2,9 @@
 # Setup at the slow corner, then hold at the fast one, each on its own corner's SPEF from
 # flow/extract.tcl, as in the slice; then a pass with both corners (ECO_CORNER=both) that buffers
 # the nets over their slew or capacitance limits, gives the reset synchronizers the hold delay of
-# the shift mode, and takes back the delay cells that the hold pass overdid.
+# the shift mode, and takes back the delay cells that the hold pass overdid; and a closing pass
+# (ECO_CORNER=close) on the sign-off run's findings: the functional scan-input exception, the last
+# electrical and clock-slew misses, the slow stages that remained, and the delay cells again.
 set corner $::env(ECO_CORNER)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -12,8 +14,8 @@ set build $::env(TOP_BUILD)
 set corner_files(slow) [list sg13g2_stdcell_slow_1p08V_125C ${store_sram}_slow_1p08V_125C rib_slice_slow]
 set corner_files(fast) [list sg13g2_stdcell_fast_1p32V_m40C ${store_sram}_fast_1p32V_m55C rib_slice_fast]
 
-if {$corner eq "both"} {
-  # BALANCE PASS
+if {$corner eq "both" || $corner eq "close"} {
+  # BALANCE AND CLOSING PASSES
   # Both corners, each with its own SPEF, so that a delay cell is judged for setup at the slow
   # corner and for hold at the fast one at once. The clocks of the top come from its ports, and
   # the top has no divided or forwarded clock.
@@ -21,6 +23,10 @@ if {$corner eq "both"} {
   source flow/top/corners.tcl
   read_spef -corner slow $build/${top_stage}_slow.spef
   read_spef -corner fast $build/${top_stage}_fast.spef
+  if {$corner eq "close"} {
+    # The functional and BIST modes' false setup path from scan_in (its file gives the proof).
+    read_sdc constraints/rib_top_scan_capture.sdc
+  }
 } else {
   read_db $build/$::env(ECO_INPUT).odb
   lassign $corner_files($corner) cells sram slice
@@ -50,20 +56,34 @@ report_worst_slack -min -digits 3
 # front of its pin per round, until none misses or the rounds run out. Only the fast corner is
 # loaded here, so the setup that these cells cost at the slow corner is judged afterwards, by
 # make top-final-timing and sign-off.
-proc mend_hold {rounds} {
+#
+# The closing pass mends to a margin (slack_limit), and only endpoints whose setup slack is at
+# least setup_floor: with both corners loaded there, a delay cell is not put where it would
+# cost setup.
+proc mend_hold {rounds {slack_limit 0.0} {setup_floor ""}} {
   set count 0
   for {set round 0} {$round < $rounds} {incr round} {
-    set ends [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1]
+    set ends {}
+    foreach end [find_timing_paths -path_delay min -slack_max $slack_limit -group_path_count 200 -endpoint_path_count 1] {
+      lappend ends [list [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+    }
+    if {$setup_floor ne ""} {
+      set ends [lmap item $ends {
+        set pin [get_pins -quiet [lindex $item 0]]
+        if {$pin eq "" || [get_property $pin slack_max] < $setup_floor} continue
+        set item
+      }]
+    }
     if {[llength $ends] == 0} break
-    foreach end $ends {
-      set pin [get_property $end endpoint]
-      set slack [get_property $end slack]
+    foreach item $ends {
+      lassign $item name slack
       if {[catch {
+        set pin [get_pins $name]
         set net [get_nets -of_objects $pin]
         insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins $pin \
           -buffer_name hold_mend_$count -net_name hold_mend_net_$count
       } message]} {
-        puts "hold mend: [get_full_name $pin] ($slack) not mended: $message"
+        puts "hold mend: $name ($slack) not mended: $message"
       } else {
         incr count
       }
@@ -138,7 +158,11 @@ proc delay_reset_synchronizers {} {
 # hold repair's own cells (hold*, hold_mend_*) are touched. After replace_cell with both corners
 # loaded, report_worst_slack read -11.2 ns while the worst path of every group read -0.678 ns;
 # the figures that this pass prints come from the path search.
-proc trim_hold_cells {rounds hold_margin} {
+#
+# replace_cell gives the instance new pins, so a pin fetched before the swap reads the old timing.
+# The balance pass ran with that fault (fresh_pins 0: its pins were fetched once per cell, and it
+# swapped 15 cells); the closing pass fetches them after every swap (fresh_pins 1).
+proc trim_hold_cells {rounds hold_margin {fresh_pins 0}} {
   set faster {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   set swaps 0
   for {set round 0} {$round < $rounds} {incr round} {
@@ -165,11 +189,17 @@ proc trim_hold_cells {rounds hold_margin} {
       foreach choice $faster {
         if {$choice eq $master} break
         replace_cell [get_cells $name] $choice
+        if {$fresh_pins} {
+          set out [get_pins $name/X]
+        }
         if {[get_property $out slack_min] >= $hold_margin && [get_property $out slack_max] > $setup_before} {
           incr round_swaps
           break
         }
         replace_cell [get_cells $name] $master
+        if {$fresh_pins} {
+          set out [get_pins $name/X]
+        }
       }
     }
     puts "hold cell trim round $round: [llength $cells] delay cells on failing paths, $round_swaps swapped"
@@ -206,7 +236,9 @@ proc buffer_slow_stages {rounds slew_limit} {
     if {[dict size $drivers] == 0} break
     dict for {name slew} $drivers {
       set pin [get_pins $name]
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      # The database's instance of the pin's cell: findInst on the timer's name found none for
+      # names with escaped brackets in the closing pass.
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       lassign [$inst getLocation] x y
       if {[catch {
         insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
@@ -268,6 +300,10 @@ if {$corner eq "slow"} {
   repair_timing -hold -hold_margin 0.05
   mend_hold 8
   set_case_analysis 0 [get_ports scan_en]
+} elseif {$corner eq "close"} {
+  # flow/top/eco_close.tcl holds the closing pass, so that its changes leave the checksum
+  # of the first three passes alone.
+  source flow/top/eco_close.tcl
 } else {
   buffer_electrical $build/eco_both_electrical.rpt
   delay_reset_synchronizers
