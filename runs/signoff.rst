@@ -51,6 +51,45 @@ Run's failure                                           Cause and fix
 Top
 ---
 
+Closing pass's database
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rib_top.toml --record -j 10`` on ``build/rib_top/final.odb`` after the
+closing ECO pass (flow of commit 95f8a3b, configuration and pending list of that time, with the
+scan inputs' setup check false in the func and bist modes). Its checks but DRC ended:
+
+============  =======================================================================
+Check         Outcome
+============  =======================================================================
+passed        lock, design, size, structure, placement, equiv, antenna, crossings,
+              bench, grid, parasitics, corners, coverage, macros, gatesim, power,
+              routing, ir, rtl, mutants, lvs
+slack         open: setup -0.195 ns at the slow corner in func and bist, 10 endpoints
+              (``u_axil_bridge.reg_address[5]`` to ``u_regs.reg_read_data[21]`` at
+              worst); hold +0.030 ns
+clocks        open: clock pin slew 210.4 ps at the typical corner (150 allowed), 10 of
+              3,180 pins, at ``u_axil_bridge.reg_write_data``
+electrical    failed: ``port_buffers``, 311 ports meet logic with no buffer or pad between.
+              The item failed in the runs on the balance pass's database too, where the
+              row ``rib_top:electrical:*`` covered it while its reason named only the
+              capacitance and fanout items; it now has a row of its own
+constrained   failed: no bound on the core_clk to axil_clk path from ``scan_in[4]`` to
+              ``u_axil_bridge.reg_address[7]/SCD`` under the false path; the constraint
+              file now bounds it (next table)
+============  =======================================================================
+
+``signoff run signoff/rib_top.toml --only constrained,exceptions,slack,sdc`` with the bound
+(``set_max_delay 17.0 -ignore_clock_latency`` from ``scan_in``, commit 55f184d): constrained 26 of
+26, exceptions 3 of 3, sdc 31 of 31 passed; slack as above (setup -0.19464 ns, 10 of 7,022
+endpoints, TNS -0.9397 ns; hold +0.029941 ns).
+
+Earlier runs on the balance pass's database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --only equiv,rtl`` with the slice scan inputs held at 0 under ``[[inserted]]`` and the
+merged registers under ``[[retimed]]``: equiv 6 of 6 items passed and rtl 6 of 7, the seventh
+being the stale pending row; both rows were then removed.
+
 Three runs of ``signoff run signoff/rib_top.toml`` were made on the flow of commit 55dbe47, each
 with its own ``--out``:
 
@@ -84,7 +123,7 @@ Wire                                   2.40 m
 =====================================  ==========================================
 
 DRC markers on the final GDS: 0, with the kit's deck and its extra rules (density not checked).
-The open items and their figures are the rows of ``signoff/pending``:
+The open items and their figures were then the rows of ``signoff/pending``:
 
 - slack: the crossing and read-mux paths that ``runs/top_route.rst`` (Final database) names.
 - electrical: one store SRAM output at 72.5 fF (64 fF allowed) and one BIST enable buffer with

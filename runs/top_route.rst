@@ -197,11 +197,12 @@ of every group read -0.678 ns; the pass prints its figures from the path search.
 The pass routed 237 nets again (24 cells added): 0 router violations, 1 antenna violation
 repaired to 0; 245,232 fillers, 2,405,327 um of wire and 213,500 vias (37 min, 8 threads).
 
-Final database
---------------
+Balance pass's database
+-----------------------
 
-``build/rib_top/final.odb`` is the both-corner pass's database, extracted by ``flow/extract.tcl``
-and timed by ``make top-final-timing`` (one mode and corner a session, own extraction):
+The both-corner pass's database (``build/rib_top/eco_both.odb`` since the closing pass below; it
+was ``final.odb`` on the flow of 55dbe47), extracted by ``flow/extract.tcl`` and timed by ``make
+top-final-timing`` (one mode and corner a session, own extraction):
 
 =====  ======  ===============================  ===============
 Mode   Corner  Setup (TNS)                      Hold
@@ -217,24 +218,108 @@ bist   fast    +2.601 ns                        +0.050 ns
 The misses left are the first scan step into ``u_axil_bridge.reg_address[7]/SCD`` (-0.69 ns), ten
 ``s_axil_rdata`` bits (-0.23 ns at worst), both across the crossing with hold cells on them, and
 the register read mux and the ``pushed`` event counter inside ``core_clk`` (-0.20 ns at worst).
-What would close them, not done here:
+The closing pass below takes the first two; the read data's single cycle across the crossing
+stays as the RTL has it. Taking ``s_axil_rdata`` one ``axil_clk`` cycle after the acknowledge, or
+registering the read word on the core side a cycle earlier, would give those paths a whole cycle
+and no hold cells; an RTL change after the freeze, whose reason is this record, not made.
 
-- In the func and bist modes the scan enable is held at 0, so no first chain flop samples its
-  scan data input, yet the scan flop's setup and hold checks on ``SCD`` hold regardless. A false
-  path from ``scan_in*`` to the ``SCD`` pins in those modes, with that reason, would leave the
-  path to the shift mode, where it is timed. An SDC change restarts every top stage.
-- The read data crosses from ``core_clk`` to ``axil_clk`` in one cycle, in the window that the
-  divider's offset leaves. Taking ``s_axil_rdata`` one ``axil_clk`` cycle after the acknowledge,
-  or registering the read word on the core side a cycle earlier, would give the path a whole cycle
-  and no hold cells; an RTL change after the freeze, whose reason is this record.
+Closing pass
+------------
+
+The sign-off run on the balance pass's database (``runs/signoff.rst``) and flat timing on it gave
+the pass its targets. Its setup check from ``scan_in`` is false in the func and bist modes
+(``constraints/rib_top_scan_capture.sdc``: with ``scan_en`` at 0 no register reads ``scan_in``,
+which sign-off's ``equiv`` proves; the hold check stays). That file is read by this pass, by
+sign-off's func and bist modes, by ``make top-final-timing`` and by flat timing; it is kept out of
+``constraints/rib_top.*.sdc``, whose checksum every layout stage takes, since the stages before
+this pass ran without it. With it the session read 20 endpoints failing, -0.228 ns at worst.
+
+``flow/top/eco_close.tcl`` (``ECO_CORNER=close``, both corners with their SPEF):
+
+- ``split_loads``: one ``buf_8`` at store SRAMs 2 and 3 takes their four BIST enable pins from the
+  buffer by SRAMs 0 and 1 (sign-off: fanout 10 in the shift mode, 8 allowed).
+- ``buffer_electrical`` as in the balance pass: one buffer at ``A_DOUT[26]`` of SRAM 1 (72.5 fF at
+  sign-off, 64 allowed; its old buffer stood 230 um away).
+- ``slice_clock_earlier``: the slice branch of the top's tree starts with delay cells from the
+  tree stage; its first two (``dlygate4sd3_1`` and ``dlygate4sd1_1``, 0.54 and 0.23 ns at the slow
+  corner) become ``buf_2``.
+- ``move_hold_to_ends``: for each delay cell on a failing setup path a faster cell is tried; the
+  hold misses that it causes are each paid for by a delay cell in front of the missing endpoint, if
+  that endpoint's setup can bear it (sd1 0.081/0.185 ns, sd2 0.128/0.378, sd3 0.24/0.64 at the
+  fast/slow corner, as read on this design), at most two a move. 11 cells were made faster and 11
+  endpoint delay cells added; the session then read every ``s_axil_rdata`` path met.
+- ``trim_hold_cells`` with the pins fetched after each swap: none swapped. (``replace_cell`` gives
+  the instance new pins; the balance pass read the old ones. A probe of its trim on the balance
+  pass's database with fresh pins showed why it swaps none there: at the crossing the short and the
+  long path share their delay cells, so any faster cell breaks hold, e.g. ``hold2598`` as sd1:
+  setup +0.183 ns, hold -0.023 ns.)
+- ``mend_hold`` to 0.03 ns where setup has 0.5 ns: 8 delay cells, with the scan enable free.
+
+21 cells were added and 200 nets routed again: 0 router violations after 12 iterations (43 min,
+8 threads), 0 antenna violations, 245,150 fillers. The run was made in a scratch build folder and
+its database copied in; it stopped with an error after ``write_db``, because ``flow/top/eco.tcl``
+was edited while it ran and OpenROAD reads a script as it goes, so the DEF and netlist were
+written from that database in a session of their own. The checksums of the ECO stages were then
+taken again by hand (``make build/rib_top/checksums/eco.md5`` and ``eco_close.md5``, outputs
+touched): the first three passes' code is unchanged but for the procedures' new optional arguments,
+and those passes were not run again.
+
+Trials of the pass, each from the balance pass's database, stopped before this one:
+
+=====================================================  ============  ===================================
+Trial                                                  Nets routed   Outcome
+=====================================================  ============  ===================================
+Slow-stage buffers with sizing (``buffer_slow_stages   613           sizing also made the crossing's
+2 0.6``), axil_clk leaves split, hold to ends with                   hold cells faster: hold -0.119 ns
+no cap                                                               at ``s_axil_rdata[6]`` in the
+                                                                     session; detailed route at 2,305
+                                                                     violations after 7 iterations,
+                                                                     stopped
+The same, hold cells kept from the sizing              701           detailed route at 2,336 after 6
+                                                                     iterations, stopped
+Without slow stages and leaf splits, hold to ends      478           incremental global route stopped
+with no cap (28 endpoint cells behind ``hold4895``)                  with GRT-0232 (congestion)
+This pass plus slow-stage buffers without sizing       415           detailed route at 1,625 after 7
+                                                                     iterations, stopped
+=====================================================  ============  ===================================
+
+All the changes that stalled the router sit in the spine between the store SRAMs, where the
+bridge, the register file's read mux and the ``axil_clk`` leaves are placed; the cause of the
+stall was not narrowed further (no trial changed one thing alone). The router's violation report
+every few iterations (``detailed_route -drc_report_iter_step``) would show where; the ECO does not
+ask for it.
+
+Final database
+--------------
+
+``build/rib_top/final.odb`` is the closing pass's database, extracted by ``flow/extract.tcl`` and
+timed in one session a mode and corner (the commands of ``make top-final-timing``):
+
+=====  ======  ===============================  ===============
+Mode   Corner  Setup (TNS)                      Hold
+=====  ======  ===============================  ===============
+func   slow    -0.195 ns (-0.935 ns), 9 ends    +0.206 ns
+func   fast    +2.602 ns                        +0.030 ns
+shift  slow    +6.166 ns                        +0.206 ns
+shift  fast    +7.623 ns                        +0.030 ns
+bist   slow    -0.195 ns (-0.935 ns)            +0.206 ns
+bist   fast    +2.602 ns                        +0.030 ns
+=====  ======  ===============================  ===============
+
+The misses left are inside ``core_clk`` or come from ``axil_clk``: the register read mux into
+``u_regs.reg_read_data`` (-0.19 ns; ``a221oi_1`` and ``nand4_1`` stages with 1.0 to 1.3 ns slews
+driving 50 to 70 fF) and the ``pushed`` event counter (-0.18 ns; its ``events_q[1]`` flop drives
+128 fF at a 0.81 ns slew). Buffering those stages is what the trials above could not route.
 
 What went unchecked
 -------------------
 
 - ``repair_timing``'s restructuring moves and ``repair_design`` fail with RSZ-0074 on the routed
   top; the cause inside the tool was not looked into, and the own buffering steps stand in.
-- The buffers of ``buffer_slow_stages`` and ``buffer_electrical`` sit at their driver's pin; the
-  session judges the nets that they split only by estimates, and the extraction afterwards by
-  what was routed.
+- The buffers of ``buffer_slow_stages`` and ``buffer_electrical`` sit at their driver's pin. A
+  session that has read SPEF keeps the whole net's parasitics on the driver's side of a split net,
+  so it does not see what a buffer gains (the closing trials still read -0.20 to -0.35 ns at
+  ``reg_read_data`` after buffering it); only the extraction afterwards judges them, and no trial
+  with slow-stage buffers was routed to the end.
 - The port-gap crowding at the east slices' inner ends, which cost most of the routing time, is
   not addressed.
