@@ -56,14 +56,22 @@ Closing pass's database
 
 ``signoff run signoff/rib_top.toml --record -j 10`` on ``build/rib_top/final.odb`` after the
 closing ECO pass (flow of commit 95f8a3b, configuration and pending list of that time, with the
-scan inputs' setup check false in the func and bist modes). Its checks but DRC ended:
+scan inputs' setup check false in the func and bist modes) ended ``SIGNOFF FAIL rib_top (not
+signed off): 26 passed; failed: electrical, constrained; open: slack, clocks``:
 
 ============  =======================================================================
 Check         Outcome
 ============  =======================================================================
 passed        lock, design, size, structure, placement, equiv, antenna, crossings,
               bench, grid, parasitics, corners, coverage, macros, gatesim, power,
-              routing, ir, rtl, mutants, lvs
+              routing, ir, rtl, mutants, lvs, drc (the kit's deck and the extra rules,
+              0 markers, 116 min), levels, goals
+record        18 figures written to ``runs/signoff.csv``: cell area 443,510 um2, wire
+              2.411 m, power 263.8 mW, setup -0.19464 ns, hold +0.029941 ns, 30,953 timed
+              endpoints. Its exception figures (17 exceptions, 412 excepted endpoints,
+              largest bound 8.5 ns) are those of the false path; with the bound the
+              ``--only`` run below read 424 and 25.5 ns, so the next full run's record
+              check will differ there until it is recorded again
 slack         open: setup -0.195 ns at the slow corner in func and bist, 10 endpoints
               (``u_axil_bridge.reg_address[5]`` to ``u_regs.reg_read_data[21]`` at
               worst); hold +0.030 ns

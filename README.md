@@ -13,7 +13,7 @@ register block, memory BIST and a JTAG TAP.
 
 The design is **not signed off**. The slice is routed, streamed to GDS and signed off (SIGNOFF PASS).
 The top is routed, repaired by its timing ECO in four passes, streamed to GDS with its views, and
-its sign-off is open: LVS and the RTL and netlist comparisons pass, but setup misses by 0.195 ns at
+its sign-off is open: DRC, LVS and the RTL and netlist comparisons pass, but setup misses by 0.195 ns at
 the slow corner (10 endpoints), 311 ports meet logic with no buffer, ten `axil_clk` pins have slow
 clock edges, and flat timing fails on its insertion limit by 0.024 ns and on hold at the inputs. Every open item is in `signoff/pending` and below. RTL freeze is
 declared at commit 3300137 (`doc/spec.rst`, section RTL freeze).
@@ -26,7 +26,7 @@ Figures come from the runs named in the last column, on the commit named below t
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | slice: **SIGNOFF PASS** (28 checks, DRC and LVS clean). Top: not signed off (LVS, equiv, rtl, gatesim and IR pass; slack, electrical port buffers and clock slew open; DRC: see `runs/signoff.rst`) | `runs/signoff.rst`, `runs/top_route.rst` |
+| sign-off | SIGNOFF PASS at every level | slice: **SIGNOFF PASS** (28 checks, DRC and LVS clean). Top: not signed off (DRC with the extra rules, LVS, equiv, rtl, gatesim and IR pass; slack, electrical port buffers and clock slew open) | `runs/signoff.rst`, `runs/top_route.rst` |
 | core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 8.5106 ns, slack >= 0 | slice +0.258 ns (sign-off, routed, every mode); top -0.195 ns in func and bist (sign-off, 10 endpoints: the register read mux into `u_regs.reg_read_data` and the `pushed` event counter), -1.516 ns routed before its ECO | `runs/signoff.rst`, `runs/top_cts.rst`, `runs/top_route.rst` |
 | hold, fast corner, 50 ps uncertainty | slack >= 0 | slice +0.056 ns (sign-off); top +0.030 ns (sign-off, every mode and corner) | `runs/signoff.rst`, `runs/top_route.rst` |
 | throughput, reference workload | >= 3,380 returns per 1,000 cycles | 3,526, on the RTL and on the slice's final netlist | bench `+test=workload` |
@@ -43,8 +43,9 @@ Figures come from the runs named in the last column, on the commit named below t
 
 The slice figures come from the runs on commit 0512dd3; the top's final figures (closing ECO pass,
 sign-off, flat timing, scan shift, channels, IR at the virus power) from the runs on the flow of
-commit 95f8a3b with the constraints of the commit that records them (`runs/top_route.rst`,
-`runs/signoff.rst`); bench, coverage and mutant figures from CI, on
+commit 95f8a3b (the full sign-off run with the scan inputs' false path, the timing checks again
+with the bound of commit 55f184d; `runs/top_route.rst`, `runs/signoff.rst`); bench, coverage and
+mutant figures from CI, on
 RTL unchanged since commit 3300137.
 
 ## State of the work
