@@ -123,7 +123,8 @@ $(eval $(call top_stage,route,$(TOP_BUILD)/grt.odb,flow/top/corners.tcl flow/kit
 # on its own corner's SPEF. A last pass with both corners loaded buffers the nets over their slew
 # or capacitance limits and balances the hold cells against setup. A closing pass, with the scan-input
 # exception of the functional and BIST modes loaded, takes the sign-off run's last electrical and
-# clock-slew misses and the setup misses left.
+# clock-slew misses and the setup misses left; a finishing pass buffers the ports, splits the far
+# clock pins from their leaves and speeds up the last slow stages, with every cell in free sites.
 TOP_EXTRACT = EXTRACT_DB=$(TOP_BUILD)/$(1).odb EXTRACT_SPEF=$(TOP_BUILD)/$(1).spef \
   $(TOP_OPENROAD) flow/extract.tcl > $(TOP_BUILD)/extract_$(1).log 2>&1 || (tail -20 $(TOP_BUILD)/extract_$(1).log; false)
 
@@ -147,9 +148,18 @@ $(TOP_SUMS)/eco_close.md5: $(TOP_BUILD)/eco_both.odb flow/top/eco.tcl flow/top/e
     flow/extract.tcl flow/kit_rc.tcl $(TOP_SDC) constraints/rib_top_scan_capture.sdc $(TOP_VIEWS)
 	$(update_checksums)
 
-$(TOP_BUILD)/final.odb: $(TOP_SUMS)/eco_close.md5
-	ECO_CORNER=close ECO_INPUT=eco_both ECO_OUTPUT=final $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco_close.log 2>&1 \
+$(TOP_BUILD)/eco_close.odb: $(TOP_SUMS)/eco_close.md5
+	ECO_CORNER=close ECO_INPUT=eco_both ECO_OUTPUT=eco_close $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco_close.log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/eco_close.log; false)
+	$(call TOP_EXTRACT,eco_close)
+
+$(TOP_SUMS)/eco_finish.md5: $(TOP_BUILD)/eco_close.odb flow/top/eco.tcl flow/top/eco_finish.tcl flow/top/slices.tcl \
+    flow/top/corners.tcl flow/extract.tcl flow/kit_rc.tcl $(TOP_SDC) constraints/rib_top_scan_capture.sdc $(TOP_VIEWS)
+	$(update_checksums)
+
+$(TOP_BUILD)/final.odb: $(TOP_SUMS)/eco_finish.md5
+	ECO_CORNER=finish ECO_INPUT=eco_close ECO_OUTPUT=final $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco_finish.log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/eco_finish.log; false)
 	$(call TOP_EXTRACT,final)
 
 # GDS

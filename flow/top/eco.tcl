@@ -4,7 +4,9 @@
 # the nets over their slew or capacitance limits, gives the reset synchronizers the hold delay of
 # the shift mode, and takes back the delay cells that the hold pass overdid; and a closing pass
 # (ECO_CORNER=close) on the sign-off run's findings: the functional scan-input exception, the last
-# electrical and clock-slew misses, the slow stages that remained, and the delay cells again.
+# electrical and clock-slew misses, the slow stages that remained, and the delay cells again; and a
+# finishing pass (ECO_CORNER=finish) on the next sign-off run's: port buffers, the far clock pins
+# and the last slow stages, each cell put into free sites (flow/top/eco_finish.tcl).
 set corner $::env(ECO_CORNER)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -14,7 +16,7 @@ set build $::env(TOP_BUILD)
 set corner_files(slow) [list sg13g2_stdcell_slow_1p08V_125C ${store_sram}_slow_1p08V_125C rib_slice_slow]
 set corner_files(fast) [list sg13g2_stdcell_fast_1p32V_m40C ${store_sram}_fast_1p32V_m55C rib_slice_fast]
 
-if {$corner eq "both" || $corner eq "close"} {
+if {$corner in {both close finish}} {
   # BALANCE AND CLOSING PASSES
   # Both corners, each with its own SPEF, so that a delay cell is judged for setup at the slow
   # corner and for hold at the fast one at once. The clocks of the top come from its ports, and
@@ -23,8 +25,8 @@ if {$corner eq "both" || $corner eq "close"} {
   source flow/top/corners.tcl
   read_spef -corner slow $build/${top_stage}_slow.spef
   read_spef -corner fast $build/${top_stage}_fast.spef
-  if {$corner eq "close"} {
-    # The functional and BIST modes' false setup path from scan_in (its file gives the proof).
+  if {$corner in {close finish}} {
+    # The functional and BIST modes' bound from scan_in (its file gives the proof).
     read_sdc constraints/rib_top_scan_capture.sdc
   }
 } else {
@@ -300,10 +302,9 @@ if {$corner eq "slow"} {
   repair_timing -hold -hold_margin 0.05
   mend_hold 8
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$corner eq "close"} {
-  # flow/top/eco_close.tcl holds the closing pass, so that its changes leave the checksum
-  # of the first three passes alone.
-  source flow/top/eco_close.tcl
+} elseif {$corner in {close finish}} {
+  # flow/top/eco_close.tcl and flow/top/eco_finish.tcl hold the last two passes.
+  source flow/top/eco_$corner.tcl
 } else {
   buffer_electrical $build/eco_both_electrical.rpt
   delay_reset_synchronizers

@@ -1,0 +1,287 @@
+# FINISHING PASS OF THE ROUTED TOP'S ECO (ECO_CORNER=finish)
+# Sourced by flow/top/eco.tcl after it has loaded the closing pass's database with both corners,
+# their SPEF and the scan-input bound of the functional and BIST modes, and before it legalizes
+# and routes again what this pass changed. It works on what the sign-off run on the closing pass's
+# database left open (runs/signoff.rst): ports with no buffer, slow clock edges at the far pins of
+# a few leaf nets, and the setup misses of the register read mux and the pushed event counter.
+
+# FREE SITES
+# The closing pass's trials let the legalizer make room for new cells in the spine's channels:
+# it moved their neighbours, 400 to 700 nets were routed again there, and the router stalled
+# (runs/top_route.rst, Closing pass). Here every new or changed cell is put into free sites of a
+# row near where it was asked for, so the legalizer moves no other cell and only the nets of the
+# changed cells are routed again. The rows are those of the floorplan (cut around the macros), so
+# a free site is a legal one.
+proc free_sites_init {unchanged} {
+  global free_rows free_used free_ys
+  set block [ord::get_db_block]
+  array unset free_rows
+  array unset free_used
+  set index 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend free_rows([$box yMin]) [list $index [$box xMin] [$box xMax] [[$row getSite] getWidth] \
+      [expr {[$box yMax] - [$box yMin]}] [$row getOrient]]
+    set free_used($index) {}
+    incr index
+  }
+  set free_ys [lsort -integer [array names free_rows]]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $unchanged [$inst getName]]} continue
+    free_occupy [$inst getBBox]
+    incr count
+  }
+  puts "free sites: [llength $free_ys] row heights, $count cells in place"
+}
+
+proc free_occupy {box} {
+  global free_rows free_used free_ys
+  foreach y $free_ys {
+    if {$y >= [$box yMax]} break
+    foreach row $free_rows($y) {
+      lassign $row index x0 x1 site height orient
+      if {$y + $height <= [$box yMin] || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+      lappend free_used($index) [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+# The free stretch nearest to (x, y), in dbu, for a cell of the given width: returns
+# {x y orient} of its lower left corner, or {} if none lies within reach.
+proc free_find {x y width reach} {
+  global free_rows free_used free_ys
+  set best {}
+  set best_distance [expr {2 * $reach + 1}]
+  foreach row_y $free_ys {
+    if {$row_y < $y - $reach} continue
+    if {$row_y > $y + $reach} break
+    foreach row $free_rows($row_y) {
+      lassign $row index x0 x1 site height orient
+      if {$x1 < $x - $reach || $x0 > $x + $reach} continue
+      set used [lsort -integer -index 0 [lmap span $free_used($index) {
+        if {[lindex $span 1] < $x - $reach - $width || [lindex $span 0] > $x + $reach + $width} continue
+        set span
+      }]]
+      set start $x0
+      foreach span [concat $used [list [list $x1 $x1]]] {
+        lassign $span a b
+        if {$a - $start >= $width} {
+          # The stretch from start to a is free: the site nearest to x within it.
+          set want [expr {$x - $width / 2}]
+          set cx [expr {$want < $start ? $start : ($want > $a - $width ? $a - $width : $want)}]
+          set cx [expr {$x0 + (($cx - $x0 + $site - 1) / $site) * $site}]
+          if {$cx + $width > $a} { set cx [expr {$cx - $site}] }
+          if {$cx >= $start} {
+            set distance [expr {abs($cx + $width / 2 - $x) + abs($row_y + $height / 2 - $y)}]
+            if {$distance < $best_distance} {
+              set best_distance $distance
+              set best [list $cx $row_y $orient]
+            }
+          }
+        }
+        if {$b > $start} { set start $b }
+      }
+    }
+  }
+  return $best
+}
+
+# Puts the instance into the free stretch nearest to the point, in microns, and marks it used.
+proc free_place {inst x y} {
+  set width [[$inst getMaster] getWidth]
+  set spot [free_find [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] $width [ord::microns_to_dbu 80]]
+  if {$spot eq ""} {
+    error "free sites: no room within 80 um of ($x, $y) for [$inst getName]"
+  }
+  lassign $spot cx cy orient
+  $inst setOrient $orient
+  $inst setLocation $cx $cy
+  $inst setPlacementStatus PLACED
+  free_occupy [$inst getBBox]
+}
+
+# Every cell that the pass added, resized or moved goes into free sites nearest its present
+# place, in the order of the database.
+proc settle_changed_cells {before} {
+  set block [ord::get_db_block]
+  set unchanged [dict create]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      dict set unchanged $name 1
+    } elseif {[[$inst getMaster] isCore]} {
+      lappend changed $inst
+    }
+  }
+  free_sites_init $unchanged
+  foreach inst $changed {
+    set box [$inst getBBox]
+    free_place $inst [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  puts "settled in free sites: [llength $changed] cells"
+}
+
+proc location_of {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] valid x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# PORT BUFFERS
+# Sign-off counted 311 ports that meet logic with no buffer between (electrical port_buffers).
+# Every input and output port but the clocks gets an sg13g2_buf_4, the cell that the SDC's
+# driving cell names. A trial of the closing pass with the same buffers routed clean.
+
+# CLOCK PIN SLEW
+# The closing pass's sign-off run read 210 ps (150 allowed) at the typical corner on ten register
+# clock pins. Their leaf buffers of axil_clk sit in the spine's south end and reach pins up to
+# 900 um north; at the slow corner those pins read 0.21 to 0.27 ns. The same probe read the store
+# SRAMs' clock pins at 0.23 to 0.52 ns, their leaves standing up to 700 um east in the hub.
+# For each leaf net with a sink pin over the slew limit at the slow corner, the far group (the
+# sinks nearer the farthest sink than the leaf buffer) gets one sg13g2_buf_8 at its middle. Where
+# the far group is every sink of the leaf, the buffer would only add a stage in front of them all:
+# in a trial of this pass it did so for store SRAMs 1 and 3, whose clocks came later and missed
+# hold at their B_DIN pins by up to 0.14 ns at the fast corner, so such a leaf is left. The slice
+# clock pins have their own drivers from the tree stage and are left alone.
+proc split_far_clock_sinks {slew_limit} {
+  set nets {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+    if {[string match u_slice* [get_full_name $pin]]} continue
+    if {[get_property $pin slew_max] > $slew_limit} {
+      set net [get_full_name [get_nets -of_objects $pin]]
+      if {[lsearch -exact $nets $net] < 0} { lappend nets $net }
+    }
+  }
+  set count 0
+  foreach name [lsort $nets] {
+    set net [get_nets $name]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    lassign [location_of $driver] dx dy
+    set sinks {}
+    set far_distance -1.0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [location_of $pin] x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      lappend sinks [list $pin $x $y $distance]
+      if {$distance > $far_distance} {
+        set far_distance $distance
+        set fx $x
+        set fy $y
+      }
+    }
+    set group {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $sinks {
+      lassign $sink pin x y distance
+      if {abs($x - $fx) + abs($y - $fy) < $distance} {
+        lappend group $pin
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    set size [llength $group]
+    if {$size == [llength $sinks]} {
+      puts [format "clock far group: %s, all %d sinks %.0f um and less from the leaf, left" $name $size $far_distance]
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $group \
+      -location [list [expr {$sum_x / $size}] [expr {$sum_y / $size}]] \
+      -buffer_name clock_far_$count -net_name clock_far_net_$count
+    puts [format "clock far group: %s, %d of %d sinks, %.0f um from the leaf, to clock_far_%d" \
+      $name $size [llength $sinks] $far_distance $count]
+    incr count
+  }
+  puts "clock far groups: $count"
+}
+
+# SLOW STAGES, WITHOUT MAKING ROOM
+# The setup misses left are the register read mux into u_regs.reg_read_data and the pushed event
+# counter: one-drive gates (a221oi_1, a22oi_1, nand4_1, o21ai_1, xnor2_1, of which the kit has no
+# stronger cell) and a flop drive 300 to 400 um of wire in the spine, 0.9 to 2.1 ns a stage at the
+# slow corner; several of them drive wire buffers that stand in another channel. Each stage on a
+# path with less than the margin that takes more than min_delay is taken in the first way that
+# applies: a cell with a stronger one of its kind (up to drive 8) is swapped for it; a cell whose
+# one load is a buffer gets that buffer moved next to it; any other gets an sg13g2_buf_4 next to
+# it that takes all its loads. Delay cells (the hold cells) and clock cells are left alone.
+# A session that has read SPEF keeps the whole net's parasitics on the driver's side of a split
+# net, so this session reads an added buffer as pure delay (up to 0.45 ns each in a dry run of the
+# pass) and a moved one as no change; their gain shows only after extraction.
+proc stronger_cell {master} {
+  if {![regexp {^(.*)_([0-9]+)$} $master all family drive]} { return "" }
+  set best ""
+  foreach size {2 4 8} {
+    if {$size > $drive && [[ord::get_db] findMaster ${family}_$size] ne "NULL"} {
+      set best ${family}_$size
+    }
+  }
+  return $best
+}
+
+proc speed_up_stages {margin min_delay} {
+  set stages [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port] && $previous ne ""} {
+        set delay [expr {$arrival - $previous}]
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {$delay > $min_delay && ![string match sg13g2_dlygate* $master] && ![string match clk* [get_full_name $cell]]} {
+          dict set stages [get_full_name $pin] $delay
+        }
+      }
+      set previous $arrival
+    }
+  }
+  set sized 0
+  set moved 0
+  set added 0
+  dict for {name delay} $stages {
+    set pin [get_pins $name]
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    set net [get_nets -of_objects $pin]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    lassign [location_of $pin] x y
+    set load_cell [get_cells -of_objects [lindex $loads 0]]
+    set stronger [stronger_cell $master]
+    if {$stronger ne ""} {
+      replace_cell $cell $stronger
+      puts [format "slow stage: %s (%.3f ns), %s to %s" $name $delay $master $stronger]
+      incr sized
+    } elseif {[llength $loads] == 1 && [string match sg13g2_buf_* [get_property $load_cell ref_name]]} {
+      set inst [sta::sta_to_db_inst $load_cell]
+      $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      puts [format "slow stage: %s (%.3f ns), its buffer %s moved to it" $name $delay [get_full_name $load_cell]]
+      incr moved
+    } else {
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list $x $y] \
+        -buffer_name speed_$added -net_name speed_net_$added
+      puts [format "slow stage: %s (%.3f ns), %d loads to speed_%d" $name $delay [llength $loads] $added]
+      incr added
+    }
+  }
+  puts "slow stages: $sized cells made stronger, $moved buffers moved, $added added"
+}
+
+# THE PASS
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+split_far_clock_sinks 0.19
+speed_up_stages 0.05 0.6
+# Hold to a margin of 0.03 ns where setup has 0.5 ns to spare, with the scan enable free, as in
+# the closing pass.
+unset_case_analysis [get_ports scan_en]
+mend_hold 4 0.03 0.5
+set_case_analysis 0 [get_ports scan_en]
+settle_changed_cells $before
+foreach delay {max min} {
+  set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+  puts "worst $delay path after the pass: [get_full_name [get_property $path endpoint]] [get_property $path slack]"
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_finish_electrical_after.rpt
