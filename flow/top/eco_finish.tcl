@@ -140,15 +140,23 @@ proc location_of {pin} {
 # clock pins. Their leaf buffers of axil_clk sit in the spine's south end and reach pins up to
 # 900 um north; at the slow corner those pins read 0.21 to 0.27 ns. The same probe read the store
 # SRAMs' clock pins at 0.23 to 0.52 ns, their leaves standing up to 700 um east in the hub.
-# For each leaf net with a sink pin over the slew limit at the slow corner, the far group (the
-# sinks nearer the farthest sink than the leaf buffer) gets one sg13g2_buf_8 at its middle. Where
-# the far group is every sink of the leaf, the buffer would only add a stage in front of them all:
-# in a trial of this pass it did so for store SRAMs 1 and 3, whose clocks came later and missed
-# hold at their B_DIN pins by up to 0.14 ns at the fast corner, so such a leaf is left. The slice
-# clock pins have their own drivers from the tree stage and are left alone.
+# For each axil_clk leaf net with a sink pin over the slew limit at the slow corner, the far group
+# (the sinks nearer the farthest sink than the leaf buffer) gets one sg13g2_buf_8 at its middle, a
+# stage more for the far pins. Where the far group is every sink of the leaf, a buffer would only
+# add a stage in front of them all: in a trial of this pass it did so for store SRAMs 1 and 3,
+# whose clocks came later and missed hold at their B_DIN pins by up to 0.14 ns at the fast
+# corner, so such a leaf is left. The slice clock pins have their own drivers from the tree stage.
+# The core_clk leaves are left too. Every core_clk sink is held to 5.1 ns of insertion through both
+# levels, and store SRAM 2's clock pins already read 5.097 ns; each trial that split its leaf
+# (clkbuf_leaf_407_clk, which also drives u_back.u_store.capture[6], one of the ten slow pins)
+# broke that or more (runs/top_route.rst, Finishing pass):
+# - a buffer at the far group's middle: SRAM 2 at 5.465 ns, spread 0.902 ns (at most 0.7);
+# - a copy of the leaf beside it for the far group: rerouted, the SRAM's clock pins read 0.561 ns
+#   of slew at the fast corner (the SRAM allows 0.38) and A_ADDR[2] missed hold by 0.07 ns;
+# - a copy of the leaf for the near group: SRAM 2 at 5.161 ns, hold -0.032 ns.
 proc split_far_clock_sinks {slew_limit} {
   set nets {}
-  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+  foreach pin [get_pins -of_objects [all_registers -clock axil_clk -edge_triggered] -filter "is_clock"] {
     if {[string match u_slice* [get_full_name $pin]]} continue
     if {[get_property $pin slew_max] > $slew_limit} {
       set net [get_full_name [get_nets -of_objects $pin]]
