@@ -506,7 +506,7 @@ Every frame is compared beat by beat, and every counter at each checkpoint. The 
      - passes
    * - BIST and TAP on the final netlist
      - the bench on the final netlist (``signoff`` gatesim)
-     - passes on the final netlists of both levels (top sign-off run on the closing ECO pass's database)
+     - passes on the final netlists of both levels (top sign-off run on the finishing ECO pass's database)
 
 .. list-table:: Checks outside the bench
    :header-rows: 1
@@ -523,13 +523,13 @@ Every frame is compared beat by beat, and every counter at each checkpoint. The 
      - passes on the RTL, idle inputs only
    * - Timing through both levels
      - flat timing run (``make flat-timing``)
-     - fails on the final netlists: func and bist slow setup -0.195 ns (the top's own paths), hold -0.050 ns at the fast corner from ``in_data`` to the ingress registers
+     - fails on the final netlists: hold -0.021 ns at the fast corner from ``in_data`` and scan inputs to their first registers, removal -0.01 ns at ``u_axil_bridge.reg_write_data[7]`` in the shift mode; setup passes in every mode
    * - Insertion delay of 4.4 to 5.1 ns at the port registers
      - flat timing run, clock part
-     - port registers from 4.848 ns pass; all registers 4.570 to 5.124 ns fail by 0.024 ns at top registers of ``u_front``; the spread of 0.554 ns passes
+     - port registers from 4.846 ns pass; all registers 4.560 to 5.120 ns fail by 0.020 ns at top registers of ``u_front`` and by 0.005 ns at store SRAM 2; the spread of 0.559 ns passes
    * - Static IR drop at 1.25 times the virus power
      - IR run at the scaled power (``make slice-ir-virus top-ir-virus``)
-     - passes on the final databases: top 0.865% VDD, 0.637% VSS; stacked 0.845% and 0.682%
+     - passes on the final databases: top 0.897% VDD, 0.692% VSS; stacked 0.848% and 0.684%
    * - Timing, layout, IR, DRC and LVS of each level
      - ``signoff`` run of each level
      - the slice passes; the top is open (``runs/signoff.rst``)

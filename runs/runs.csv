@@ -30,3 +30,4 @@ top_route_extracted,rib_top,route,-1.516,-301.0,,0,0,,,dc4f094
 top_eco_first_final,rib_top,eco,-0.897,-11.504,-0.251,,0,,,55dbe47
 top_eco_both_corners,rib_top,eco,-0.693,-2.93,0.050,,0,443220,24874,55dbe47
 top_eco_close,rib_top,eco,-0.195,-0.940,0.030,,0,443510,24895,95f8a3b
+top_eco_finish,rib_top,eco,0.026,0.000,0.030,,0,448707,25248,46f0714

@@ -21,16 +21,16 @@ rib_top,bench_list_update_pct,100
 rib_top,bench_returns_per_kcycle,3526
 rib_top,bench_virus_end_ns,26530
 rib_top,bench_virus_start_ns,11706
-rib_top,cell_area_um2,443510
+rib_top,cell_area_um2,448707
 rib_top,core_area_um2,8.10046e+06
 rib_top,die_area_um2,8.41227e+06
-rib_top,excepted_endpoints,412
+rib_top,excepted_endpoints,424
 rib_top,exceptions,17
-rib_top,hold_slack_ns,0.029941
-rib_top,max_delays_ns,8.5
+rib_top,hold_slack_ns,0.029602
+rib_top,max_delays_ns,25.5
 rib_top,period_ns,8.5106
-rib_top,power_mw,263.799
-rib_top,setup_slack_ns,-0.194637
+rib_top,power_mw,264.305
+rib_top,setup_slack_ns,0.02558
 rib_top,synth_cells,17957
-rib_top,timed_endpoints,30953
-rib_top,wire_length_um,2.41135e+06
+rib_top,timed_endpoints,30981
+rib_top,wire_length_um,2.41992e+06

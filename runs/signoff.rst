@@ -51,6 +51,49 @@ Run's failure                                           Cause and fix
 Top
 ---
 
+Finishing pass's database
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rib_top.toml --record -j 8`` on ``build/rib_top/final.odb`` after the
+finishing ECO pass (flow of commit 46f0714; the pending list had only the flat-timing row when the
+run started) ended ``SIGNOFF FAIL rib_top (not signed off): 28 passed; failed: clocks,
+electrical``:
+
+============  =======================================================================
+Check         Outcome
+============  =======================================================================
+passed        lock, design, size, structure, crossings, grid, equiv, bench, antenna,
+              parasitics, slack, corners, macros, gatesim, constrained, exceptions,
+              sdc, power, coverage, routing, ir, rtl, lvs, mutants, placement, drc
+              (the kit's deck and the extra rules, 862 rules, 0 markers, 93 min; the
+              slice and the SRAM as black boxes, density not checked), levels, goals
+slack         passed: setup +0.02558 ns (func and bist, slow corner), hold +0.029602 ns
+              (fast corner, every mode); 30,981 timed endpoints
+electrical    failed: ``slew/*/fast_1p32V_m40C``, 4 pins over: store SRAM 2's clock
+              pins at 0.3824 ns (at most 0.38, the SRAM's limit), in every mode;
+              ``port_buffers`` passed
+clocks        failed: ``slew/*/typ_1p20V_25C``, 167.04 ps (at most 150) at
+              ``u_back.u_store.capture[6]``, 1 of 3,180 pins, in every mode
+record        18 figures written to ``runs/signoff.csv`` (not compared): cell area
+              448,707 um2, wire 2.420 m, power 264.3 mW, setup +0.02558 ns, hold
+              +0.029602 ns, 17 exceptions, 424 excepted endpoints, largest bound
+              25.5 ns
+============  =======================================================================
+
+Figures of the run: 25,248 placed cells (16,142 logic cells), static IR drop at the workload
+8.42 mV (0.70%) against 1.0%, clock latency 5.60 ns, clock skew 0.36 ns, port skew 0.26 ns.
+
+The two failing items are the same leaf of the top's clock tree (``runs/top_route.rst``,
+Finishing pass): SRAM 2's clock pins were at 0.3664 ns at the fast corner on the closing pass's
+database, and routes of the finishing pass beside the leaf's net raised its capacitance from
+0.311 to 0.322 pF. Both have rows in ``signoff/pending`` since this run;
+``signoff run signoff/rib_top.toml --only electrical,clocks`` with those rows (its own ``--out``)
+ended ``SIGNOFF PARTIAL``, both checks OPEN on those items alone.
+
+A run of the same checks but DRC on a trial of the pass that split SRAM 2's leaf (its far pins on
+a buffer of their own) passed every check it finished, clocks and electrical among them; DRC was
+stopped unfinished when flat timing showed that trial's SRAM 2 clock pins at 5.465 ns.
+
 Closing pass's database
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -152,3 +195,23 @@ Failures of the first full run that this commit's flow and files address: the be
 ``in_ready`` at the first clk edge from a random start (gatesim, all eleven tests from one seed),
 the constant response bits and unread write-data bits were not listed (structure), the shift
 mode's reset synchronizer hold and the electrical violations (both-corner ECO pass).
+
+Clean checkout
+--------------
+
+``make signoff`` was started in a fresh clone of commit 1af73fa with an empty build folder, one
+session (8 threads at detailed routing, 4 elsewhere). It built the slice from synthesis to GDS
+and its three Liberty views in 13 minutes, then the top's synthesis, floorplan, placement, clock
+tree and global route (with antenna repair) in 19 minutes; the top's detailed route, which ran
+beside the ECO trials and sign-off runs of this record, was at 11 router violations after 4 hours
+when this record was written. The run goes on from the top's ECO on the newest commit: a
+watcher stops it once the route is written, updates the clone and starts ``make signoff`` again,
+so that the stages before the ECO are taken by their checksums and the ECO passes, GDS, views,
+both sign-off runs and the own checks run on the newest flow. Its outcome is not part of this
+record.
+
+The clone's slice netlist is not the same as the working build's (191,682 against 191,771 lines
+naming a cell); the working build's slice dates from the flow of commit 13c5611, and the cause of
+the difference was not looked into. The clone's slice sign-off had not run when this record was
+written.
+

@@ -289,11 +289,12 @@ stall was not narrowed further (no trial changed one thing alone). The router's 
 every few iterations (``detailed_route -drc_report_iter_step``) would show where; the ECO does not
 ask for it.
 
-Final database
---------------
+Closing pass's database
+-----------------------
 
-``build/rib_top/final.odb`` is the closing pass's database, extracted by ``flow/extract.tcl`` and
-timed in one session a mode and corner (the commands of ``make top-final-timing``):
+``build/rib_top/eco_close.odb`` (``final.odb`` on the flow of 95f8a3b) is the closing pass's
+database, extracted by ``flow/extract.tcl`` and timed in one session a mode and corner (the
+commands of ``make top-final-timing``):
 
 =====  ======  ===============================  ===============
 Mode   Corner  Setup (TNS)                      Hold
@@ -311,6 +312,122 @@ The misses left are inside ``core_clk`` or come from ``axil_clk``: the register 
 driving 50 to 70 fF) and the ``pushed`` event counter (-0.18 ns; its ``events_q[1]`` flop drives
 128 fF at a 0.81 ns slew). Buffering those stages is what the trials above could not route.
 
+Finishing pass
+--------------
+
+The sign-off run on the closing pass's database (``runs/signoff.rst``) left three items: 311 ports
+with no buffer (``electrical``), 210 ps clock pin slew at ten register clock pins at the typical
+corner (``clocks``) and the setup misses above (``slack``). Probes on that database (both corners
+with their SPEF, one session) read:
+
+- The ten slow clock pins: ``u_axil_bridge.reg_write_data`` flops at y 739 to 1,015 um in the
+  spine's middle channel, on three ``axil_clk`` leaves (``clkbuf_4_6``, ``4_7``, ``4_10``) that
+  stand at y 340 to 427 um, about 600 um south; and ``u_back.u_store.capture[6]`` on
+  ``clkbuf_leaf_407_clk``. The same probe read the store SRAMs' clock pins at 0.23 to 0.52 ns at
+  the slow corner (sign-off's electrical check: 0.437 ns at the typical corner against the SRAM's
+  0.476 ns limit, passing), their leaves standing up to 1,100 um away in the hub and the east arm.
+- The read mux: the slow stages are one-drive gates with no stronger cell in the kit
+  (``a221oi_1``, ``nand4_1``, ``o21ai_1``) that drive 170 to 400 um from one channel of the
+  spine to another, 0.85 to 2.07 ns a stage; two of them drive wire buffers that stand in another
+  channel (``wire4152`` 330 um from its driver, ``wire4143`` 470 um). The counter's: an
+  ``xnor2_1`` and a ``nand4_1`` driving 130 to 220 um, 0.87 ns each.
+
+``flow/top/eco_finish.tcl`` (``ECO_CORNER=finish``, both corners with their SPEF, from the closing
+pass's database):
+
+- ``buffer_ports``: 200 input and 131 output ports get an ``sg13g2_buf_4``, the SDC's driving cell.
+- ``split_far_clock_sinks 0.19``: on each ``axil_clk`` leaf net with a sink pin over 0.19 ns at
+  the slow corner (about 150 ps at the typical one, as read on these pins), the sinks nearer the
+  farthest sink than the leaf go to one ``sg13g2_buf_8`` at their middle: the three leaves, 3 of 4
+  or 5 sinks each. The ``core_clk`` leaves are left whole (trials below).
+- ``speed_up_stages 0.05 0.6``: every stage over 0.6 ns on a path under 0.05 ns of slack: 9
+  cells made stronger (buffers to ``buf_8``, an ``inv_2`` to ``inv_8``, three ``nor2_1`` to
+  ``nor2_2``), 10 wire buffers moved next to their drivers, 8 ``buf_4`` added after the gates
+  that have no stronger cell.
+- ``mend_hold 4 0.03 0.5`` as in the closing pass: 1 delay cell.
+- ``settle_changed_cells``: each of the new, resized or moved cells goes into the free row sites
+  nearest its target (within 80 um), so that the legalizer moves nothing. The closing pass's trials
+  had let the legalizer make room in the spine's channels, and their router stalled.
+
+In the session the pass read setup -0.393 ns afterwards, since a session that has read SPEF keeps
+a split net's whole parasitics on the driver's side and reads each added buffer as delay alone
+(a dry run with ``buf_4`` added after buffers instead of upsizing them read -0.858 ns); the
+extraction afterwards judges it.
+
+Trials of the pass, each from the closing pass's database in a scratch build folder, routed,
+extracted by ``flow/extract.tcl`` and timed one mode and corner a session; flat timing with
+``make flat-timing-*`` pointed at the trial's netlist and SPEF:
+
+====================================================  ==================================================
+Far clock groups                                      Outcome
+====================================================  ==================================================
+Every leaf over the limit split with a buffer at      routed clean; setup +0.033 ns; hold -0.139 ns at
+the far group's middle, SRAMs 1 and 3 too (their      the fast corner (TNS -1.816 ns) at SRAM 3's and 1's
+leaves' sinks all far)                                ``B_DIN`` pins, whose clocks came a stage later;
+                                                      sign-off ``--only electrical,clocks``: both passed
+The same, leaves with every sink far left             routed clean; setup +0.020 ns, hold +0.022 ns;
+                                                      sign-off on it passed every check it finished
+                                                      (DRC stopped unfinished for the next trials); flat
+                                                      timing: SRAM 2's clock pins at 5.465 ns (5.097
+                                                      before), spread 0.902 ns (0.7 allowed), hold
+                                                      -0.047 ns
+``core_clk`` leaves: a copy of the leaf buffer        routed clean; hold -0.070 ns at SRAM 2's
+beside it takes the far group                         ``A_ADDR[2]``: the rerouted net to the SRAM has
+                                                      1,800 ohm (1,246 before) and 0.561 ns of slew at
+                                                      the fast corner, over the SRAM's 0.38 ns
+``core_clk`` leaves: a copy takes the near group      routed clean; setup +0.001 ns, hold -0.032 ns;
+                                                      flat: SRAM 2 at 5.161 ns, hold -0.133 ns
+``core_clk`` leaves left whole (the pass of commit    routed clean; setup +0.026 ns, hold +0.030 ns;
+46f0714)                                              flat: insertion 5.120 ns, spread 0.559 ns, hold
+                                                      -0.021 ns; ``capture[6]`` keeps its slow edge
+====================================================  ==================================================
+
+SRAM 2's clock pins read 5.097 ns in the top's own timing before the pass, at the 5.1 ns limit
+(5.105 ns in flat timing after it, with no change to their leaf), so any new
+stage or route on their leaf breaks the limit; the leaf also drives ``u_back.u_store.capture[6]``,
+one of the ten slow clock pins.
+
+In the pass that was kept, legalization moved no cell (0.0 um); 345 cells were added and 727 nets
+routed again (8 threads): 0 router violations, then antenna repair and 0 violations and 0 antenna
+violations again; the pass took about 15 minutes.
+
+Final database
+--------------
+
+``build/rib_top/final.odb`` is the finishing pass's database, made in a scratch build folder from
+the closing pass's database and copied in. The file that made it stopped at the ``core_clk``
+leaves after collecting them with the ``axil_clk`` ones; commit 46f0714 collects the ``axil_clk``
+leaves alone, which takes the same nets in the same order. The closing pass's outputs were renamed
+``eco_close.*`` and the checksums of the ECO stages taken again by hand (``make
+build/rib_top/checksums/eco.md5``, ``eco_close.md5``, ``eco_finish.md5``, outputs touched), since
+``flow/top/eco.tcl`` changed only in the names of the passes that it serves; ``make top-route``
+then had nothing to do. Extracted by ``flow/extract.tcl`` and timed by ``make top-final-timing``:
+
+=====  ======  ===============================  ===============
+Mode   Corner  Setup (TNS)                      Hold
+=====  ======  ===============================  ===============
+func   slow    +0.026 ns                        +0.209 ns
+func   fast    +2.588 ns                        +0.030 ns
+shift  slow    +5.965 ns                        +0.209 ns
+shift  fast    +7.545 ns                        +0.030 ns
+bist   slow    +0.026 ns                        +0.209 ns
+bist   fast    +2.588 ns                        +0.030 ns
+=====  ======  ===============================  ===============
+
+The own checks on it and the slice's final database:
+
+- ``make flat-timing``: setup passes in every mode (+0.026 ns at the slow corner); hold -0.021 ns
+  at the fast corner in every mode from ``in_data`` and scan inputs to their first registers
+  (-0.050 ns before the port buffers), removal -0.01 ns at ``u_axil_bridge.reg_write_data[7]`` in
+  the shift mode; ``core_clk`` insertion 4.560 to 5.120 ns (5.1 allowed; over it: top registers of
+  ``u_front`` up to 5.120 ns and store SRAM 2's clock pins at 5.105 ns), spread 0.559 ns, port
+  registers from 4.846 ns.
+- ``make top-scan-shift``: 8 chains of 1,673 to 1,745 flops shift. ``make top-channels``: passes.
+- ``make top-ir-virus``: top 0.897% VDD and 0.692% VSS at 1.25 times the virus power, stacked with
+  the slices 0.848% and 0.684%; 271.5 mW at the virus power (51.2 mW in the top's cells and store
+  SRAMs); hot spots at the west arm's end by the ``in_data`` input buffers (0.865% and 0.637%
+  before the pass).
+
 What went unchecked
 -------------------
 
@@ -319,7 +436,12 @@ What went unchecked
 - The buffers of ``buffer_slow_stages`` and ``buffer_electrical`` sit at their driver's pin. A
   session that has read SPEF keeps the whole net's parasitics on the driver's side of a split net,
   so it does not see what a buffer gains (the closing trials still read -0.20 to -0.35 ns at
-  ``reg_read_data`` after buffering it); only the extraction afterwards judges them, and no trial
-  with slow-stage buffers was routed to the end.
+  ``reg_read_data`` after buffering it); only the extraction afterwards judges them. The
+  finishing pass's added buffers were judged that way, as a whole: no stage was timed alone.
+- The store SRAMs' clock pins still read 0.23 to 0.52 ns at the slow corner (0.437 ns at the
+  typical corner at SRAM 2, within the SRAM's 0.476 ns), their leaves 900 to 1,100 um away in the
+  hub and the east arm, and ``u_back.u_store.capture[6]`` shares SRAM 2's leaf. The cause is the
+  tree stage's clustering of the SRAM clock pins with far registers; the tree stage was not run
+  again, and moving those leaves was not tried.
 - The port-gap crowding at the east slices' inner ends, which cost most of the routing time, is
   not addressed.

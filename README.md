@@ -12,11 +12,13 @@ register block, memory BIST and a JTAG TAP.
 ![rib_slice routed: slot SRAM strips north and south, the central band, TopMetal1 straps with the two corridors, and the port gap at the south-east corner](runs/rib_slice_routed.png)
 
 The design is **not signed off**. The slice is routed, streamed to GDS and signed off (SIGNOFF PASS).
-The top is routed, repaired by its timing ECO in four passes, streamed to GDS with its views, and
-its sign-off is open: DRC, LVS and the RTL and netlist comparisons pass, but setup misses by 0.195 ns at
-the slow corner (10 endpoints), 311 ports meet logic with no buffer, ten `axil_clk` pins have slow
-clock edges, and flat timing fails on its insertion limit by 0.024 ns and on hold at the inputs. Every open item is in `signoff/pending` and below. RTL freeze is
-declared at commit 3300137 (`doc/spec.rst`, section RTL freeze).
+The top is routed, repaired by its timing ECO in five passes, streamed to GDS with its views, and
+its sign-off is open: DRC (0 markers with the extra rules), LVS, the RTL and netlist comparisons, gate simulation, IR and slack pass (28 of 30 checks). Setup (+0.026 ns) and hold (+0.030 ns) are met in every mode and
+corner and every port is buffered, but store SRAM 2's clock pins have 0.3824 ns of slew at the fast
+corner (0.38 allowed) and one register on the same clock leaf 167 ps at the typical corner (150
+allowed), and flat timing fails on its insertion limit by 0.020 ns and on hold at the inputs by
+0.021 ns. Every open item is in `signoff/pending` and below. RTL freeze is declared at commit
+3300137 (`doc/spec.rst`, section RTL freeze).
 
 ![rib_top routed: the four slices in the quadrants, the store SRAMs in the vertical spine, the TopMetal1 straps of the cross-shaped top](runs/rib_top_routed.png)
 
@@ -26,27 +28,25 @@ Figures come from the runs named in the last column, on the commit named below t
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | slice: **SIGNOFF PASS** (28 checks, DRC and LVS clean). Top: not signed off (DRC with the extra rules, LVS, equiv, rtl, gatesim and IR pass; slack, electrical port buffers and clock slew open) | `runs/signoff.rst`, `runs/top_route.rst` |
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 8.5106 ns, slack >= 0 | slice +0.258 ns (sign-off, routed, every mode); top -0.195 ns in func and bist (sign-off, 10 endpoints: the register read mux into `u_regs.reg_read_data` and the `pushed` event counter), -1.516 ns routed before its ECO | `runs/signoff.rst`, `runs/top_cts.rst`, `runs/top_route.rst` |
-| hold, fast corner, 50 ps uncertainty | slack >= 0 | slice +0.056 ns (sign-off); top +0.030 ns (sign-off, every mode and corner) | `runs/signoff.rst`, `runs/top_route.rst` |
+| sign-off | SIGNOFF PASS at every level | slice: **SIGNOFF PASS** (28 checks, DRC and LVS clean). Top: not signed off, 28 of 30 checks pass (slack, DRC with the extra rules, LVS, equiv, rtl, gatesim, IR among them); electrical (SRAM 2 clock pin slew 0.3824 ns at the fast corner, 0.38 allowed) and clocks (one pin at 167 ps, 150 allowed) open | `runs/signoff.rst`, `runs/top_route.rst` |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 8.5106 ns, slack >= 0 | slice +0.258 ns (sign-off, routed, every mode); top +0.026 ns (+0.02558) in func and bist (sign-off), -1.516 ns routed before its ECO, -0.195 ns after the closing pass | `runs/signoff.rst`, `runs/top_cts.rst`, `runs/top_route.rst` |
+| hold, fast corner, 50 ps uncertainty | slack >= 0 | slice +0.056 ns (sign-off); top +0.030 ns (+0.029602) (sign-off, every mode and corner) | `runs/signoff.rst`, `runs/top_route.rst` |
 | throughput, reference workload | >= 3,380 returns per 1,000 cycles | 3,526, on the RTL and on the slice's final netlist | bench `+test=workload` |
 | share of returns that change their list, same run | >= 99% | 100% | bench `+test=workload` |
-| size | about 75,000 placed cells, 20 SRAMs | slice 15,548 placed (routed); top 24,895 in its final database (fillers aside; 24,874 before the closing ECO pass); about 87,000 in all, 20 SRAMs | `runs/signoff.csv`, `runs/top_route.rst` |
+| size | about 75,000 placed cells, 20 SRAMs | slice 15,548 placed (routed); top 25,248 in its final database (fillers aside; 24,895 before the finishing ECO pass); about 87,000 in all, 20 SRAMs | `runs/signoff.csv`, `runs/top_route.rst` |
 | outline | 3:2 rectangle | 3,552.24 x 2,368.16 um (goal `die_area_um2` 8,412,273 um2 in the specification) | `runs/top_placement.rst` |
 | slice utilization | 53% | 55.7% placed, 58.5% routed | `make slice-channels` |
 | plain channels | at most 25 um | widest plain channel 4.75 um in the slice; at the top every gap holds rows | `make slice-channels`, `make top-channels` |
-| clock insertion, skew | <= 5.1 ns, <= 0.7 ns; 4.4 to 5.1 ns at port registers | **fails** by 0.024 ns: 4.570 to 5.124 ns (latest at top registers of `u_front`), spread 0.554 ns, over 13,436 sinks of both levels on the final netlists and SPEF; port registers from 4.848 ns (flat) | `make flat-timing`, `runs/top_route.rst` |
-| static IR drop at 1.25 x virus power | 2% per rail (1.0% top, 0.6% slice at the virus power) | sign-off at the workload: slice 0.044%, top 0.68% VDD and 0.50% VSS (264 mW). At 1.25 x virus on the final databases: slice 0.056% and 0.057%, top 0.865% VDD and 0.637% VSS, stacked 0.845% and 0.682% (271.0 mW at 1.0 x); hot spots at the west arm's end between `u_slice0` and `u_slice2` | `runs/signoff.rst`, `make top-ir-virus` |
+| clock insertion, skew | <= 5.1 ns, <= 0.7 ns; 4.4 to 5.1 ns at port registers | **fails** by 0.020 ns: 4.560 to 5.120 ns (latest at top registers of `u_front`; store SRAM 2's clock pins at 5.105 ns), spread 0.559 ns, over the sinks of both levels on the final netlists and SPEF; port registers from 4.846 ns (flat) | `make flat-timing`, `runs/top_route.rst` |
+| static IR drop at 1.25 x virus power | 2% per rail (1.0% top, 0.6% slice at the virus power) | sign-off at the workload: slice 0.044%, top 0.70% (264.3 mW). At 1.25 x virus on the final databases: slice 0.056% and 0.057%, top 0.897% VDD and 0.692% VSS, stacked 0.848% and 0.684% (271.5 mW at 1.0 x); hot spots at the west arm's end between `u_slice0` and `u_slice2`, by the `in_data` port buffers | `runs/signoff.rst`, `make top-ir-virus` |
 | scan | every chain shifts | slice 2 chains (1,300 and 1,299 flops) on the routed slice; top 8 chains (1,673 to 1,745 flops) on the final netlists of both levels | `make slice-scan-shift top-scan-shift` |
 | mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 16 of 20 | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | 98.8% of lines, 95.4% of branches | `signoff run --only coverage` |
 
-The slice figures come from the runs on commit 0512dd3; the top's final figures (closing ECO pass,
-sign-off, flat timing, scan shift, channels, IR at the virus power) from the runs on the flow of
-commit 95f8a3b (the full sign-off run with the scan inputs' false path, the timing checks again
-with the bound of commit 55f184d; `runs/top_route.rst`, `runs/signoff.rst`); bench, coverage and
-mutant figures from CI, on
-RTL unchanged since commit 3300137.
+The slice figures come from the runs on commit 0512dd3; the top's final figures (finishing ECO
+pass, sign-off, flat timing, scan shift, channels, IR at the virus power) from the runs on the
+flow of commit 46f0714 (`runs/top_route.rst`, `runs/signoff.rst`); bench, coverage and mutant
+figures from CI, on RTL unchanged since commit 3300137.
 
 ## State of the work
 
@@ -61,12 +61,15 @@ Done:
   fill and GDS, with its views (LEF, Liberty per corner in sessions of their own, GDS).
 - The top to GDS on the slice's views (`make top-route top-gds top-views`): clock trunk and
   delay-cell roots, one tie cell a pin, global route with no overflow, detailed route with 0
-  violations, and a timing ECO in four passes (slow-corner sizing and buffers, fast-corner hold,
+  violations, and a timing ECO in five passes (slow-corner sizing and buffers, fast-corner hold,
   both corners for slew and capacitance, the reset synchronizers and the hold cells, then a
   closing pass: the slices' clock branch 0.6 ns earlier, hold delay moved from shared delay cells
   to the endpoints that need it, which met the `s_axil_rdata` crossing, and the last electrical
-  misses), each routed again to 0 violations and 0 antenna violations; LEF and Liberty per corner
-  (`runs/top_route.rst`). The top's sign-off runs are in `runs/signoff.rst`.
+  misses; then a finishing pass: a buffer at every port, the far pins of three `axil_clk` leaves
+  on buffers of their own, the slow stages of the register read mux and the `pushed` counter
+  upsized, buffered or given their wire buffer back, every cell put into free row sites so that
+  legalization moved nothing), each routed again to 0 violations and 0 antenna violations; LEF and
+  Liberty per corner (`runs/top_route.rst`). The top's sign-off runs are in `runs/signoff.rst`.
 - The func and bist modes bound the scan inputs' paths instead of their setup check
   (`constraints/rib_top_scan_capture.sdc`, with its proof), and the top's sign-off configuration
   holds the slices' scan inputs at 0 and lists the registers that synthesis merged, so that
@@ -85,21 +88,24 @@ Done:
 
 Open:
 
-- The top's setup: -0.195 ns in func and bist at the slow corner (10 endpoints): the register read
-  mux into `u_regs.reg_read_data` (from `axil_clk`) and the `pushed` event counter. Buffering their
-  slow stages, tried in the closing ECO pass, stalled detailed routing in the spine between the
-  store SRAMs (`runs/top_route.rst`, Closing pass). The read data's single cycle across the
-  `core_clk` to `axil_clk` crossing, which the closing pass met with delay cells, is still the RTL's.
-- The top's ports: 311 meet logic with no buffer or pad between (sign-off `electrical`). A trial of
-  the closing pass with a buffer at every port routed clean but read -0.291 ns of setup; not taken.
-- Clock pin slew at the typical corner: 210 ps (150 allowed) at ten `axil_clk` pins of
-  `u_axil_bridge`, whose leaf buffers reach pins up to 900 um apart in the spine; the trial with a
-  buffer for each far group did not route.
-- Flat timing through both levels fails on the final netlists: insertion up to 5.124 ns at top
-  registers (5.1 allowed; the spread, 0.554 ns, passes), setup -0.195 ns (the top's own paths),
-  hold -0.050 ns at the fast corner from `in_data` to the ingress registers, whose input delay
-  counts from the mean arrival over all registers, the slices' included.
-- `make signoff` has not been run end to end from a clean checkout.
+- Store SRAM 2's clock: its four clock pins read 0.3824 ns of slew at the fast corner (0.38, the
+  SRAM's limit; sign-off `electrical`) and `u_back.u_store.capture[6]` on the same leaf 167 ps at
+  the typical corner (150 allowed; sign-off `clocks`). The tree stage put the SRAM's clock pins on
+  a leaf 1,100 um away in the east arm; the SRAM's pins are also among the latest `core_clk` sinks
+  (5.105 ns flat, 5.097 ns before the finishing pass), so each ECO trial that split or copied that leaf broke flat insertion or hold
+  (`runs/top_route.rst`, Finishing pass). The fix belongs in the tree stage, which was not run
+  again.
+- Flat timing through both levels fails on the final netlists: insertion up to 5.120 ns at top
+  registers of `u_front` and 5.105 ns at store SRAM 2 (5.1 allowed; the spread, 0.559 ns, passes), hold -0.021 ns at the fast
+  corner from `in_data` and scan inputs to their first registers, whose input delay counts from the
+  mean arrival over all registers, the slices' included, and removal -0.01 ns at
+  `u_axil_bridge.reg_write_data[7]` in the shift mode. Setup passes in every mode.
+- The read data's single cycle across the `core_clk` to `axil_clk` crossing is still the RTL's,
+  met in layout with delay cells; no run now misses there, so no RTL change was made.
+- `make signoff` has not been run end to end from a clean checkout: a run in a fresh clone took
+  the slice to GDS and views and the top into its detailed route, and goes on from there on the
+  newest flow (`runs/signoff.rst`, Clean checkout).
+- The checksum of the top's global-route stage does not take `flow/top/slices.tcl`, which it reads.
 - `repair_timing`'s restructuring moves and `repair_design` fail with RSZ-0074 on the routed top;
   own buffering steps in `flow/top/eco.tcl` stand in. The last router violations at the east
   slices' port gaps took half of the 3-hour detailed route.
