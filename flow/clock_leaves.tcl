@@ -66,7 +66,7 @@ proc capture_registers {sram {through "sg13g2_buf*"} {depth_limit 4}} {
   }
   for {set depth 0} {$depth < $depth_limit && [llength $nets] > 0} {incr depth} {
     set next {}
-    foreach net [lsort -unique $nets] {
+    foreach net [by_name [lsort -unique $nets]] {
       foreach load [$net getITerms] {
         if {![$load isInputSignal]} continue
         set inst [$load getInst]
@@ -84,7 +84,14 @@ proc capture_registers {sram {through "sg13g2_buf*"} {depth_limit 4}} {
     }
     set nets $next
   }
-  return [lsort -unique $found]
+  return [by_name [lsort -unique $found]]
+}
+
+# Objects in the order of their names. Tcl handles of database objects are memory addresses,
+# which change from one session to the next, so a list sorted by handle gave other leaves to
+# the capture registers in each run (two slice builds from the same placement differed).
+proc by_name {objects} {
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $objects]
 }
 
 # The net at the head of a tree: the first net upwards whose driver is not a buffer, such as a
@@ -165,22 +172,60 @@ proc move_sink {iterm from floor} {
 # Each SRAM goes on the earliest leaf among those of its capture registers, so that none of
 # them is clocked before the SRAM. Sinks beyond the fanout limit then move to the nearest leaf
 # with room, a capture register only to a leaf that is no earlier.
-proc hang_sram_clocks {srams {through "sg13g2_buf*"} {depth_limit 4}} {
+#
+# With reach (microns), only the leaves whose driver lies within reach of the SRAM's A_CLK pin
+# are taken, the earliest of them, or else the nearest leaf of the tree: the top's store reads
+# through a multiplexer into registers 840 to 1,020 um from the SRAMs, and the earliest of their
+# leaves had put one SRAM 1,100 um from its leaf driver, with 0.38 ns of slew at its clock pins.
+proc hang_sram_clocks {srams {through "sg13g2_buf*"} {depth_limit 4} {reach ""}} {
   set ::leaves [tree_leaves]
   set moved_sinks 0
   foreach sram $srams {
     set registers [capture_registers $sram $through $depth_limit]
+    lassign [[$sram findITerm A_CLK] getAvgXY] valid pin_x pin_y
     set leaf ""
     set earliest ""
+    set nearest ""
+    set nearest_distance ""
     foreach register $registers {
       set clock [clock_iterm $register]
       if {$clock eq "" || [$clock getNet] eq "NULL"} continue
       set net [$clock getNet]
       if {![dict exists $::leaves $net]} continue
+      lassign [[driver_of $net] getAvgXY] valid driver_x driver_y
+      set distance [ord::dbu_to_microns [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $net
+        set nearest_distance $distance
+      }
+      if {$reach ne "" && $distance > $reach} continue
       set arrival [late_arrival $clock]
       if {$earliest eq "" || $arrival < $earliest} {
         set earliest $arrival
         set leaf $net
+      }
+    }
+    # With no capture register's leaf within reach, the SRAM takes the earliest leaf of the same
+    # tree within reach (the nearest leaf of the tree if none is), and follow_sram_clocks then
+    # moves the capture registers clocked ahead of it. The nearest leaf alone had clocked the
+    # SRAMs so late that their capture registers moved to leaves at 5.19 ns (5.1 allowed).
+    if {$leaf eq "" && $reach ne "" && $nearest ne ""} {
+      set root [dict get $::leaf_roots $nearest]
+      dict for {candidate arrival} $::leaves {
+        if {[dict get $::leaf_roots $candidate] ne $root} continue
+        lassign [[driver_of $candidate] getAvgXY] valid driver_x driver_y
+        set distance [ord::dbu_to_microns [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]]
+        if {$distance < $nearest_distance} {
+          set nearest $candidate
+          set nearest_distance $distance
+        }
+        if {$distance <= $reach && ($earliest eq "" || $arrival < $earliest)} {
+          set earliest $arrival
+          set leaf $candidate
+        }
+      }
+      if {$leaf eq ""} {
+        set leaf $nearest
       }
     }
     if {$leaf eq ""} {
@@ -211,7 +256,10 @@ proc hang_sram_clocks {srams {through "sg13g2_buf*"} {depth_limit 4}} {
     foreach pin $::sram_clock_pins {
       [$sram findITerm $pin] connect $leaf
     }
-    puts "[$sram getName] on [$leaf getName] with [llength $registers] capture registers, [sink_count $leaf] sinks"
+    lassign [[driver_of $leaf] getAvgXY] valid driver_x driver_y
+    puts [format "%s on %s with %d capture registers, %d sinks, driver %.0f um from A_CLK" \
+      [$sram getName] [$leaf getName] [llength $registers] [sink_count $leaf] \
+      [ord::dbu_to_microns [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]]]
   }
   puts "sinks moved for room $moved_sinks"
 }

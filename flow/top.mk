@@ -114,7 +114,7 @@ ci-top: $(TOP_BUILD)/synth.v
 $(eval $(call top_stage,cts,$(TOP_BUILD)/placed.odb,flow/clock_leaves.tcl flow/top/corners.tcl,cts))
 
 # ROUTING
-$(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb,flow/top/corners.tcl,grt))
+$(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb,flow/top/corners.tcl flow/top/slices.tcl,grt))
 $(eval $(call top_stage,route,$(TOP_BUILD)/grt.odb,flow/top/corners.tcl flow/kit_rc.tcl,route))
 
 # TIMING ECO AND PARASITICS

@@ -1,25 +1,67 @@
 #!/usr/bin/env bash
+# Both levels from the checkout to GDS, sign-off of each and the own checks.
+# The slice's sign-off and own checks run beside the top's layout, and the top's sign-off beside
+# the top's own checks, each branch with its own cores, so that the run takes the top's layout
+# and its sign-off and not the sum of all steps. Each branch prints its steps when it ends.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/release
 step_dir=build/release
 source scripts/steps.sh
 
+# Runs the steps of a branch in the background; its PASS/FAIL lines go to build/release/NAME.out
+# and its counts to build/release/NAME.count, which the end of this script adds up.
+branch() {
+  name=$1
+  shift
+  (
+    passed=0
+    failed=0
+    "$@" > "$step_dir/$name.out" 2>&1
+    echo "$passed $failed" > "$step_dir/$name.count"
+  ) &
+}
+
+gather() {
+  for name in "$@"; do
+    cat "$step_dir/$name.out"
+    if [ -f "$step_dir/$name.count" ]; then
+      read -r branch_passed branch_failed < "$step_dir/$name.count"
+      passed=$((passed + branch_passed))
+      failed=$((failed + branch_failed))
+    else
+      echo "FAIL $name (branch ended without its counts)"
+      failed=$((failed + 1))
+    fi
+  done
+}
+
+slice_checks() {
+  step slice_signoff signoff run -j 4 signoff/rib_slice.toml
+  step slice_scan_shift make slice-scan-shift
+  step slice_channels make slice-channels
+}
+
+top_signoff() {
+  step top_signoff signoff run -j 8 signoff/rib_top.toml
+}
+
+rm -f "$step_dir"/*.out "$step_dir"/*.count
+
 # LAYOUT AND VIEWS
-step build make slice-gds slice-views top-gds top-views handoff
+step slice_build make slice-gds slice-views
+branch slice_checks slice_checks
+step top_build make top-gds top-views handoff
 
-# SIGNOFF
-step slice_signoff signoff run signoff/rib_slice.toml
-step top_signoff signoff run signoff/rib_top.toml
-
-# OWN CHECKS
-step slice_scan_shift make slice-scan-shift
+# SIGNOFF AND OWN CHECKS
+branch top_signoff top_signoff
 step top_scan_shift make top-scan-shift
 step flat_timing make -j4 flat-timing
-step slice_channels make slice-channels
 step top_channels make top-channels
 step ir_virus make slice-ir-virus top-ir-virus
 step reset_xcheck make xcheck
+wait
+gather slice_checks top_signoff
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

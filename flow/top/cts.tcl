@@ -51,8 +51,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 # The store's read data passes buffers and the read multiplexer before its registers, so up to
-# eight cells of any kind are followed.
-hang_sram_clocks $store_srams sg13g2_* 8
+# eight cells of any kind are followed. Those registers lie 840 to 1,020 um from the SRAMs, so
+# each SRAM takes the earliest leaf whose driver is within 300 um of its A_CLK pin: on the leaf
+# of its earliest capture register, store SRAM 2 had 0.3824 ns of slew at the fast corner after
+# routing (0.38 allowed).
+hang_sram_clocks $store_srams sg13g2_* 8 300
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 follow_sram_clocks $store_srams sg13g2_* 8
