@@ -11,26 +11,28 @@ source scripts/steps.sh
 
 # Runs the steps of a branch in the background; its PASS/FAIL lines go to build/release/NAME.out
 # and its counts to build/release/NAME.count, which the end of this script adds up.
+# (step sets the global name, so a branch keeps its own in branch_name)
 branch() {
-  name=$1
+  local branch_name=$1
   shift
   (
     passed=0
     failed=0
-    "$@" > "$step_dir/$name.out" 2>&1
-    echo "$passed $failed" > "$step_dir/$name.count"
+    "$@" > "$step_dir/$branch_name.out" 2>&1
+    echo "$passed $failed" > "$step_dir/$branch_name.count"
   ) &
 }
 
 gather() {
-  for name in "$@"; do
-    cat "$step_dir/$name.out"
-    if [ -f "$step_dir/$name.count" ]; then
-      read -r branch_passed branch_failed < "$step_dir/$name.count"
+  local branch_name
+  for branch_name in "$@"; do
+    cat "$step_dir/$branch_name.out"
+    if [ -f "$step_dir/$branch_name.count" ]; then
+      read -r branch_passed branch_failed < "$step_dir/$branch_name.count"
       passed=$((passed + branch_passed))
       failed=$((failed + branch_failed))
     else
-      echo "FAIL $name (branch ended without its counts)"
+      echo "FAIL $branch_name (branch ended without its counts)"
       failed=$((failed + 1))
     fi
   done
