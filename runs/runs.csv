@@ -31,3 +31,7 @@ top_eco_first_final,rib_top,eco,-0.897,-11.504,-0.251,,0,,,55dbe47
 top_eco_both_corners,rib_top,eco,-0.693,-2.93,0.050,,0,443220,24874,55dbe47
 top_eco_close,rib_top,eco,-0.195,-0.940,0.030,,0,443510,24895,95f8a3b
 top_eco_finish,rib_top,eco,0.026,0.000,0.030,,0,448707,25248,46f0714
+top_place_port_bands,rib_top,place,-0.03,-0.06,,,,,,e3b05ea
+top_cts_sram_reach_trial,rib_top,cts,-0.143,-0.642,-1.244,,,,,e3b05ea
+top_cts_port_bands,rib_top,cts,-0.047,-0.134,-1.297,,,,,e3b05ea
+top_grt_port_bands,rib_top,grt,-0.474,-3.507,-0.162,0,,,,e3b05ea

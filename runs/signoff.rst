@@ -199,19 +199,30 @@ mode's reset synchronizer hold and the electrical violations (both-corner ECO pa
 Clean checkout
 --------------
 
-``make signoff`` was started in a fresh clone of commit 1af73fa with an empty build folder, one
-session (8 threads at detailed routing, 4 elsewhere). It built the slice from synthesis to GDS
-and its three Liberty views in 13 minutes, then the top's synthesis, floorplan, placement, clock
-tree and global route (with antenna repair) in 19 minutes; the top's detailed route, which ran
-beside the ECO trials and sign-off runs of this record, was at 11 router violations after 4 hours
-when this record was written. The run goes on from the top's ECO on the newest commit: a
-watcher stops it once the route is written, updates the clone and starts ``make signoff`` again,
-so that the stages before the ECO are taken by their checksums and the ECO passes, GDS, views,
-both sign-off runs and the own checks run on the newest flow. Its outcome is not part of this
-record.
+First attempt, commit 1af73fa. ``make signoff`` was started in a fresh clone with an empty build
+folder, one session (8 threads at detailed routing, 4 elsewhere). It built the slice from
+synthesis to GDS and its three Liberty views in 13 minutes, then the top's synthesis, floorplan,
+placement, clock tree and global route (with antenna repair) in 19 minutes. The top's detailed
+route ran for 4 hours and was stopped by the end of the session in its 39th iteration, at 7
+violations, all of them within 30 um of ``u_slice1``'s port gap (``route_drc.rpt-30.rpt``: shorts
+on Metal2 to Metal4 between the drain data nets, ``VSS`` and repair buffers at x 2,028 to
+2,041 um, y 1,266 to 1,289 um). The working build's route had its last violations at the same
+place. Nothing after the route ran, so this attempt made no GDS.
 
-The clone's slice netlist is not the same as the working build's (191,682 against 191,771 lines
-naming a cell); the working build's slice dates from the flow of commit 13c5611, and the cause of
-the difference was not looked into. The clone's slice sign-off had not run when this record was
-written.
+The clone's slice differed from the working build's from the clock-tree stage on, with the same
+checksums of every input: the two ``cts.log`` files part at the capture registers that
+``follow_sram_clocks`` moves (same count, other leaves), and repair then inserted 169 and 170
+hold buffers. ``flow/clock_leaves.tcl`` sorted the capture registers and their nets by their Tcl
+handles, which are memory addresses and change from one session to the next. Commit e3b05ea sorts
+them by name; two slice clock-tree runs from the working build's placement then wrote identical
+``cts.odb`` files (``cmp``), and the second attempt below, in another clone and session, wrote
+the same file again from the same placement (which is identical to the working build's). The
+working build's slice and top were made before this fix, so a build from the checkout does not
+reproduce them bit for bit.
+
+Second attempt, commit 6868317 (the fix above, the store SRAMs on near leaves, the port-gap
+bands of the top's placement, and the slice's checks and the top's sign-off run beside the
+top's layout and own checks): started in a fresh clone with an empty build folder at 07:14; its
+progress and outcome are under Clean checkout in later records. This record was written while it
+ran.
 

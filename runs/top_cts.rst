@@ -55,6 +55,50 @@ about 2.1 ns of data path against the divider offset and the 1.05 ns of inter-cl
 and setup allows about 7.2 ns. The worst hold is -0.797 ns at the first scan step into the
 ``axil_clk`` flops, which is timed only with ``scan_en`` free under the functional clocks.
 
+Store SRAM leaves within reach (commit e3b05ea)
+----------------------------------------------
+
+The routed top's sign-off read 0.3824 ns of slew at store SRAM 2's four clock pins at the fast
+corner (the SRAM's limit is 0.38 ns) and 167 ps at ``u_back.u_store.capture[6]`` on the same leaf
+at the typical corner (150 ps allowed): ``hang_sram_clocks`` had put each store SRAM on the leaf
+of its earliest capture register, and those registers sit behind the read multiplexer, 842 to
+1,022 um from the SRAMs' ``A_CLK`` pins in these runs. The SRAMs now take the earliest leaf whose
+driver lies within 300 um of ``A_CLK``; ``follow_sram_clocks`` then moves the capture registers
+clocked ahead of them, as before.
+
+Trials of the tree stage, one session each (4 threads), on the working build's placed top
+(``placed.odb``) unless named; placement parasitics, slow corner for
+setup and insertion, fast corner for hold:
+
+================================  ============  ===========  ===========  =================
+Run                               SRAM leaf     Setup (ns)   Hold (ns)    ``core_clk``
+                                  driver to                               insertion (ns)
+                                  ``A_CLK``
+================================  ============  ===========  ===========  =================
+working build                    1,100 um      -0.246       -1.246       4.625 to 4.991
+                                  (SRAM 2)
+nearest leaf, no capture leaf     20 to 135 um  -0.125       -1.281       4.514 to 5.190
+within 300 um
+earliest leaf within 300 um       183 to        -0.143       -1.244       4.625 to 5.030
+(kept)                            255 um
+kept, both targets 0.08 ns lower  183 to        -0.202       -1.268       4.477 to 4.883
+                                  255 um
+kept, on the placement with the   137 to        -0.047       -1.297       4.492 to 4.891
+port-gap bands (kept flow)        232 um
+================================  ============  ===========  ===========  =================
+
+The nearest leaf clocked the SRAMs so late that 11 of their capture registers moved to leaves at
+5.15 to 5.19 ns. The working build's ``cts.log`` does not give the leaf distances (the
+message that prints them is new); SRAM 2's leaf driver was measured 1,100 um away on the routed
+top. The fast-corner slew at ``A_CLK`` on the kept leaves read 0.046 to 0.055 ns
+(placement parasitics; the sign-off figure is the routed one, which has not been made). Lowering
+both root targets was not kept: the closing ECO pass turns the first two delay cells of the slice
+branch into ``buf_2`` by name, tuned on the branch of eight cells that the 3.45 ns target builds,
+and the lower target built two cells.
+
+Setup and hold are the stage's last figures in ``cts.log``, after its repair, as for the working
+build.
+
 What went unchecked
 -------------------
 

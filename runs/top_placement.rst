@@ -230,6 +230,42 @@ register read data (``u_axil_bridge.s_axil_rdata[12]/D`` at -1.74 ns). They are 
 offset. This is the case that the offset model was made to show, and the hold repair after the clock
 tree must give each of these paths about 2 ns of delay.
 
+Port-gap bands (commit e3b05ea)
+-------------------------------
+
+Each slice brings 235 signal pins out along about 146 um at its port gap. Every routed top had
+its detailed router's last violations in front of the east slices' gaps: in the working build's
+route, 142 of the 280 violations at the tenth iteration lay in the 100 um square at x 2,000,
+y 1,200 um, and its last ones at x 2,016 to 2,045 um, y 1,060 to 1,307 um; the route of the first
+clean-checkout attempt was stopped at 7 violations, all at x 2,028 to 2,041 um, y 1,266 to
+1,289 um (``route_drc.rpt-10.rpt``, ``-30.rpt``). In the working build's global-routed top, cells
+filled 65% of the area within 60 um of ``u_slice1``'s pins on average (20 um squares, 34 to 89%),
+against 41% in front of ``u_slice0``'s (15 to 79%).
+
+``flow/top/place.tcl`` now blocks a band 60 um deep in front of each gap, 5 um beyond its first
+and last pins, with ``create_blockage -max_density 40``. The global placer took the bands as full
+blockages. Cell area per 20 um square in front of ``u_slice1``'s gap (rows from the slice edge
+down, columns from x 1,940 um; the pins lie in the columns from 2,000 um), from the placed
+databases, after detailed placement::
+
+   working build, placed.odb         with the bands (trial)
+   1280  23  70  36  24  32  34  43  73  57     13  32  70   6   0   0   0   0   0
+   1260  35  49  46  47  47  25  32  39  52     39  55  60  11   0   0   0   0   0
+   1240  24  60  54  27  35  35  34  43  78     29  50  34   5   0   0   0   0   0
+   1220  44  34  68  27  55  38  56  32  79     43  70  33  37  81  83 112 108 112
+
+The cells that left the bands sit in the row of squares below them (81 to 112% of a square's
+area counted by cell origin). Placement timing: worst setup -0.03 ns, total -0.06 ns, against
+-0.37 ns and -2.74 ns without the bands (``place.log``, slow corner, placement parasitics). The
+clock tree and global route on this placement (kept flow, working build's slice views): setup
+-0.047 ns after the tree stage; no global-route overflow, and after the global-route stage's
+repair setup -0.474 ns (total -3.507 ns) and hold -0.162 ns, against -0.092 ns, -0.220 ns and
+-0.142 ns in the working build. The worst paths are the working build's: the register read mux
+into ``u_regs.reg_read_data`` and the ``s_axil_rdata`` crossing, which the ECO passes on the routed
+top take (``runs/top_route.rst``). Whether the bands shorten the detailed
+route is not known until the route of the second clean-checkout attempt ends
+(``runs/signoff.rst``, Clean checkout).
+
 Not checked
 -----------
 

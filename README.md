@@ -46,7 +46,9 @@ Figures come from the runs named in the last column, on the commit named below t
 The slice figures come from the runs on commit 0512dd3; the top's final figures (finishing ECO
 pass, sign-off, flat timing, scan shift, channels, IR at the virus power) from the runs on the
 flow of commit 46f0714 (`runs/top_route.rst`, `runs/signoff.rst`); bench, coverage and mutant
-figures from CI, on RTL unchanged since commit 3300137.
+figures from CI, on RTL unchanged since commit 3300137. The flow has changed since (commit
+e3b05ea: deterministic SRAM leaves, store SRAMs on near leaves, port-gap bands); no figure in the
+table comes from it yet.
 
 ## State of the work
 
@@ -76,7 +78,9 @@ Done:
   `equiv` and `rtl` pass.
 - RTL freeze at commit 3300137, declared in `doc/spec.rst`.
 - `make signoff` (`scripts/signoff.sh`) runs both levels to GDS, `signoff` on each and the own
-  checks; `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels.
+  checks, the slice's sign-off and checks beside the top's layout and the top's sign-off beside
+  the top's own checks; `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both
+  levels.
 - Own checks, each seen to fail on its bad input under `tests/cases/`: scan shift through every
   chain (`make slice-scan-shift top-scan-shift scan-shift-selftest`), flat timing and clock
   insertion through both levels (`make flat-timing flat-timing-selftest`), channel widths and
@@ -93,8 +97,10 @@ Open:
   the typical corner (150 allowed; sign-off `clocks`). The tree stage put the SRAM's clock pins on
   a leaf 1,100 um away in the east arm; the SRAM's pins are also among the latest `core_clk` sinks
   (5.105 ns flat, 5.097 ns before the finishing pass), so each ECO trial that split or copied that leaf broke flat insertion or hold
-  (`runs/top_route.rst`, Finishing pass). The fix belongs in the tree stage, which was not run
-  again.
+  (`runs/top_route.rst`, Finishing pass). Since commit e3b05ea the tree stage puts each store
+  SRAM on the earliest leaf within 300 um of its clock pin (137 to 232 um in the trial, 0.046 to
+  0.055 ns of slew at the fast corner on placement parasitics; `runs/top_cts.rst`). No routed top
+  has been made with it yet: the figures above are the working build's.
 - Flat timing through both levels fails on the final netlists: insertion up to 5.120 ns at top
   registers of `u_front` and 5.105 ns at store SRAM 2 (5.1 allowed; the spread, 0.559 ns, passes), hold -0.021 ns at the fast
   corner from `in_data` and scan inputs to their first registers, whose input delay counts from the
@@ -102,10 +108,17 @@ Open:
   `u_axil_bridge.reg_write_data[7]` in the shift mode. Setup passes in every mode.
 - The read data's single cycle across the `core_clk` to `axil_clk` crossing is still the RTL's,
   met in layout with delay cells; no run now misses there, so no RTL change was made.
-- `make signoff` has not been run end to end from a clean checkout: a run in a fresh clone took
-  the slice to GDS and views and the top into its detailed route, and goes on from there on the
-  newest flow (`runs/signoff.rst`, Clean checkout).
-- The checksum of the top's global-route stage does not take `flow/top/slices.tcl`, which it reads.
+- `make signoff` has not been run end to end from a clean checkout. A first attempt (commit
+  1af73fa) took the slice to GDS and views and the top through 4 hours of detailed routing, which
+  the end of its session stopped at 7 violations in front of `u_slice1`'s port gap. A second
+  attempt, on commit 6868317, was running when this README was written (`runs/signoff.rst`, Clean
+  checkout).
+- The working build's databases, from which the figures above come, were made before commit
+  e3b05ea. The slice's clock-tree stage then sorted registers by their Tcl handles (memory
+  addresses), so the same inputs gave other leaves in each session (169 against 170 hold buffers
+  in two runs); sorted by name, two runs write identical databases. A build from the checkout
+  therefore does not reproduce the working build's slice or top bit for bit, and the top's
+  placement (port-gap bands) and tree stage (store SRAM leaves) have changed since.
 - `repair_timing`'s restructuring moves and `repair_design` fail with RSZ-0074 on the routed top;
   own buffering steps in `flow/top/eco.tcl` stand in. The last router violations at the east
   slices' port gaps took half of the 3-hour detailed route.
