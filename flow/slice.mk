@@ -73,7 +73,7 @@ $(SLICE_BUILD)/route.odb: $(SLICE_SUMS)/route.md5
 # TIMING ECO
 # The last setup misses are repaired at the slow corner and the hold misses at the fast one, on
 # the routed parasitics, and the touched nets routed again.
-$(SLICE_SUMS)/eco.md5: $(SLICE_BUILD)/route.odb flow/slice/eco.tcl flow/extract.tcl flow/kit_rc.tcl \
+$(SLICE_SUMS)/eco.md5: $(SLICE_BUILD)/route.odb flow/slice/eco.tcl flow/eco_stages.tcl flow/extract.tcl flow/kit_rc.tcl \
     $(SLICE_COMMON) $(SLICE_SDC)
 	$(update_checksums)
 

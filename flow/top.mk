@@ -128,7 +128,7 @@ $(eval $(call top_stage,route,$(TOP_BUILD)/grt.odb,flow/top/corners.tcl flow/kit
 TOP_EXTRACT = EXTRACT_DB=$(TOP_BUILD)/$(1).odb EXTRACT_SPEF=$(TOP_BUILD)/$(1).spef \
   $(TOP_OPENROAD) flow/extract.tcl > $(TOP_BUILD)/extract_$(1).log 2>&1 || (tail -20 $(TOP_BUILD)/extract_$(1).log; false)
 
-$(TOP_SUMS)/eco.md5: $(TOP_BUILD)/route.odb flow/top/eco.tcl flow/top/slices.tcl flow/top/corners.tcl flow/extract.tcl \
+$(TOP_SUMS)/eco.md5: $(TOP_BUILD)/route.odb flow/top/eco.tcl flow/eco_stages.tcl flow/top/slices.tcl flow/top/corners.tcl flow/extract.tcl \
     flow/kit_rc.tcl $(TOP_SDC) $(TOP_VIEWS)
 	$(update_checksums)
 
@@ -144,7 +144,7 @@ $(TOP_BUILD)/eco_both.odb: $(TOP_SUMS)/eco.md5
 	  || (tail -20 $(TOP_BUILD)/eco_both.log; false)
 	$(call TOP_EXTRACT,eco_both)
 
-$(TOP_SUMS)/eco_close.md5: $(TOP_BUILD)/eco_both.odb flow/top/eco.tcl flow/top/eco_close.tcl flow/top/slices.tcl flow/top/corners.tcl \
+$(TOP_SUMS)/eco_close.md5: $(TOP_BUILD)/eco_both.odb flow/top/eco.tcl flow/eco_stages.tcl flow/top/eco_close.tcl flow/top/slices.tcl flow/top/corners.tcl \
     flow/extract.tcl flow/kit_rc.tcl $(TOP_SDC) constraints/rib_top_scan_capture.sdc $(TOP_VIEWS)
 	$(update_checksums)
 
@@ -153,7 +153,7 @@ $(TOP_BUILD)/eco_close.odb: $(TOP_SUMS)/eco_close.md5
 	  || (tail -20 $(TOP_BUILD)/eco_close.log; false)
 	$(call TOP_EXTRACT,eco_close)
 
-$(TOP_SUMS)/eco_finish.md5: $(TOP_BUILD)/eco_close.odb flow/top/eco.tcl flow/top/eco_finish.tcl flow/top/slices.tcl \
+$(TOP_SUMS)/eco_finish.md5: $(TOP_BUILD)/eco_close.odb flow/top/eco.tcl flow/eco_stages.tcl flow/top/eco_finish.tcl flow/top/slices.tcl \
     flow/top/corners.tcl flow/extract.tcl flow/kit_rc.tcl $(TOP_SDC) constraints/rib_top_scan_capture.sdc $(TOP_VIEWS)
 	$(update_checksums)
 

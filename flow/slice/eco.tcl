@@ -10,6 +10,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use sg13g2_buf_1
 set_thread_count 8
 set block [ord::get_db_block]
+source flow/eco_stages.tcl
 
 # PARASITICS
 # The SPEF comes from a session of its own (flow/extract.tcl): extracted here, the wires were
@@ -29,6 +30,8 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 if {$::env(ECO_CORNER) eq "slow"} {
   repair_timing -setup -setup_margin 0.2 -skip_last_gasp
+  # Stages that repair_timing could neither size nor buffer (RSZ-0075) get a buffer of their own.
+  buffer_slow_stages 3 0.6
 } else {
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]

@@ -50,6 +50,9 @@ report_parasitic_annotation
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# buffer_slow_stages
+source flow/eco_stages.tcl
+
 # HOLD MENDING
 # repair_timing -hold stops with RSZ-0064 on a few endpoints. At the core_clk to axil_clk crossings
 # the divider's 0 to 2.0 ns offset (the SDC's source latency and uncertainty) wants about 2.1 ns of
@@ -209,55 +212,6 @@ proc trim_hold_cells {rounds hold_margin {fresh_pins 0}} {
     if {$round_swaps == 0} break
   }
   puts "hold cell trim: $swaps swaps"
-}
-
-# SLOW STAGES
-# On the routed top the worst setup paths run along the spine with single stages that drive up
-# to 0.2 pF of wire from a one-drive gate (the register read mux: a nand4_1 with a 3.5 ns slew
-# and 2.9 ns of delay at the slow corner). Sizing cannot mend these, and repair_timing's own
-# buffering stops on RSZ-0074 (below). Each output on a failing path whose slew at this corner
-# exceeds the limit gets one buffer at its own location that takes all its loads, and sizing
-# runs again; until no path fails or the rounds run out.
-proc buffer_slow_stages {rounds slew_limit} {
-  set block [ord::get_db_block]
-  set count 0
-  for {set round 0} {$round < $rounds} {incr round} {
-    set paths [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1]
-    if {[llength $paths] == 0} break
-    set drivers [dict create]
-    foreach path $paths {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} continue
-        set slew [get_property $pin slew_max]
-        if {$slew > $slew_limit} {
-          dict set drivers [get_full_name $pin] $slew
-        }
-      }
-    }
-    if {[dict size $drivers] == 0} break
-    dict for {name slew} $drivers {
-      set pin [get_pins $name]
-      # The database's instance of the pin's cell: findInst on the timer's name found none for
-      # names with escaped brackets in the closing pass.
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      lassign [$inst getLocation] x y
-      if {[catch {
-        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
-          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-          -buffer_name slow_stage_$count -net_name slow_stage_net_$count
-      } message]} {
-        puts "slow stage: $name ($slew ns) not buffered: $message"
-      } else {
-        puts "slow stage: $name ($slew ns) buffered"
-        incr count
-      }
-    }
-    puts "slow stage round $round: [dict size $drivers] drivers"
-    repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_buffering -skip_buffer_removal \
-      -skip_gate_cloning
-  }
-  puts "slow stage buffers: $count"
 }
 
 # REPAIR
