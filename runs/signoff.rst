@@ -222,7 +222,15 @@ reproduce them bit for bit.
 
 Second attempt, commit 6868317 (the fix above, the store SRAMs on near leaves, the port-gap
 bands of the top's placement, and the slice's checks and the top's sign-off run beside the
-top's layout and own checks): started in a fresh clone with an empty build folder at 07:14; its
-progress and outcome are under Clean checkout in later records. This record was written while it
-ran.
+top's layout and own checks): started 2026-12-25 07:14 UTC in a fresh clone with an empty build
+folder. The slice reached GDS and views in 10 minutes; its sign-off (``-j 4``, 44 minutes, beside
+the top's layout) failed two checks: ``slack``, setup -0.052802 ns at ``u_pipe.merge_list[126]``
+(``runs/slice_route.rst``, Setup ECO on the clean checkout's slice), and ``record``, whose setup
+figure lay more than 0.17 ns from the recorded +0.25764 ns. Its scan shift (2 chains) and channel
+checks passed. The top reached detailed routing at 07:48 (global route: no overflow, setup
+-0.248 ns and hold -0.170 ns after the stage's repair). As the slice was not signed off, this
+attempt was left to route only as a measure of the port-gap bands and then stopped.
 
+Third attempt, commit 5f71486 (the slice's setup pass buffers slow stages): started
+2026-12-25 08:25 UTC in a fresh clone with an empty build folder; its progress and outcome are
+under Clean checkout in later records.

@@ -89,3 +89,24 @@ patches.
 The first routes also ran detailed placement inside the antenna loop and placed fillers before
 routing. Diodes now go in with ``repair_antennas`` alone, and the fillers after the last detailed
 route.
+
+Setup ECO on the clean checkout's slice (commit 5f71486)
+--------------------------------------------------------
+
+The slice built from a clean checkout of commit 6868317, with its tree stage now deterministic
+(``runs/signoff.rst``, Clean checkout), failed sign-off's slack check, every other check but
+``record`` passing (``signoff run -j 4 signoff/rib_slice.toml`` inside ``make signoff``)::
+
+   fail setup/func/slow_1p08V_125C: -0.052802 ns (at least 0),
+        u_pipe.match_older$_DFFE_PN0N_/Q to u_pipe.merge_list[126]$_DFFE_PN0N_/D;
+        1 of 5662 endpoints miss, by 0.0528 ns in all
+
+The path, read in our own timing on its final database and SPEF, again ran through a ``nand3_1``
+(``_7895_``) driving 0.118 pF with a 1.600 ns slew (1.301 ns of delay). The setup pass's
+``repair_timing`` stopped at -0.018 ns in its session with ``RSZ-0075`` (``makeBufferedNet
+failed for driver _5914_/Y``) and ``RSZ-0062``. The pass now ends with the top's
+``buffer_slow_stages`` (moved to ``flow/eco_stages.tcl``): on a copy of that routed slice it
+buffered ``_5236_/Y`` (0.748 ns slew), ``rebuffer3748/X`` (0.674 ns) and ``_7895_/Y``
+(1.600 ns), and own timing on the extracted result read +0.169 ns at the slow corner, the merge
+list endpoint at +0.845 ns. The hold pass and sign-off were not run on that copy; the slice of
+the third clean-checkout attempt (``runs/signoff.rst``) is the first made with this pass.

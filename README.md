@@ -47,8 +47,8 @@ The slice figures come from the runs on commit 0512dd3; the top's final figures 
 pass, sign-off, flat timing, scan shift, channels, IR at the virus power) from the runs on the
 flow of commit 46f0714 (`runs/top_route.rst`, `runs/signoff.rst`); bench, coverage and mutant
 figures from CI, on RTL unchanged since commit 3300137. The flow has changed since (commit
-e3b05ea: deterministic SRAM leaves, store SRAMs on near leaves, port-gap bands); no figure in the
-table comes from it yet.
+e3b05ea: deterministic SRAM leaves, store SRAMs on near leaves, port-gap bands; commit 5f71486:
+slow stages buffered in the slice's setup pass); no figure in the table comes from it yet.
 
 ## State of the work
 
@@ -111,8 +111,9 @@ Open:
 - `make signoff` has not been run end to end from a clean checkout. A first attempt (commit
   1af73fa) took the slice to GDS and views and the top through 4 hours of detailed routing, which
   the end of its session stopped at 7 violations in front of `u_slice1`'s port gap. A second
-  attempt, on commit 6868317, was running when this README was written (`runs/signoff.rst`, Clean
-  checkout).
+  attempt (commit 6868317) built a slice that missed sign-off setup by 0.053 ns at one endpoint,
+  mended in the slice's setup ECO pass (commit 5f71486); a third attempt, on that commit, was
+  running when this README was written (`runs/signoff.rst`, Clean checkout).
 - The working build's databases, from which the figures above come, were made before commit
   e3b05ea. The slice's clock-tree stage then sorted registers by their Tcl handles (memory
   addresses), so the same inputs gave other leaves in each session (169 against 170 hold buffers
