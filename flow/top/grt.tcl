@@ -139,9 +139,5 @@ report_design_area
 foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
-# The port-gap placement blockages of the placement stage go too.
-foreach blockage [$block getBlockages] {
-  odb::dbBlockage_destroy $blockage
-}
 
 write_db $build/grt.odb

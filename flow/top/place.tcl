@@ -17,43 +17,6 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 
 # GLOBAL PLACEMENT
 set_routing_layers -signal Metal2-TopMetal1
-# PORT GAP BLOCKAGES
-# Each slice brings 170 to 180 signal pins out along 120 um at its port gap. In front of the
-# east slices' gaps the top's cells filled 55 to 80% of the rows, and the detailed router's last
-# violations lay there in every routed top (142 of 280 at the tenth iteration, all 7 left after
-# the thirty-ninth in one run). A band of 60 um in front of each gap is blocked at a maximum
-# density of 40%, which the global placer takes as a full blockage: the bands stay empty, and the
-# 235 pins of each gap reach their cells through them. The global-route stage removes the
-# blockages, so that the ECO passes can use the rows.
-set port_gap_depth 60.0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne "rib_slice"} continue
-  set xs {}
-  set ys {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    lassign [$iterm getAvgXY] valid x y
-    lappend xs [ord::dbu_to_microns $x]
-    lappend ys [ord::dbu_to_microns $y]
-  }
-  set xs [lsort -real $xs]
-  set ys [lsort -real $ys]
-  set box [$inst getBBox]
-  set slice_bottom [ord::dbu_to_microns [$box yMin]]
-  set slice_top [ord::dbu_to_microns [$box yMax]]
-  set pin_y [lindex $ys 0]
-  if {abs($pin_y - $slice_bottom) < abs($pin_y - $slice_top)} {
-    set y_low [expr {$slice_bottom - $port_gap_depth}]
-    set y_high $slice_bottom
-  } else {
-    set y_low $slice_top
-    set y_high [expr {$slice_top + $port_gap_depth}]
-  }
-  set region [list [expr {[lindex $xs 0] - 5}] $y_low [expr {[lindex $xs end] + 5}] $y_high]
-  create_blockage -region $region -max_density 40
-  puts "port gap blockage of [$inst getName]: $region, [llength $xs] pins"
-}
 global_placement -density 0.55 -pad_left 1 -pad_right 1
 
 # SCAN CHAINS
