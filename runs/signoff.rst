@@ -229,8 +229,16 @@ the top's layout) failed two checks: ``slack``, setup -0.052802 ns at ``u_pipe.m
 figure lay more than 0.17 ns from the recorded +0.25764 ns. Its scan shift (2 chains) and channel
 checks passed. The top reached detailed routing at 07:48 (global route: no overflow, setup
 -0.248 ns and hold -0.170 ns after the stage's repair). As the slice was not signed off, this
-attempt was left to route only as a measure of the port-gap bands and then stopped.
+attempt was left to route only as a measure of the port-gap bands: 27,455, 15,887, 14,115, 5,947
+and 5,258 violations after iterations 0 to 4 (1,941 after iteration 4 in the working build's
+route), and then stopped at 08:40 (``runs/top_placement.rst``, Port-gap bands).
 
 Third attempt, commit 5f71486 (the slice's setup pass buffers slow stages): started
-2026-12-25 08:25 UTC in a fresh clone with an empty build folder; its progress and outcome are
+2026-12-25 08:25 UTC in a fresh clone. Its slice ECO buffered the same three stages as the trial,
+and it reached the top's detailed route (27,035 violations after iteration 0) before it was
+stopped at 09:06, once the first-iteration comparison had shown that the port-gap bands moved the
+router's violations rather than removing them.
+
+Fourth attempt, commit 4f0fb9e (bands removed; otherwise the third attempt's flow): started
+2026-12-25 09:07 UTC in a fresh clone with an empty build folder; its progress and outcome are
 under Clean checkout in later records.

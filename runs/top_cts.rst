@@ -56,7 +56,7 @@ and setup allows about 7.2 ns. The worst hold is -0.797 ns at the first scan ste
 ``axil_clk`` flops, which is timed only with ``scan_en`` free under the functional clocks.
 
 Store SRAM leaves within reach (commit e3b05ea)
-----------------------------------------------
+-----------------------------------------------
 
 The routed top's sign-off read 0.3824 ns of slew at store SRAM 2's four clock pins at the fast
 corner (the SRAM's limit is 0.38 ns) and 167 ps at ``u_back.u_store.capture[6]`` on the same leaf
@@ -84,7 +84,7 @@ earliest leaf within 300 um       183 to        -0.143       -1.244       4.625 
 kept, both targets 0.08 ns lower  183 to        -0.202       -1.268       4.477 to 4.883
                                   255 um
 kept, on the placement with the   137 to        -0.047       -1.297       4.492 to 4.891
-port-gap bands (kept flow)        232 um
+port-gap bands (since removed)    232 um
 ================================  ============  ===========  ===========  =================
 
 The nearest leaf clocked the SRAMs so late that 11 of their capture registers moved to leaves at

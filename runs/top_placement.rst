@@ -230,8 +230,8 @@ register read data (``u_axil_bridge.s_axil_rdata[12]/D`` at -1.74 ns). They are 
 offset. This is the case that the offset model was made to show, and the hold repair after the clock
 tree must give each of these paths about 2 ns of delay.
 
-Port-gap bands (commit e3b05ea)
--------------------------------
+Port-gap bands (commit e3b05ea, removed in 4f0fb9e)
+---------------------------------------------------
 
 Each slice brings 235 signal pins out along about 146 um at its port gap. Every routed top had
 its detailed router's last violations in front of the east slices' gaps: in the working build's
@@ -242,7 +242,7 @@ clean-checkout attempt was stopped at 7 violations, all at x 2,028 to 2,041 um, 
 filled 65% of the area within 60 um of ``u_slice1``'s pins on average (20 um squares, 34 to 89%),
 against 41% in front of ``u_slice0``'s (15 to 79%).
 
-``flow/top/place.tcl`` now blocks a band 60 um deep in front of each gap, 5 um beyond its first
+Commit e3b05ea made ``flow/top/place.tcl`` block a band 60 um deep in front of each gap, 5 um beyond its first
 and last pins, with ``create_blockage -max_density 40``. The global placer took the bands as full
 blockages. Cell area per 20 um square in front of ``u_slice1``'s gap (rows from the slice edge
 down, columns from x 1,940 um; the pins lie in the columns from 2,000 um), from the placed
@@ -262,9 +262,26 @@ clock tree and global route on this placement (kept flow, working build's slice 
 repair setup -0.474 ns (total -3.507 ns) and hold -0.162 ns, against -0.092 ns, -0.220 ns and
 -0.142 ns in the working build. The worst paths are the working build's: the register read mux
 into ``u_regs.reg_read_data`` and the ``s_axil_rdata`` crossing, which the ECO passes on the routed
-top take (``runs/top_route.rst``). Whether the bands shorten the detailed
-route is not known until the route of the second clean-checkout attempt ends
-(``runs/signoff.rst``, Clean checkout).
+top take (``runs/top_route.rst``). The bands made the detailed route worse. The second clean-checkout attempt, the first routed top
+with them, stood at 27,455, 15,887, 14,115, 5,947 and 5,258 violations after iterations 0 to 4,
+against 23,704, 11,464, 11,618, 3,354 and 1,941 in the working build's route. A first iteration
+alone (``detailed_route -droute_end_iter 1``, 6 threads, no database written) on both global
+routes put the violations here, per 20 um square, rows from y 1,300 um down, columns from x
+1,940 um::
+
+   working build                                      with the bands
+   1300    5   2   6  11   7   0   0   0   0   0      136  54 150 116   1   0   0   0   0   0
+   1280    8   5   4  57  53  84  42  46  14  23      128  81  78 150   1   3   0   0   1   8
+   1260    0   9  38  19  41  81  15  37  90  47        2   4   9  76   0   0   0   0   2   0
+   1240   17  13  24  13  65  90  24  68  59   6        4   1   8  67   3  14  23   7   2   2
+   1220    8   5  16   0  48  32  42   1  25   5        9   9   5  30  60 423 354 219 385 100
+   1200    7  15  19  11  12  23  20  21  24   1        8   8   2   4  28 137 257 328 207  23
+
+In the 200 um square at x 2,000, y 1,200 um: 3,354 violations with the bands, 1,318 without; at
+x 2,000, y 1,000 um (``u_slice3``'s gap): 905 and 1,535. The pins in the band were free, but the
+violations moved to the cells piled at the band's south edge and its west end. Commit 4f0fb9e
+removed the bands; a blockage that really limits the density in front of the gaps, or padding of
+the cells there, was not tried.
 
 Not checked
 -----------

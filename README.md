@@ -47,8 +47,8 @@ The slice figures come from the runs on commit 0512dd3; the top's final figures 
 pass, sign-off, flat timing, scan shift, channels, IR at the virus power) from the runs on the
 flow of commit 46f0714 (`runs/top_route.rst`, `runs/signoff.rst`); bench, coverage and mutant
 figures from CI, on RTL unchanged since commit 3300137. The flow has changed since (commit
-e3b05ea: deterministic SRAM leaves, store SRAMs on near leaves, port-gap bands; commit 5f71486:
-slow stages buffered in the slice's setup pass); no figure in the table comes from it yet.
+e3b05ea: deterministic SRAM leaves and store SRAMs on near leaves; commit 5f71486: slow stages
+buffered in the slice's setup pass); no figure in the table comes from it yet.
 
 ## State of the work
 
@@ -112,14 +112,17 @@ Open:
   1af73fa) took the slice to GDS and views and the top through 4 hours of detailed routing, which
   the end of its session stopped at 7 violations in front of `u_slice1`'s port gap. A second
   attempt (commit 6868317) built a slice that missed sign-off setup by 0.053 ns at one endpoint,
-  mended in the slice's setup ECO pass (commit 5f71486); a third attempt, on that commit, was
-  running when this README was written (`runs/signoff.rst`, Clean checkout).
+  mended in the slice's setup ECO pass (commit 5f71486); a third, on that commit, was stopped
+  in its route when port-gap placement bands (commit e3b05ea) proved to move the router's
+  violations rather than remove them, and the bands were taken out (commit 4f0fb9e). A fourth
+  attempt, on that commit, was running when this README was written (`runs/signoff.rst`, Clean
+  checkout).
 - The working build's databases, from which the figures above come, were made before commit
   e3b05ea. The slice's clock-tree stage then sorted registers by their Tcl handles (memory
   addresses), so the same inputs gave other leaves in each session (169 against 170 hold buffers
   in two runs); sorted by name, two runs write identical databases. A build from the checkout
-  therefore does not reproduce the working build's slice or top bit for bit, and the top's
-  placement (port-gap bands) and tree stage (store SRAM leaves) have changed since.
+  therefore does not reproduce the working build's slice or top bit for bit, and the top's tree
+  stage (store SRAM leaves) and the slice's setup pass have changed since.
 - `repair_timing`'s restructuring moves and `repair_design` fail with RSZ-0074 on the routed top;
   own buffering steps in `flow/top/eco.tcl` stand in. The last router violations at the east
   slices' port gaps took half of the 3-hour detailed route.
