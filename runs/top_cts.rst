@@ -70,22 +70,15 @@ Trials of the tree stage, one session each (4 threads), on the working build's p
 (``placed.odb``) unless named; placement parasitics, slow corner for
 setup and insertion, fast corner for hold:
 
-================================  ============  ===========  ===========  =================
-Run                               SRAM leaf     Setup (ns)   Hold (ns)    ``core_clk``
-                                  driver to                               insertion (ns)
-                                  ``A_CLK``
-================================  ============  ===========  ===========  =================
-working build                    1,100 um      -0.246       -1.246       4.625 to 4.991
-                                  (SRAM 2)
-nearest leaf, no capture leaf     20 to 135 um  -0.125       -1.281       4.514 to 5.190
-within 300 um
-earliest leaf within 300 um       183 to        -0.143       -1.244       4.625 to 5.030
-(kept)                            255 um
-kept, both targets 0.08 ns lower  183 to        -0.202       -1.268       4.477 to 4.883
-                                  255 um
-kept, on the placement with the   137 to        -0.047       -1.297       4.492 to 4.891
-port-gap bands (since removed)    232 um
-================================  ============  ===========  ===========  =================
+===================================  =============================  ==========  =========  ===========================
+Run                                  SRAM leaf driver to ``A_CLK``  Setup (ns)  Hold (ns)  ``core_clk`` insertion (ns)
+===================================  =============================  ==========  =========  ===========================
+working build                        1,100 um (SRAM 2)              -0.246      -1.246     4.625 to 4.991
+nearest leaf of the tree             20 to 135 um                   -0.125      -1.281     4.514 to 5.190
+earliest leaf within 300 um (kept)   183 to 255 um                  -0.143      -1.244     4.625 to 5.030
+kept, both targets 0.08 ns lower     183 to 255 um                  -0.202      -1.268     4.477 to 4.883
+kept, placement with port-gap bands  137 to 232 um                  -0.047      -1.297     4.492 to 4.891
+===================================  =============================  ==========  =========  ===========================
 
 The nearest leaf clocked the SRAMs so late that 11 of their capture registers moved to leaves at
 5.15 to 5.19 ns. The working build's ``cts.log`` does not give the leaf distances (the

@@ -269,9 +269,9 @@ Trials of the pass, each from the balance pass's database, stopped before this o
 =====================================================  ============  ===================================
 Trial                                                  Nets routed   Outcome
 =====================================================  ============  ===================================
-Slow-stage buffers with sizing (``buffer_slow_stages   613           sizing also made the crossing's
-2 0.6``), axil_clk leaves split, hold to ends with                   hold cells faster: hold -0.119 ns
-no cap                                                               at ``s_axil_rdata[6]`` in the
+Slow-stage buffers with sizing                         613           sizing also made the crossing's
+(``buffer_slow_stages 2 0.6``), axil_clk leaves                      hold cells faster: hold -0.119 ns
+split, hold to ends with no cap                                      at ``s_axil_rdata[6]`` in the
                                                                      session; detailed route at 2,305
                                                                      violations after 7 iterations,
                                                                      stopped
