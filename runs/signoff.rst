@@ -240,5 +240,17 @@ stopped at 09:06, once the first-iteration comparison had shown that the port-ga
 router's violations rather than removing them.
 
 Fourth attempt, commit 4f0fb9e (bands removed; otherwise the third attempt's flow): started
-2026-12-25 09:07 UTC in a fresh clone with an empty build folder; its progress and outcome are
-under Clean checkout in later records.
+2026-12-25 09:07 UTC in a fresh clone with an empty build folder.
+
+- Slice, synthesis to GDS and views: 12 minutes. Its setup pass buffered the same three stages as
+  the trial. Sign-off (``signoff run -j 4 signoff/rib_slice.toml``, 51 minutes, beside the top's
+  layout): **SIGNOFF PASS**, 28 checks passed, not applicable lock, frozen, rebuilt, levels,
+  goals and faults. Figures of that run: setup +0.16941 ns (``u_pipe.match_recent`` to
+  ``u_pipe.merge_list[14]``), hold +0.056486 ns, 15,585 placed cells, 320,218 um2 of cells,
+  1.393 m of wire, 53.74 mW, router violations 0, lines 99.07% and branches 99.17% covered,
+  mutants 90% (control 85%). Scan shift (2 chains) and channels passed.
+- Top: the tree stage gave the same figures as the trial on the working build's placement
+  (setup -0.143 ns, ``core_clk`` insertion 4.625 to 5.030 ns; ``runs/top_cts.rst``), the global
+  route no overflow, setup -0.098 ns and hold -0.146 ns after the stage's repair. Detailed route
+  from 09:52: 23,470, 12,301, 11,111, 2,762 and 1,798 violations after iterations 0 to 4 (the
+  working build's: 23,704 to 1,941).

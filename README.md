@@ -28,7 +28,7 @@ Figures come from the runs named in the last column, on the commit named below t
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | slice: **SIGNOFF PASS** (28 checks, DRC and LVS clean). Top: not signed off, 28 of 30 checks pass (slack, DRC with the extra rules, LVS, equiv, rtl, gatesim, IR among them); electrical (SRAM 2 clock pin slew 0.3824 ns at the fast corner, 0.38 allowed) and clocks (one pin at 167 ps, 150 allowed) open | `runs/signoff.rst`, `runs/top_route.rst` |
+| sign-off | SIGNOFF PASS at every level | slice: **SIGNOFF PASS** (28 checks, DRC and LVS clean); the slice that `make signoff` built from a clean checkout of commit 4f0fb9e: **SIGNOFF PASS** (28 checks; setup +0.16941 ns, hold +0.056486 ns, 15,585 placed cells, 53.7 mW). Top: not signed off, 28 of 30 checks pass (slack, DRC with the extra rules, LVS, equiv, rtl, gatesim, IR among them); electrical (SRAM 2 clock pin slew 0.3824 ns at the fast corner, 0.38 allowed) and clocks (one pin at 167 ps, 150 allowed) open | `runs/signoff.rst`, `runs/top_route.rst` |
 | core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 8.5106 ns, slack >= 0 | slice +0.258 ns (sign-off, routed, every mode); top +0.026 ns (+0.02558) in func and bist (sign-off), -1.516 ns routed before its ECO, -0.195 ns after the closing pass | `runs/signoff.rst`, `runs/top_cts.rst`, `runs/top_route.rst` |
 | hold, fast corner, 50 ps uncertainty | slack >= 0 | slice +0.056 ns (sign-off); top +0.030 ns (+0.029602) (sign-off, every mode and corner) | `runs/signoff.rst`, `runs/top_route.rst` |
 | throughput, reference workload | >= 3,380 returns per 1,000 cycles | 3,526, on the RTL and on the slice's final netlist | bench `+test=workload` |
