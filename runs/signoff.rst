@@ -253,4 +253,8 @@ Fourth attempt, commit 4f0fb9e (bands removed; otherwise the third attempt's flo
   (setup -0.143 ns, ``core_clk`` insertion 4.625 to 5.030 ns; ``runs/top_cts.rst``), the global
   route no overflow, setup -0.098 ns and hold -0.146 ns after the stage's repair. Detailed route
   from 09:52: 23,470, 12,301, 11,111, 2,762 and 1,798 violations after iterations 0 to 4 (the
-  working build's: 23,704 to 1,941).
+  working build's: 23,704 to 1,941), 168 after iteration 10 (279), 77 after iteration 15 at
+  12:05 (79 after iteration 16). Of the 168 at iteration 10, 125 lay in the 200 um squares in
+  front of the east slices' port gaps (x 2,000, y 1,000 and 1,200 um), as in every route so far.
+  The working build's route needed 35 iterations to reach 0. This record was written at that
+  point; the ECO passes, GDS, the top's sign-off and the own checks had not run.

@@ -115,8 +115,9 @@ Open:
   mended in the slice's setup ECO pass (commit 5f71486); a third, on that commit, was stopped
   in its route when port-gap placement bands (commit e3b05ea) proved to move the router's
   violations rather than remove them, and the bands were taken out (commit 4f0fb9e). A fourth
-  attempt, on that commit, was running when this README was written (`runs/signoff.rst`, Clean
-  checkout).
+  attempt, on that commit, built and signed off the slice (SIGNOFF PASS) and was in the top's
+  detailed route (77 violations after 15 iterations) when this README was written
+  (`runs/signoff.rst`, Clean checkout).
 - The working build's databases, from which the figures above come, were made before commit
   e3b05ea. The slice's clock-tree stage then sorted registers by their Tcl handles (memory
   addresses), so the same inputs gave other leaves in each session (169 against 170 hold buffers
