@@ -35,3 +35,7 @@ top_place_port_bands,rib_top,place,-0.03,-0.06,,,,,,e3b05ea
 top_cts_sram_reach_trial,rib_top,cts,-0.143,-0.642,-1.244,,,,,e3b05ea
 top_cts_port_bands,rib_top,cts,-0.047,-0.134,-1.297,,,,,e3b05ea
 top_grt_port_bands,rib_top,grt,-0.474,-3.507,-0.162,0,,,,e3b05ea
+clean_slice_signoff,rib_slice,eco,0.169,0.000,0.056,0,0,320218,15585,4f0fb9e
+clean_top_cts,rib_top,cts,-0.143,-0.642,-1.244,,,,,4f0fb9e
+clean_top_grt,rib_top,grt,-0.098,-0.280,-0.146,0,,,,4f0fb9e
+top_grt_port_gap_padding,rib_top,grt,-0.241,-0.672,-0.164,0,,,,4f0fb9e

@@ -283,6 +283,36 @@ violations moved to the cells piled at the band's south edge and its west end. C
 removed the bands; a blockage that really limits the density in front of the gaps, or padding of
 the cells there, was not tried.
 
+Port-gap cell padding (trial, not kept)
+---------------------------------------
+
+The trial put padding on the cells in front of every slice's ports instead. On the clock-tree
+stage of commit 4f0fb9e (a copy of the fourth clean-checkout build), the cells whose centre lay
+within 50 um of the span of a slice's signal pins (1,348 cells) got two free sites on each side
+by ``set_placement_padding`` ahead of the stage's last ``detailed_placement``. The global-route
+stage then ran unchanged, and one detailed-route iteration (``detailed_route -droute_end_iter 1``,
+5 and 6 threads, no database written) ran on each global route:
+
+=========================================  ===============  ===================
+Clean-checkout top, commit 4f0fb9e          as built         cells padded
+=========================================  ===============  ===================
+Global-route overflow                       0                0
+Setup after the global-route stage          -0.098 ns        -0.241 ns
+Hold after the global-route stage           -0.146 ns        -0.164 ns
+Violations after the first iteration        12,301           11,749
+200 um square at x 2,000, y 1,200 um        1,405            1,710
+200 um square at x 2,000, y 1,000 um        1,711            1,363
+=========================================  ===============  ===================
+
+The two squares in front of the east gaps kept 3,073 violations against 3,116, and the worst
+paths lost 0.14 ns, so the padding was not kept. Neither this trial nor the bands changed the
+wiring that the gaps themselves need. Each gap brings 235 nets out over about 140 um of the
+slice's edge (0.58 um a pin, against 0.48 um a vertical Metal2 track). After the tenth
+iteration of the clean-checkout route, 119 of the 125 violations in the two squares lay at x
+2,000 to 2,050 um, by the gaps' first pins, where those nets turn west into the arm towards the
+hub. Spreading each slice's ports over a longer stretch of its edge
+would change the slice's floorplan and views and was not tried.
+
 Not checked
 -----------
 
