@@ -79,6 +79,12 @@ $(SLICE_SUMS)/eco.md5: $(SLICE_BUILD)/route.odb flow/slice/eco.tcl flow/eco_stag
 
 SLICE_EXTRACT = EXTRACT_DB=$(SLICE_BUILD)/$(1).odb EXTRACT_SPEF=$(SLICE_BUILD)/$(1).spef \
   $(OPENROAD) flow/extract.tcl > $(SLICE_LOGS)/extract_$(1).log 2>&1 || (tail -20 $(SLICE_LOGS)/extract_$(1).log; false)
+# A stage's database is held aside while it is extracted, so that a run stopped there redoes the
+# stage instead of leaving a database without its SPEF.
+SLICE_EXTRACT_LAST = mv $(SLICE_BUILD)/$(1).odb $(SLICE_BUILD)/$(1).part.odb \
+  && EXTRACT_DB=$(SLICE_BUILD)/$(1).part.odb EXTRACT_SPEF=$(SLICE_BUILD)/$(1).spef \
+  $(OPENROAD) flow/extract.tcl > $(SLICE_LOGS)/extract_$(1).log 2>&1 \
+  && mv $(SLICE_BUILD)/$(1).part.odb $(SLICE_BUILD)/$(1).odb || (tail -20 $(SLICE_LOGS)/extract_$(1).log; false)
 
 $(SLICE_BUILD)/final.odb: $(SLICE_SUMS)/eco.md5
 	@mkdir -p $(SLICE_LOGS) $(SLICE_BUILD)/reports
@@ -88,7 +94,7 @@ $(SLICE_BUILD)/final.odb: $(SLICE_SUMS)/eco.md5
 	$(call SLICE_EXTRACT,eco_setup)
 	ECO_CORNER=fast ECO_INPUT=eco_setup ECO_OUTPUT=final $(OPENROAD) flow/slice/eco.tcl > $(SLICE_LOGS)/eco_hold.log 2>&1 \
 	  || (tail -20 $(SLICE_LOGS)/eco_hold.log; false)
-	$(call SLICE_EXTRACT,final)
+	$(call SLICE_EXTRACT_LAST,final)
 
 # GDS
 # The DEF is merged with the cell and SRAM layouts by the flow's own script. The layer file is

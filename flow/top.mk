@@ -127,6 +127,12 @@ $(eval $(call top_stage,route,$(TOP_BUILD)/grt.odb,flow/top/corners.tcl flow/kit
 # clock pins from their leaves and speeds up the last slow stages, with every cell in free sites.
 TOP_EXTRACT = EXTRACT_DB=$(TOP_BUILD)/$(1).odb EXTRACT_SPEF=$(TOP_BUILD)/$(1).spef \
   $(TOP_OPENROAD) flow/extract.tcl > $(TOP_BUILD)/extract_$(1).log 2>&1 || (tail -20 $(TOP_BUILD)/extract_$(1).log; false)
+# A stage's database is held aside while it is extracted, so that a run stopped there redoes the
+# stage instead of leaving a database without its SPEF.
+TOP_EXTRACT_LAST = mv $(TOP_BUILD)/$(1).odb $(TOP_BUILD)/$(1).part.odb \
+  && EXTRACT_DB=$(TOP_BUILD)/$(1).part.odb EXTRACT_SPEF=$(TOP_BUILD)/$(1).spef \
+  $(TOP_OPENROAD) flow/extract.tcl > $(TOP_BUILD)/extract_$(1).log 2>&1 \
+  && mv $(TOP_BUILD)/$(1).part.odb $(TOP_BUILD)/$(1).odb || (tail -20 $(TOP_BUILD)/extract_$(1).log; false)
 
 $(TOP_SUMS)/eco.md5: $(TOP_BUILD)/route.odb flow/top/eco.tcl flow/eco_stages.tcl flow/top/slices.tcl flow/top/corners.tcl flow/extract.tcl \
     flow/kit_rc.tcl $(TOP_SDC) $(TOP_VIEWS)
@@ -142,7 +148,7 @@ $(TOP_BUILD)/eco_both.odb: $(TOP_SUMS)/eco.md5
 	$(call TOP_EXTRACT,eco_hold)
 	ECO_CORNER=both ECO_INPUT=eco_hold ECO_OUTPUT=eco_both $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco_both.log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/eco_both.log; false)
-	$(call TOP_EXTRACT,eco_both)
+	$(call TOP_EXTRACT_LAST,eco_both)
 
 $(TOP_SUMS)/eco_close.md5: $(TOP_BUILD)/eco_both.odb flow/top/eco.tcl flow/eco_stages.tcl flow/top/eco_close.tcl flow/top/slices.tcl flow/top/corners.tcl \
     flow/extract.tcl flow/kit_rc.tcl $(TOP_SDC) constraints/rib_top_scan_capture.sdc $(TOP_VIEWS)
@@ -151,7 +157,7 @@ $(TOP_SUMS)/eco_close.md5: $(TOP_BUILD)/eco_both.odb flow/top/eco.tcl flow/eco_s
 $(TOP_BUILD)/eco_close.odb: $(TOP_SUMS)/eco_close.md5
 	ECO_CORNER=close ECO_INPUT=eco_both ECO_OUTPUT=eco_close $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco_close.log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/eco_close.log; false)
-	$(call TOP_EXTRACT,eco_close)
+	$(call TOP_EXTRACT_LAST,eco_close)
 
 $(TOP_SUMS)/eco_finish.md5: $(TOP_BUILD)/eco_close.odb flow/top/eco.tcl flow/eco_stages.tcl flow/top/eco_finish.tcl flow/top/slices.tcl \
     flow/top/corners.tcl flow/extract.tcl flow/kit_rc.tcl $(TOP_SDC) constraints/rib_top_scan_capture.sdc $(TOP_VIEWS)
@@ -160,7 +166,7 @@ $(TOP_SUMS)/eco_finish.md5: $(TOP_BUILD)/eco_close.odb flow/top/eco.tcl flow/eco
 $(TOP_BUILD)/final.odb: $(TOP_SUMS)/eco_finish.md5
 	ECO_CORNER=finish ECO_INPUT=eco_close ECO_OUTPUT=final $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco_finish.log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/eco_finish.log; false)
-	$(call TOP_EXTRACT,final)
+	$(call TOP_EXTRACT_LAST,final)
 
 # GDS
 TOP_STORE_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
