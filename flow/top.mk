@@ -138,14 +138,20 @@ $(TOP_SUMS)/eco.md5: $(TOP_BUILD)/route.odb flow/top/eco.tcl flow/eco_stages.tcl
     flow/kit_rc.tcl $(TOP_SDC) $(TOP_VIEWS)
 	$(update_checksums)
 
-$(TOP_BUILD)/eco_both.odb: $(TOP_SUMS)/eco.md5
+# The first three passes are targets of their own, so that a stopped run restarts from the last
+# one that ended.
+$(TOP_BUILD)/eco_setup.odb: $(TOP_SUMS)/eco.md5
 	$(call TOP_EXTRACT,route)
 	ECO_CORNER=slow ECO_INPUT=route ECO_OUTPUT=eco_setup $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco_setup.log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/eco_setup.log; false)
-	$(call TOP_EXTRACT,eco_setup)
+	$(call TOP_EXTRACT_LAST,eco_setup)
+
+$(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/eco_setup.odb
 	ECO_CORNER=fast ECO_INPUT=eco_setup ECO_OUTPUT=eco_hold $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco_hold.log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/eco_hold.log; false)
-	$(call TOP_EXTRACT,eco_hold)
+	$(call TOP_EXTRACT_LAST,eco_hold)
+
+$(TOP_BUILD)/eco_both.odb: $(TOP_BUILD)/eco_hold.odb
 	ECO_CORNER=both ECO_INPUT=eco_hold ECO_OUTPUT=eco_both $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco_both.log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/eco_both.log; false)
 	$(call TOP_EXTRACT_LAST,eco_both)
