@@ -28,27 +28,27 @@ Figures come from the runs named in the last column, on the commit named below t
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | slice: **SIGNOFF PASS** (28 checks, DRC and LVS clean); the slice that `make signoff` built from a clean checkout of commit 4f0fb9e: **SIGNOFF PASS** (28 checks; setup +0.16941 ns, hold +0.056486 ns, 15,585 placed cells, 53.7 mW). Top: not signed off, 28 of 30 checks pass (slack, DRC with the extra rules, LVS, equiv, rtl, gatesim, IR among them); electrical (SRAM 2 clock pin slew 0.3824 ns at the fast corner, 0.38 allowed) and clocks (one pin at 167 ps, 150 allowed) open | `runs/signoff.rst`, `runs/top_route.rst` |
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 8.5106 ns, slack >= 0 | slice +0.258 ns (sign-off, routed, every mode); top +0.026 ns (+0.02558) in func and bist (sign-off), -1.516 ns routed before its ECO, -0.195 ns after the closing pass | `runs/signoff.rst`, `runs/top_cts.rst`, `runs/top_route.rst` |
-| hold, fast corner, 50 ps uncertainty | slack >= 0 | slice +0.056 ns (sign-off); top +0.030 ns (+0.029602) (sign-off, every mode and corner) | `runs/signoff.rst`, `runs/top_route.rst` |
+| sign-off | SIGNOFF PASS at every level | slice: **SIGNOFF PASS** (28 checks, DRC and LVS clean) in `make signoff` from a clean checkout of commit 4f0fb9e, twice with the same figures. Top (working build): not signed off, 28 of 30 checks pass (slack, DRC with the extra rules, LVS, equiv, rtl, gatesim, IR among them); electrical (SRAM 2 clock pin slew 0.3824 ns at the fast corner, 0.38 allowed) and clocks (one pin at 167 ps, 150 allowed) open | `runs/signoff.rst`, `runs/top_route.rst` |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 8.5106 ns, slack >= 0 | slice +0.169 ns (+0.16941, sign-off of the clean-checkout build, every mode); top +0.026 ns (+0.02558) in func and bist (working build's sign-off), -1.516 ns routed before its ECO, -0.195 ns after the closing pass | `runs/signoff.rst`, `runs/top_cts.rst`, `runs/top_route.rst` |
+| hold, fast corner, 50 ps uncertainty | slack >= 0 | slice +0.056 ns (+0.056486, sign-off of the clean-checkout build); top +0.030 ns (+0.029602) (working build's sign-off, every mode and corner) | `runs/signoff.rst`, `runs/top_route.rst` |
 | throughput, reference workload | >= 3,380 returns per 1,000 cycles | 3,526, on the RTL and on the slice's final netlist | bench `+test=workload` |
 | share of returns that change their list, same run | >= 99% | 100% | bench `+test=workload` |
-| size | about 75,000 placed cells, 20 SRAMs | slice 15,548 placed (routed); top 25,248 in its final database (fillers aside; 24,895 before the finishing ECO pass); about 87,000 in all, 20 SRAMs | `runs/signoff.csv`, `runs/top_route.rst` |
+| size | about 75,000 placed cells, 20 SRAMs | slice 15,585 placed (clean-checkout build's sign-off); top 25,248 in the working build's final database (fillers aside; 24,895 before the finishing ECO pass); about 87,600 in all, 20 SRAMs | `runs/signoff.csv`, `runs/top_route.rst` |
 | outline | 3:2 rectangle | 3,552.24 x 2,368.16 um (goal `die_area_um2` 8,412,273 um2 in the specification) | `runs/top_placement.rst` |
-| slice utilization | 53% | 55.7% placed, 58.5% routed | `make slice-channels` |
-| plain channels | at most 25 um | widest plain channel 4.75 um in the slice; at the top every gap holds rows | `make slice-channels`, `make top-channels` |
+| slice utilization | 53% | 55.7% placed, 58.6% routed (clean-checkout build) | `make slice-channels` |
+| plain channels | at most 25 um | widest plain channel 4.75 um in the slice (clean-checkout build); at the top every gap holds rows (working build) | `make slice-channels`, `make top-channels` |
 | clock insertion, skew | <= 5.1 ns, <= 0.7 ns; 4.4 to 5.1 ns at port registers | **fails** by 0.020 ns: 4.560 to 5.120 ns (latest at top registers of `u_front`; store SRAM 2's clock pins at 5.105 ns), spread 0.559 ns, over the sinks of both levels on the final netlists and SPEF; port registers from 4.846 ns (flat) | `make flat-timing`, `runs/top_route.rst` |
 | static IR drop at 1.25 x virus power | 2% per rail (1.0% top, 0.6% slice at the virus power) | sign-off at the workload: slice 0.044%, top 0.70% (264.3 mW). At 1.25 x virus on the final databases: slice 0.056% and 0.057%, top 0.897% VDD and 0.692% VSS, stacked 0.848% and 0.684% (271.5 mW at 1.0 x); hot spots at the west arm's end between `u_slice0` and `u_slice2`, by the `in_data` port buffers | `runs/signoff.rst`, `make top-ir-virus` |
-| scan | every chain shifts | slice 2 chains (1,300 and 1,299 flops) on the routed slice; top 8 chains (1,673 to 1,745 flops) on the final netlists of both levels | `make slice-scan-shift top-scan-shift` |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 16 of 20 | `signoff run --only mutants` |
-| coverage | 90% of lines and branches | 98.8% of lines, 95.4% of branches | `signoff run --only coverage` |
+| scan | every chain shifts | slice 2 chains (1,300 and 1,299 flops) on the clean-checkout build's slice; top 8 chains (1,673 to 1,745 flops) on the final netlists of both levels | `make slice-scan-shift top-scan-shift` |
+| mutants | 85% of 30, 70% of 20 in control logic | `rib_top` in CI: 27 of 30, 16 of 20; `rib_slice` in the clean-checkout build's sign-off: 27 of 30, 17 of 20 | `signoff run --only mutants` |
+| coverage | 90% of lines and branches | `rib_top` in CI: 98.8% of lines, 95.4% of branches; `rib_slice` in the clean-checkout build's sign-off: 99.07% and 99.17% | `signoff run --only coverage` |
 
-The slice figures come from the runs on commit 0512dd3; the top's final figures (finishing ECO
-pass, sign-off, flat timing, scan shift, channels, IR at the virus power) from the runs on the
-flow of commit 46f0714 (`runs/top_route.rst`, `runs/signoff.rst`); bench, coverage and mutant
-figures from CI, on RTL unchanged since commit 3300137. The flow has changed since (commit
-e3b05ea: deterministic SRAM leaves and store SRAMs on near leaves; commit 5f71486: slow stages
-buffered in the slice's setup pass); no figure in the table comes from it yet.
+The slice's figures, apart from IR at the virus power, come from `make signoff` on a clean
+checkout of commit 4f0fb9e, whose flow is the current one (later commits change documents and
+the Makefile's restart points only). The top's figures and the IR figures at the virus power come
+from the working build, made on the flows of commits 0512dd3 (slice) and 46f0714 (top) before
+the tree stages changed in commit e3b05ea (`runs/top_route.rst`, `runs/signoff.rst`). Bench,
+coverage and mutant figures of `rib_top` come from CI, on RTL unchanged since commit 3300137.
 
 ## State of the work
 
@@ -156,7 +156,8 @@ Verilator, KLayout, GNU make, Python 3 and the IHP SG13G2 kit with its SRAMs (`$
 | `signoff run signoff/rib_top.toml --only lock,design,bench` | the bench on the RTL |
 
 `build/` holds every result and is rebuilt from the committed files. A stage reruns only when the
-content of its inputs changes.
+content of its inputs changes. A stopped `make signoff` starts again after the last stage that
+ended. The sign-off runs and own checks run again each time.
 
 ## Layout
 
