@@ -214,6 +214,117 @@ proc trim_hold_cells {rounds hold_margin {fresh_pins 0}} {
   puts "hold cell trim: $swaps swaps"
 }
 
+# ROUTER LEFTOVERS
+# The router can stop with a few shorts in front of a slice's ports, where small cells sit under
+# the stacked vias of a TopMetal1 strap pair and their pins can only be reached through the via
+# pads. Each cell on a net of such a marker is moved clear of the via column beside it, which is
+# blocked over its row and two rows each side until the next legalization, and the marker's nets
+# are routed again with the pass's own. The input stage's router report gives the
+# markers; a clean route leaves nothing to do.
+proc move_from_router_leftovers {report} {
+  set block [ord::get_db_block]
+  set nets {}
+  set boxes {}
+  set marker_nets {}
+  if {![file exists $report]} {
+    error "router leftovers: no report $report"
+  }
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      # Names keep the escapes of the database, so they are read as text and not as a list.
+      set marker_nets {}
+      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+        if {$name ni {VDD VSS}} { lappend marker_nets $name }
+      }
+    } elseif {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      if {[llength $marker_nets]} {
+        lappend boxes [list $x0 $y0 $x1 $y1 $marker_nets]
+        foreach name $marker_nets {
+          if {$name ni $nets} { lappend nets $name }
+        }
+      }
+    }
+  }
+  close $file
+  if {[llength $boxes] == 0} {
+    puts "router leftovers: none"
+    return {}
+  }
+
+  # Via columns of the strap pairs near the markers
+  set reach 20.0
+  set columns {}
+  foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL" || ![string match via1_2_* [[$sbox getBlockVia] getName]]} continue
+        set x0 [ord::dbu_to_microns [$sbox xMin]]
+        set x1 [ord::dbu_to_microns [$sbox xMax]]
+        set y0 [ord::dbu_to_microns [$sbox yMin]]
+        foreach box $boxes {
+          lassign $box bx0 by0 bx1 by1
+          if {$x1 > $bx0 - $reach && $x0 < $bx1 + $reach && abs($y0 - $by0) < $reach} {
+            if {[list $x0 $x1] ni $columns} { lappend columns [list $x0 $x1] }
+          }
+        }
+      }
+    }
+  }
+
+  # A strap pair's two columns count as one, so that no cell is put between them.
+  set merged {}
+  foreach column [lsort -real -index 0 $columns] {
+    lassign $column x0 x1
+    if {[llength $merged] && $x0 - [lindex $merged end 1] < 5.0} {
+      lset merged end 1 [expr {max($x1, [lindex $merged end 1])}]
+    } else {
+      lappend merged $column
+    }
+  }
+  set columns $merged
+
+  set moved 0
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1 marker_nets
+    foreach name $marker_nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "router leftovers: net $name of $report not found"
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isCore] || [$inst isFixed]} continue
+        set cell [$inst getBBox]
+        set cx0 [ord::dbu_to_microns [$cell xMin]]
+        set cx1 [ord::dbu_to_microns [$cell xMax]]
+        set cy0 [ord::dbu_to_microns [$cell yMin]]
+        set cy1 [ord::dbu_to_microns [$cell yMax]]
+        if {$cx1 < $bx0 - 1.5 || $cx0 > $bx1 + 1.5 || $cy1 < $by0 - 1.5 || $cy0 > $by1 + 1.5} continue
+        foreach column $columns {
+          lassign $column x0 x1
+          if {$cx1 <= $x0 - 0.5 || $cx0 >= $x1 + 0.5} continue
+          if {($cx0 + $cx1) / 2 < ($x0 + $x1) / 2} {
+            set new_x [expr {$x0 - 1.0 - ($cx1 - $cx0)}]
+          } else {
+            set new_x [expr {$x1 + 1.0}]
+          }
+          $inst setLocation [ord::microns_to_dbu $new_x] [$cell yMin]
+          set rows [expr {2 * ([$cell yMax] - [$cell yMin])}]
+          lappend ::leftover_blockages [odb::dbBlockage_create $block [ord::microns_to_dbu $x0] \
+                                          [expr {[$cell yMin] - $rows}] [ord::microns_to_dbu $x1] [expr {[$cell yMax] + $rows}]]
+          puts [format "router leftovers: %s moved from x %.2f to %.2f, clear of the vias at %.2f to %.2f" \
+            [$inst getName] $cx0 $new_x $x0 $x1]
+          incr moved
+          break
+        }
+      }
+    }
+  }
+  puts "router leftovers: [llength $boxes] markers, [llength $nets] nets, $moved cells moved"
+  return $nets
+}
+
 # REPAIR
 # Setup to a margin of 0.1 ns on the routed parasitics, hold to 0.05 ns with the scan enable
 # free, so that shift paths are repaired too. test_mode stays at 0, as in the tree stage: the
@@ -270,10 +381,21 @@ if {$corner eq "slow"} {
   report_check_types -max_slew -max_capacitance -violators > $build/eco_both_electrical_after.rpt
 }
 move_off_slices
+set input_reports {route route_drc eco_setup eco_slow_drc eco_hold eco_fast_drc eco_both eco_both_drc
+  eco_close eco_close_drc}
+set ::leftover_blockages {}
+set leftover_nets [move_from_router_leftovers $build/[dict get $input_reports $::env(ECO_INPUT)].rpt]
 detailed_placement
+foreach blockage $::leftover_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
-# The wires of every net with a new, resized or moved cell are routed again.
+# The wires of every net with a new, resized or moved cell are routed again, and those of the
+# router's leftovers.
 set touched {}
+foreach name $leftover_nets {
+  dict set touched $name [$block findNet $name]
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
