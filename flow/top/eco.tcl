@@ -414,7 +414,9 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 open_slices
-detailed_route -output_drc $build/eco_${corner}_drc.rpt -verbose 1
+# A pass that leaves markers stops at 30 iterations (the passes so far ended clean within 12),
+# and the next pass takes them as router leftovers.
+detailed_route -output_drc $build/eco_${corner}_drc.rpt -verbose 1 -droute_end_iter 30
 
 # ANTENNAS AND FILL
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
