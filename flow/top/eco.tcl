@@ -414,14 +414,14 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 open_slices
-# A pass that leaves markers stops at 30 iterations (the passes so far ended clean within 12),
+# A pass that leaves markers stops at 30 iterations (the passes so far ended clean within 21),
 # and the next pass takes them as router leftovers.
 detailed_route -output_drc $build/eco_${corner}_drc.rpt -verbose 1 -droute_end_iter 30
 
 # ANTENNAS AND FILL
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   repair_antennas
-  detailed_route -verbose 1
+  detailed_route -verbose 1 -droute_end_iter 30
 }
 check_antennas -report_file $build/eco_${corner}_antennas.rpt
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
