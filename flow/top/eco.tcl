@@ -421,7 +421,7 @@ detailed_route -output_drc $build/eco_${corner}_drc.rpt -verbose 1 -droute_end_i
 # ANTENNAS AND FILL
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   repair_antennas
-  detailed_route -verbose 1 -droute_end_iter 30
+  detailed_route -output_drc $build/eco_${corner}_drc.rpt -verbose 1 -droute_end_iter 30
 }
 check_antennas -report_file $build/eco_${corner}_antennas.rpt
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
