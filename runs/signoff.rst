@@ -256,5 +256,17 @@ Fourth attempt, commit 4f0fb9e (bands removed; otherwise the third attempt's flo
   working build's: 23,704 to 1,941), 168 after iteration 10 (279), 77 after iteration 15 at
   12:05 (79 after iteration 16). Of the 168 at iteration 10, 125 lay in the 200 um squares in
   front of the east slices' port gaps (x 2,000, y 1,000 and 1,200 um), as in every route so far.
-  The working build's route needed 35 iterations to reach 0. This record was written at that
-  point; the ECO passes, GDS, the top's sign-off and the own checks had not run.
+  The working build's route needed 35 iterations to reach 0. The end of that session stopped
+  the route during iteration 18 (77 violations after iteration 17; iteration 0 is the first).
+- Resumed at 12:22 UTC in the same clone and build folder, without a pull (``make signoff``
+  again). The slice stages and the top's stages up to global route were taken as built, since
+  the checksums of their inputs had not changed; the slice's sign-off ran again and gave the same
+  verdict and figures (SIGNOFF PASS, setup +0.16941 ns, hold +0.056486 ns, 2,978 s). The top's
+  detailed route started again at 12:23 and repeated the first run's counts iteration for
+  iteration, reached 5 violations at iteration 28 and kept them through iteration 41; iteration 42
+  ran for over 30 minutes on one thread, and the run was stopped at 15:45
+  (``runs/top_route.rst``, Clean checkout's route and the router leftovers).
+- Restarted at 15:45 on commit 6a8079d (pulled into the same clone: the route stops at 30
+  iterations, and the ECO passes take the router's leftovers; the other commits since 4f0fb9e
+  change documents and the Makefile's restart points). The slice and the top up to global route
+  were again taken as built; the detailed route started from the global route again.

@@ -428,6 +428,45 @@ The own checks on it and the slice's final database:
   SRAMs); hot spots at the west arm's end by the ``in_data`` input buffers (0.865% and 0.637%
   before the pass).
 
+Clean checkout's route and the router leftovers
+-----------------------------------------------
+
+The route of ``make signoff`` on a clean checkout of commit 4f0fb9e (the store SRAMs on near
+leaves, 8 threads) followed the working build's until iteration 28 (iteration 0 is the first) and then stopped
+improving:
+
+=============  ======  ======  =====  ====  ===  ===  ===  ===  ===================
+Iteration      0       2       4      10    15   20   25   28   29 to 41
+=============  ======  ======  =====  ====  ===  ===  ===  ===  ===================
+Violations     23,470  11,111  1,798  168   77   29   25   5    5
+=============  ======  ======  =====  ====  ===  ===  ===  ===  ===================
+
+The reports of iterations 30 and 40 are identical: five shorts within 20 um of each
+other at x 2,027 to 2,044 um, y 1,262 to 1,289 um, in front of ``u_slice1``'s first port pins.
+Each lies on or beside the stacked vias (Metal1 to TopMetal1, 5.6 um wide at every rail) of the
+arm's TopMetal1 strap pair at x 2,030.6 to 2,046.6 um::
+
+   Short  rx_data[57] / VSS                               Metal2  (2033.66, 1288.84)
+   Short  _14268_ / net1013                               Metal2  (2037.98, 1274.39)
+   Short  dr_data[168] / u_back.u_drain_sched.wr_data[16] Metal2  (2027.08, 1283.84)
+   Short  _14260_ / VDD                                   Metal4  (2043.26, 1277.50)
+   Short  _14281_ / VDD                                   Metal4  (2043.26, 1262.38)
+
+Under those vias stand the antenna diodes of the slice's inputs and gates of the drain data
+path (``sg13g2_antennanp``, ``o21ai_1``, ``a21oi_1``, ``nand2b_1``), whose pins the router can
+reach only through the via pads. Iteration 42 ran for over 30 minutes on one thread, and
+the run was stopped there at 15:45 UTC, 3 h 22 min after the route began (no database written).
+
+Two changes followed. The route stage now stops at 30 iterations (commit 6a8079d). Each ECO pass
+reads its input stage's router report, moves every cell on a marker's nets out of the strap
+pair's via column, blocks that column over the cell's row and two rows each side until the next
+legalization, and routes the markers' nets again with the pass's own; its own route also stops
+at 30 iterations, so that markers left there go to the next pass (commits b1b3882 to ba897e1).
+On the global-routed placement with the report of iteration 30 the step moved the five cells
+``antenna_slice_465``, ``_17022_``, ``_17024_``, ``_17025_`` and ``_17044_`` and kept them clear
+of the vias through legalization (largest displacement 30 um). Whether the ECO's route then
+clears the shorts had not been seen when this record was written.
+
 What went unchecked
 -------------------
 
