@@ -108,16 +108,15 @@ Open:
   `u_axil_bridge.reg_write_data[7]` in the shift mode. Setup passes in every mode.
 - The read data's single cycle across the `core_clk` to `axil_clk` crossing is still the RTL's,
   met in layout with delay cells; no run now misses there, so no RTL change was made.
-- `make signoff` has not been run end to end from a clean checkout. A first attempt (commit
-  1af73fa) took the slice to GDS and views and the top through 4 hours of detailed routing, which
-  the end of its session stopped at 7 violations in front of `u_slice1`'s port gap. A second
-  attempt (commit 6868317) built a slice that missed sign-off setup by 0.053 ns at one endpoint,
-  mended in the slice's setup ECO pass (commit 5f71486); a third, on that commit, was stopped
-  in its route when port-gap placement bands (commit e3b05ea) proved to move the router's
-  violations rather than remove them, and the bands were taken out (commit 4f0fb9e). A fourth
-  attempt, on that commit, built and signed off the slice (SIGNOFF PASS) and was in the top's
-  detailed route (77 violations after 15 iterations) when this README was written
-  (`runs/signoff.rst`, Clean checkout).
+- `make signoff` has not yet run end to end from a clean checkout. The fourth attempt, on
+  commit 4f0fb9e, signed off the slice (SIGNOFF PASS, twice with the same figures) and took the
+  top to detailed routing, where the router held 5 shorts from iteration 28 on, all on a
+  TopMetal1 strap pair's stacked vias in front of `u_slice1`'s ports, and ran iteration 42 for
+  over 30 minutes; it was stopped there. The same build restarted on commit 6a8079d, whose route
+  stops at 30 iterations and whose ECO passes move the cells of the router's leftover markers
+  clear of the vias and route their nets again; that step has not yet been seen to clear them
+  (`runs/signoff.rst`, Clean checkout; `runs/top_route.rst`, Clean checkout's route and the
+  router leftovers). Earlier attempts are in the same record.
 - The working build's databases, from which the figures above come, were made before commit
   e3b05ea. The slice's clock-tree stage then sorted registers by their Tcl handles (memory
   addresses), so the same inputs gave other leaves in each session (169 against 170 hold buffers
@@ -125,8 +124,12 @@ Open:
   therefore does not reproduce the working build's slice or top bit for bit, and the top's tree
   stage (store SRAM leaves) and the slice's setup pass have changed since.
 - `repair_timing`'s restructuring moves and `repair_design` fail with RSZ-0074 on the routed top;
-  own buffering steps in `flow/top/eco.tcl` stand in. The last router violations at the east
-  slices' port gaps took half of the 3-hour detailed route.
+  own buffering steps in `flow/top/eco.tcl` stand in.
+- The router's last violations gather at the east slices' port gaps in every top route: each gap
+  brings 235 nets out over about 140 um, with a strap pair's via stacks at its first pins. Port-gap
+  placement bands and cell padding there were tried and not kept (`runs/top_placement.rst`);
+  spreading the slice's ports over a longer edge, or keeping cells from under those via stacks
+  at placement, has not been tried.
 - Survivors that the bench cannot reach at the ports: an extra read of an unused store SRAM
   (power only), a stuck bit in the BIST fail status (no SRAM fault can be injected through the
   ports), a lane-enable interlock that no legal input sequence exercises (each reasoned from the
