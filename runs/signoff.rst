@@ -269,4 +269,5 @@ Fourth attempt, commit 4f0fb9e (bands removed; otherwise the third attempt's flo
 - Restarted at 15:45 on commit 6a8079d (pulled into the same clone: the route stops at 30
   iterations, and the ECO passes take the router's leftovers; the other commits since 4f0fb9e
   change documents and the Makefile's restart points). The slice and the top up to global route
-  were again taken as built; the detailed route started from the global route again.
+  were again taken as built; the slice's sign-off gave the same verdict and figures a third time
+  (2,610 s), and the detailed route started from the global route again.
