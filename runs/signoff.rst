@@ -270,4 +270,8 @@ Fourth attempt, commit 4f0fb9e (bands removed; otherwise the third attempt's flo
   iterations, and the ECO passes take the router's leftovers; the other commits since 4f0fb9e
   change documents and the Makefile's restart points). The slice and the top up to global route
   were again taken as built; the slice's sign-off gave the same verdict and figures a third time
-  (2,610 s), and the detailed route started from the global route again.
+  (2,610 s), and the detailed route started from the global route again. It ended its 30
+  iterations at 18:00 with the same 5 markers; the antenna round that followed (46 violations,
+  88 diodes) stood at 79 router violations after 8 iterations when the run was stopped at 18:37,
+  before the route stage had written its database. No ECO pass, GDS, top sign-off or top check
+  of this attempt has run.

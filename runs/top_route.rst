@@ -464,8 +464,15 @@ legalization, and routes the markers' nets again with the pass's own; its own ro
 at 30 iterations, so that markers left there go to the next pass (commits b1b3882 to ba897e1).
 On the global-routed placement with the report of iteration 30 the step moved the five cells
 ``antenna_slice_465``, ``_17022_``, ``_17024_``, ``_17025_`` and ``_17044_`` and kept them clear
-of the vias through legalization (largest displacement 30 um). Whether the ECO's route then
-clears the shorts had not been seen when this record was written.
+of the vias through legalization (largest displacement 30 um).
+
+The restarted route (commit 6a8079d, same global route) repeated the counts above and ended its
+30 iterations at 18:00 UTC with the same 5 markers. ``check_antennas`` then found 46 net
+violations, and ``repair_antennas`` put in 88 diodes without moving other cells. The antenna
+round's route read 2,215, 1,057, 1,024, 254, 119, 94, 81, 79 and 79 violations, with iterations
+of up to 9 minutes, and the run was stopped at 18:37 without a database. The working build's
+route had ended with no antenna violation, so this round had not run there. The ECO's leftover
+step has therefore not yet run on a routed database.
 
 What went unchecked
 -------------------

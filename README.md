@@ -114,7 +114,9 @@ Open:
   TopMetal1 strap pair's stacked vias in front of `u_slice1`'s ports, and ran iteration 42 for
   over 30 minutes; it was stopped there. The same build restarted on commit 6a8079d, whose route
   stops at 30 iterations and whose ECO passes move the cells of the router's leftover markers
-  clear of the vias and route their nets again; that step has not yet been seen to clear them
+  clear of the vias and route their nets again. Its route ended with the same 5 markers, and the
+  antenna round after it (88 diodes) was still at 79 router violations when the run was stopped,
+  so no routed top database exists from a clean checkout and the leftover step has not yet run
   (`runs/signoff.rst`, Clean checkout; `runs/top_route.rst`, Clean checkout's route and the
   router leftovers). Earlier attempts are in the same record.
 - The working build's databases, from which the figures above come, were made before commit
