@@ -4,19 +4,20 @@ set_thread_count 8
 
 # DETAILED ROUTE
 # The router stops at 30 iterations. In front of u_slice1's ports its last few markers sat on a
-# strap pair's stacked vias from the 28th iteration on, and later iterations took up to 30 minutes
+# strap pair's stacked vias from iteration 28 on (the first iteration is 0), and later iterations took up to 30 minutes
 # each without clearing them; the ECO's first pass takes such leftovers (flow/top/eco.tcl).
 set route_args [list -output_drc $build/route_drc.rpt -verbose 1 -drc_report_iter_step 10 -droute_end_iter 30]
 detailed_route {*}$route_args
 
 # ANTENNAS
-# Diodes go in without moving other cells: a detailed placement here moved cells under their
-# routed wires, which left shorts and stubs that the router did not revisit.
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $build/route_antennas.rpt
+# The antennas that the route leaves are counted and reported here, and the ECO's first pass
+# puts their diodes in before it legalizes the placement, so that they are placed with its other
+# cells and their nets routed again with its other changed nets (flow/top/eco.tcl). On the clean
+# checkout's route (commit 6a8079d) check_antennas found 46 violations after the 30 iterations,
+# and the diodes put in here without moving other cells (88) took the router from 5 markers to
+# 2,215, then 79 by its eighth iteration, which held at up to 9 minutes an iteration.
+set antenna_violations [check_antennas -report_file $build/route_antennas.rpt]
+puts "antenna violations left to the ECO: $antenna_violations"
 
 # FILL
 # Decap cells break the kit's Metal1 spacing rule, so only plain fillers are used. Signals
