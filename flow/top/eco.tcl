@@ -336,6 +336,17 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# ANTENNAS OF THE INPUT ROUTE
+# The route stage leaves its antennas to the first pass (flow/top/route.tcl), and each pass but
+# the last leaves those of its own route to the next. Their diodes go in here, checked on the
+# input's routed wires, so that the legalization below places them with the repair's cells and
+# their nets are routed again with the other changed nets.
+set input_antennas [check_antennas -report_file $build/eco_${corner}_input_antennas.rpt]
+if {$input_antennas > 0} {
+  repair_antennas
+}
+puts "antenna violations of the input route: $input_antennas"
+
 # GLOBAL ROUTE FOR THE REPAIR
 # The guides saved in the routed database are those of the global route stage, from before the
 # antenna repair and the last legalization. The routes are made again on the present placement,
@@ -419,9 +430,13 @@ open_slices
 detailed_route -output_drc $build/eco_${corner}_drc.rpt -verbose 1 -droute_end_iter 30
 
 # ANTENNAS AND FILL
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas
-  detailed_route -output_drc $build/eco_${corner}_drc.rpt -verbose 1 -droute_end_iter 30
+# Only the finishing pass, which has no next pass, puts diodes into its own route; every other
+# pass reports its antennas, and the next pass takes them at its start.
+if {$corner eq "finish"} {
+  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $build/eco_${corner}_drc.rpt -verbose 1 -droute_end_iter 30
+  }
 }
 check_antennas -report_file $build/eco_${corner}_antennas.rpt
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
