@@ -3,7 +3,8 @@
 # their SPEF and the scan-input bound of the functional and BIST modes, and before it legalizes
 # and routes again what this pass changed. It works on what the sign-off run on the closing pass's
 # database left open (runs/signoff.rst): ports with no buffer, slow clock edges at the far pins of
-# a few leaf nets, and the setup misses of the register read mux and the pushed event counter.
+# a few leaf nets, and the setup misses of the register read mux and the pushed event counter;
+# and the insertion delay of the top's core_clk sinks, which flat timing holds to 5.1 ns.
 
 # FREE SITES
 # The closing pass's trials let the legalizer make room for new cells in the spine's channels:
@@ -206,6 +207,142 @@ proc split_far_clock_sinks {slew_limit} {
   puts "clock far groups: $count"
 }
 
+# CORE CLOCK INSERTION
+# Flat timing holds every core_clk sink to 5.1 ns of insertion through both levels. For the top's
+# own sinks the top's arrival at the slow corner, less that at the clk port, is that figure (the
+# working build's final database read 5.120 ns both here and in make flat-timing). On the clean
+# checkout's routed top (commit 086790f, before its ECO) the top's sinks read 4.767 to 5.193 ns:
+# the tree stage's root delay reached a mean of 4.761 ns against its 4.7 ns target, and leaves
+# in the hub reach sinks up to 840 um away. Here the root delay cells of the top's core_clk tree
+# (clock_clk_delay_N) are given other cells of the delay ladder, and those of the axil_clk tree
+# (clock_axil_clk_delay_N) the change that moves its sinks by the nearest amount, so that the
+# register read paths from u_axil_bridge into u_regs keep their setup: moved alone, the core_clk
+# root took 0.176 ns from them on that database. Every top sink of a clock moves by the same
+# amount, so timing inside each clock domain does not change; paths to and from the slices do,
+# and the hold mending that follows takes the new hold misses.
+# Each change of one cell by one or two rungs, and each pair of such changes on two cells, is
+# timed on each tree (the last cell of each chain drives the tree, so the same rung moves its
+# clock by other amounts: buf_2 to dlygate4sd1_1 there took core_clk 0.111 ns later and axil_clk
+# 0.192 ns, on the routed top). Of the core_clk changes that bring the latest top sink to the target or below with the
+# earliest at low_limit or above, and the axil_clk changes, the pair whose shifts differ least is
+# made; within 0.01 ns of that, the one that moves core_clk least. On the clean
+# checkout's routed top the shortest single step (dlygate4sd1_1 to buf_2) gave 5.081 ns and the
+# next (dlygate4sd3_1 to dlygate4sd2_1) an earliest sink of 4.347 ns.
+proc root_moves {prefix} {
+  set block [ord::get_db_block]
+  set ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+  set singles {}
+  for {set index 1} {[$block findInst ${prefix}_$index] ne "NULL"} {incr index} {
+    set name ${prefix}_$index
+    set rung [lsearch -exact $ladder [[[$block findInst $name] getMaster] getName]]
+    if {$rung < 0} continue
+    foreach step {-2 -1 1 2} {
+      set other [expr {$rung + $step}]
+      if {$other >= 0 && $other < [llength $ladder]} {
+        lappend singles [list [list $name [lindex $ladder $other]] [expr {abs($step)}]]
+      }
+    }
+  }
+  set moves {}
+  foreach single $singles { lappend moves [list [lindex $single 0]] }
+  foreach first $singles {
+    foreach second $singles {
+      lassign $first change_a size_a
+      lassign $second change_b size_b
+      if {[lindex $change_a 0] >= [lindex $change_b 0]} continue
+      lappend moves [list $change_a $change_b]
+    }
+  }
+  return $moves
+}
+
+# Makes the changes of a move and returns the changes that undo it.
+proc apply_move {move} {
+  set block [ord::get_db_block]
+  set undo {}
+  foreach change $move {
+    lassign $change name master
+    set undo [linsert $undo 0 [list $name [[[$block findInst $name] getMaster] getName]]]
+    replace_cell [get_cells $name] $master
+  }
+  return $undo
+}
+
+proc top_clock_earlier {target low_limit} {
+  lassign [top_clock_arrivals core_clk] early late
+  lassign [top_clock_arrivals axil_clk] axil_early axil_late
+  puts [format "clock insertion of the top's sinks: core_clk %.3f to %.3f ns, axil_clk %.3f to %.3f ns" \
+    $early $late $axil_early $axil_late]
+  if {$late <= $target} return
+  set core {}
+  foreach move [root_moves clock_clk_delay] {
+    set undo [apply_move $move]
+    lassign [top_clock_arrivals core_clk] move_early move_late
+    apply_move $undo
+    if {$move_late <= $target && $move_early >= $low_limit} {
+      lappend core [list $move [expr {$move_late - $late}]]
+    }
+  }
+  if {[llength $core] == 0} {
+    puts "clock insertion: no change of the core_clk root delay cells meets the target, none made"
+    return
+  }
+  set axil {}
+  foreach move [root_moves clock_axil_clk_delay] {
+    set undo [apply_move $move]
+    lassign [top_clock_arrivals axil_clk] move_early move_late
+    apply_move $undo
+    lappend axil [list $move [expr {$move_late - $axil_late}]]
+  }
+  # The pair whose shifts differ least; within 0.01 ns of that, the one that moves core_clk least.
+  set pairs {}
+  foreach core_move $core {
+    foreach axil_move $axil {
+      lappend pairs [list [expr {abs([lindex $core_move 1] - [lindex $axil_move 1])}] [lindex $core_move 1] \
+        [lindex $core_move 0] [lindex $axil_move 0] [lindex $axil_move 1]]
+    }
+  }
+  set least [lindex [lsort -real -index 0 $pairs] 0 0]
+  set chosen [lindex [lsort -real -decreasing -index 1 [lmap pair $pairs {
+    if {[lindex $pair 0] > $least + 0.01} continue
+    set pair
+  }]] 0]
+  lassign $chosen mismatch core_shift core_move axil_move axil_shift
+  foreach move [list $core_move $axil_move] {
+    foreach change $move {
+      lassign $change name master
+      puts "clock insertion: $name [[[[ord::get_db_block] findInst $name] getMaster] getName] -> $master"
+    }
+    apply_move $move
+  }
+  lassign [top_clock_arrivals core_clk] early late
+  lassign [top_clock_arrivals axil_clk] axil_early axil_late
+  puts [format "clock insertion of the top's sinks after: core_clk %.3f to %.3f ns, axil_clk %.3f to %.3f ns (shifts %.3f and %.3f ns)" \
+    $early $late $axil_early $axil_late $core_shift $axil_shift]
+}
+
+# Earliest and latest arrival of the top's register and SRAM clock pins of a clock at the slow
+# corner, less that at the clock's port.
+proc top_clock_arrivals {clock} {
+  set source [get_property [lindex [get_property [get_clocks $clock] sources] 0] arrival_max_rise]
+  set early ""
+  set late ""
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
+    if {[string match u_slice* [get_full_name $pin]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "clock insertion: no arrival at [get_full_name $pin]"
+    }
+    set arrival [expr {$arrival - $source}]
+    if {$early eq "" || $arrival < $early} { set early $arrival }
+    if {$late eq "" || $arrival > $late} { set late $arrival }
+  }
+  if {$late eq ""} {
+    error "clock insertion: no $clock register found"
+  }
+  return [list $early $late]
+}
+
 # SLOW STAGES, WITHOUT MAKING ROOM
 # The setup misses left are the register read mux into u_regs.reg_read_data and the pushed event
 # counter: one-drive gates (a221oi_1, a22oi_1, nand4_1, o21ai_1, xnor2_1, of which the kit has no
@@ -281,6 +418,9 @@ proc speed_up_stages {margin min_delay} {
 # THE PASS
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 split_far_clock_sinks 0.19
+# 0.04 ns under the 5.1 ns limit for what legalization and routing after the pass add, and the
+# earliest top sink 0.1 ns above the 4.4 ns that the port registers need.
+top_clock_earlier 5.06 4.5
 speed_up_stages 0.05 0.6
 # Hold to a margin of 0.03 ns where setup has 0.5 ns to spare, with the scan enable free, as in
 # the closing pass.
