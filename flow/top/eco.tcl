@@ -360,6 +360,19 @@ set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0
 set_global_routing_layer_adjustment TopMetal1 0
 global_route -congestion_report_file $build/eco_${corner}_congestion.rpt
+# After repair_antennas the global route above replaces the routed parasitics with its own
+# estimates: on the clean checkout's routed top the worst setup slack read -1.179 ns on the SPEF
+# and +0.854 ns after that global route, and the setup pass found no violation to repair. The
+# input's SPEF is read again, which gave -1.179 ns again and a repair as before.
+if {$input_antennas > 0} {
+  if {$corner in {both close finish}} {
+    read_spef -corner slow $build/$::env(ECO_INPUT)_slow.spef
+    read_spef -corner fast $build/$::env(ECO_INPUT)_fast.spef
+  } else {
+    read_spef $build/$::env(ECO_INPUT)_$corner.spef
+  }
+  report_worst_slack -max -digits 3
+}
 global_route -start_incremental
 if {$corner eq "slow"} {
   # Sizing and pin swaps only. Every move that restructures a net (buffering, buffer removal,
