@@ -474,6 +474,55 @@ of up to 9 minutes, and the run was stopped at 18:37 without a database. The wor
 route had ended with no antenna violation, so this round had not run there. The ECO's leftover
 step has therefore not yet run on a routed database.
 
+Antennas left to the ECO (commits 086790f to a10aadb)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The route stage no longer puts diodes into its own route: it counts and reports the antennas
+(``route_antennas.rpt``), and each ECO pass but the last puts in the diodes for its input
+route's antennas before it legalizes, so that they are placed with the pass's other cells and
+their nets are routed again with the pass's other changed nets (``flow/top/route.tcl``,
+``flow/top/eco.tcl``). The same build's route ran again on commit 086790f from 18:48 UTC, repeated
+the counts above iteration for iteration and ended its 30 iterations after 1 h 55 min of
+detailed routing with the same 5 markers and 46 antenna violations (wire 2.393 m). The route
+stage then wrote its database at 20:55. Worst setup slack on its extracted parasitics at the
+slow corner: -1.179 ns (``u_regs.reg_read_data``).
+
+The first ECO setup pass on it (commit f0edadb) put in 88 diodes, all legal in place, and moved
+the leftover markers' five cells clear of the via column (``antenna_slice_465`` to 2,028.31 um,
+``_17024_`` to 2,027.35 um, ``_17022_``, ``_17025_`` and ``_17044_`` to 2,047.37 um). Its
+``repair_timing`` then reported no setup violation. A probe on the same database showed why:
+the worst setup slack read -1.179 ns on the SPEF, still -1.179 ns after ``repair_antennas``,
++0.854 ns after the pass's fresh global route, and -1.179 ns again once the SPEF was read again;
+without ``repair_antennas`` the global route left the SPEF's figures alone. That pass was
+stopped in its detailed route (12,679 violations after iteration 0). The pass now reads the
+input's SPEF again after its global route whenever it put diodes in (commit a10aadb); in the
+probe a short sizing run then took -1.179 ns to -0.424 ns, and the restarted pass's sizing and
+slow-stage buffers took it to -0.337 ns on the session's figures before routing.
+
+Core clock insertion at the finishing pass (commit 5a83ed1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the same routed database the top's ``core_clk`` sinks read 4.767 to 5.193 ns of insertion at
+the slow corner (from ``clk``, 5% derate; 3,016 register and SRAM clock pins), over the 5.1 ns
+that flat timing allows. The thirteen latest leaves sit in the hub (x 1,550 to 1,800 um) with
+inputs at 4.86 to 4.90 ns and sinks up to 840 um from the leaf buffer. The tree stage's root
+delay reached a mean of 4.761 ns against its 4.7 ns target (dlygate4sd3_1, dlygate4sd3_1,
+dlygate4sd1_1, buf_2, buf_2). The working build's final database read 5.120 ns both in the top's
+own timing and in ``make flat-timing``, so the top's own figure stands for flat timing's at the
+top's sinks.
+
+The finishing pass now gives the root delay cells other cells of the delay ladder. Single
+changes on that database moved ``core_clk`` by -0.390 to +0.394 ns; the shortest step,
+dlygate4sd1_1 to buf_2, gave 5.081 ns. Moved alone, the ``core_clk`` root took 0.176 ns of setup
+from the register read paths from ``u_axil_bridge`` (``axil_clk``) into ``u_regs``, so the
+``axil_clk`` root is moved by the nearest amount as well. The pass picked ``clock_clk_delay_1``
+dlygate4sd3_1 to dlygate4sd1_1 and ``clock_clk_delay_4`` buf_2 to dlygate4sd2_1 (-0.194 ns:
+4.573 to 4.999 ns), and ``clock_axil_clk_delay_1`` dlygate4sd3_1 to dlygate4sd1_1 and
+``clock_axil_clk_delay_7`` buf_2 to dlygate4sd1_1 (-0.199 ns). In that probe no setup endpoint
+within 0.3 ns of failing lost more than 0.02 ns; hold within 0.3 ns read 0.144 ns and more at
+``u_slice1/rx_data`` and ``u_slice3/rx_data`` (top to slice). This has been run only in that
+probe on the routed database before its ECO, not yet in a finishing pass.
+
 What went unchecked
 -------------------
 

@@ -436,7 +436,11 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
+# On the clean checkout's first setup pass with the route's antennas (904 nets routed again, 46 of
+# them long nets with new diodes) the incremental global route stopped with GRT-0232 ("Routing
+# congestion too high"). Its overflow is allowed and reported here, and the detailed router takes
+# it; what that leaves goes to the next pass as router leftovers.
+global_route -end_incremental -allow_congestion -congestion_report_file $build/eco_${corner}_congestion_incremental.rpt
 open_slices
 # A pass that leaves markers stops at 30 iterations (the passes so far ended clean within 21),
 # and the next pass takes them as router leftovers.
