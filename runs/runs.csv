@@ -41,3 +41,4 @@ clean_top_grt,rib_top,grt,-0.098,-0.280,-0.146,0,,,,4f0fb9e
 top_grt_port_gap_padding,rib_top,grt,-0.241,-0.672,-0.164,0,,,,4f0fb9e
 clean_top_route_stopped,rib_top,route,,,,,5,,,4f0fb9e
 clean_top_route_30_iterations,rib_top,route,,,,,5,,,6a8079d
+clean_top_route_antennas_to_eco,rib_top,route,-1.179,,,,5,,,086790f

@@ -273,5 +273,18 @@ Fourth attempt, commit 4f0fb9e (bands removed; otherwise the third attempt's flo
   (2,610 s), and the detailed route started from the global route again. It ended its 30
   iterations at 18:00 with the same 5 markers; the antenna round that followed (46 violations,
   88 diodes) stood at 79 router violations after 8 iterations when the run was stopped at 18:37,
-  before the route stage had written its database. No ECO pass, GDS, top sign-off or top check
-  of this attempt has run.
+  before the route stage had written its database.
+- Route again from 18:48 on commit 086790f (pulled into the same clone: the route stage leaves
+  its antennas to the ECO's first pass). It repeated the counts iteration for iteration, ended
+  its 30 iterations with the same 5 markers and 46 antenna violations, and wrote its database at
+  20:55 (``runs/top_route.rst``, Antennas left to the ECO).
+- ``make signoff`` from 20:56 on commit f0edadb: the ECO setup pass put in the 88 diodes, but its
+  sizing found nothing to repair, because the pass's global route had replaced the SPEF's
+  parasitics after ``repair_antennas``; the run was stopped at 21:07 in that pass's detailed
+  route. Again from 21:11 on commit a10aadb (the SPEF read again): the sizing and slow-stage
+  buffers worked as in the working build, and the pass stopped at 21:51 with GRT-0232 in its
+  incremental global route. The slice's sign-off of that run, beside it, gave **SIGNOFF PASS** a
+  fourth time (28 checks, 2,456 s), with scan shift and channels passing; the top's steps after
+  the failed pass failed for want of a final database, as the script is meant to.
+- ECO from 21:58 on commit 4974e2c (``make build/rib_top/final.gds``: the incremental global
+  route allows its overflow).

@@ -497,7 +497,16 @@ without ``repair_antennas`` the global route left the SPEF's figures alone. That
 stopped in its detailed route (12,679 violations after iteration 0). The pass now reads the
 input's SPEF again after its global route whenever it put diodes in (commit a10aadb); in the
 probe a short sizing run then took -1.179 ns to -0.424 ns, and the restarted pass's sizing and
-slow-stage buffers took it to -0.337 ns on the session's figures before routing.
+slow-stage buffers took it to -0.337 ns on the session's figures before routing. That pass
+routed 904 nets again (the working build's setup pass: 492), 46 of them the long nets that had
+taken diodes, and its incremental global route stopped with GRT-0232 ("Routing congestion too
+high") without a report. The incremental global route now allows its overflow, and the detailed
+router takes it (commit 4974e2c). The congestion report that the same line names
+(``eco_<corner>_congestion_incremental.rpt``) is not written by an incremental route: the
+restarted pass's log has only the warning GRT-0115 ("Global routing finished with congestion"),
+so where the overflow lay was not recorded. The comment in ``flow/top/eco.tcl`` says "reported";
+it was left as it is while the clean build's ECO runs, since any change to that file reruns
+every ECO pass.
 
 Core clock insertion at the finishing pass (commit 5a83ed1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

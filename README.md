@@ -108,17 +108,22 @@ Open:
   `u_axil_bridge.reg_write_data[7]` in the shift mode. Setup passes in every mode.
 - The read data's single cycle across the `core_clk` to `axil_clk` crossing is still the RTL's,
   met in layout with delay cells; no run now misses there, so no RTL change was made.
-- `make signoff` has not yet run end to end from a clean checkout. The fourth attempt, on
-  commit 4f0fb9e, signed off the slice (SIGNOFF PASS, twice with the same figures) and took the
-  top to detailed routing, where the router held 5 shorts from iteration 28 on, all on a
-  TopMetal1 strap pair's stacked vias in front of `u_slice1`'s ports, and ran iteration 42 for
-  over 30 minutes; it was stopped there. The same build restarted on commit 6a8079d, whose route
-  stops at 30 iterations and whose ECO passes move the cells of the router's leftover markers
-  clear of the vias and route their nets again. Its route ended with the same 5 markers, and the
-  antenna round after it (88 diodes) was still at 79 router violations when the run was stopped,
-  so no routed top database exists from a clean checkout and the leftover step has not yet run
-  (`runs/signoff.rst`, Clean checkout; `runs/top_route.rst`, Clean checkout's route and the
-  router leftovers). Earlier attempts are in the same record.
+- `make signoff` has not yet run end to end from a clean checkout. The fourth attempt's clone
+  (first on commit 4f0fb9e) has signed off the slice four times with the same figures, and its
+  top route, since commit 086790f, ends its 30 iterations with 5 shorts on a TopMetal1 strap
+  pair's stacked vias in front of `u_slice1`'s ports and 46 antenna violations, which it leaves
+  to the ECO. The ECO's first pass puts their diodes in, moves the markers' cells clear of the
+  vias and routes their nets again with its own changes; its first two runs showed that the
+  diodes made the pass's global route replace the SPEF's parasitics (now read again) and that
+  its incremental global route overflowed (now allowed). The third run, on commit 4974e2c, is
+  the state given under "Clean checkout" in `runs/signoff.rst`; no GDS of the top has been made
+  from a clean checkout yet (`runs/top_route.rst`, Clean checkout's route and the router
+  leftovers).
+- The finishing pass now steps the root delay cells of the top's `core_clk` and `axil_clk` trees
+  to bring the top's latest `core_clk` sink to 5.06 ns (flat timing allows 5.1 ns), which in a
+  probe on the clean build's routed top took its sinks from 4.767-5.193 ns to 4.573-4.999 ns
+  with both trees moved alike (`runs/top_route.rst`, Core clock insertion at the finishing
+  pass). It has not yet run in a finishing pass.
 - The working build's databases, from which the figures above come, were made before commit
   e3b05ea. The slice's clock-tree stage then sorted registers by their Tcl handles (memory
   addresses), so the same inputs gave other leaves in each session (169 against 170 hold buffers
