@@ -504,9 +504,8 @@ high") without a report. The incremental global route now allows its overflow, a
 router takes it (commit 4974e2c). The congestion report that the same line names
 (``eco_<corner>_congestion_incremental.rpt``) is not written by an incremental route: the
 restarted pass's log has only the warning GRT-0115 ("Global routing finished with congestion"),
-so where the overflow lay was not recorded. The comment in ``flow/top/eco.tcl`` says "reported";
-it was left as it is while the clean build's ECO runs, since any change to that file reruns
-every ECO pass.
+so where the overflow lay was not recorded (the line and its comment were corrected in the next
+commit that changed the file).
 
 Core clock insertion at the finishing pass (commit 5a83ed1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -52,6 +52,8 @@ report_worst_slack -min -digits 3
 
 # buffer_slow_stages
 source flow/eco_stages.tcl
+# settle_changed_cells
+source flow/top/free_sites.tcl
 
 # HOLD MENDING
 # repair_timing -hold stops with RSZ-0064 on a few endpoints. At the core_clk to axil_clk crossings
@@ -404,6 +406,12 @@ if {$corner eq "slow"} {
   }
   report_check_types -max_slew -max_capacitance -violators > $build/eco_both_electrical_after.rpt
 }
+# Every new, resized or moved cell goes into free row sites near its place, so that legalization
+# moves no other cell. With the legalizer making room instead, the clean checkout's setup pass
+# routed 904 nets again, and its detailed route took 13 to 17 minutes an iteration from its 12th
+# on (166 violations after 16 iterations); settled this way, the same pass's changes came to 444
+# nets.
+settle_changed_cells $before
 move_off_slices
 set input_reports {route route_drc eco_setup eco_slow_drc eco_hold eco_fast_drc eco_both eco_both_drc
   eco_close eco_close_drc}
@@ -438,9 +446,10 @@ dict for {name net} $touched {
 }
 # On the clean checkout's first setup pass with the route's antennas (904 nets routed again, 46 of
 # them long nets with new diodes) the incremental global route stopped with GRT-0232 ("Routing
-# congestion too high"). Its overflow is allowed and reported here, and the detailed router takes
-# it; what that leaves goes to the next pass as router leftovers.
-global_route -end_incremental -allow_congestion -congestion_report_file $build/eco_${corner}_congestion_incremental.rpt
+# congestion too high"). Its overflow is allowed here (an incremental route writes no congestion
+# report, only the warning GRT-0115), and the detailed router takes it; what that leaves goes to
+# the next pass as router leftovers.
+global_route -end_incremental -allow_congestion
 open_slices
 # A pass that leaves markers stops at 30 iterations (the passes so far ended clean within 21),
 # and the next pass takes them as router leftovers.
