@@ -287,4 +287,7 @@ Fourth attempt, commit 4f0fb9e (bands removed; otherwise the third attempt's flo
   fourth time (28 checks, 2,456 s), with scan shift and channels passing; the top's steps after
   the failed pass failed for want of a final database, as the script is meant to.
 - ECO from 21:58 on commit 4974e2c (``make build/rib_top/final.gds``: the incremental global
-  route allows its overflow).
+  route allows its overflow). The setup pass's detailed route had 101 violations after 17
+  iterations, at up to 17 minutes an iteration, when it was stopped at 23:42.
+- ECO again from 23:43 on commit 324c3d4 (every pass settles its changed cells into free sites,
+  444 nets routed again instead of 904).

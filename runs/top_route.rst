@@ -507,6 +507,16 @@ restarted pass's log has only the warning GRT-0115 ("Global routing finished wit
 so where the overflow lay was not recorded (the line and its comment were corrected in the next
 commit that changed the file).
 
+That run of the setup pass (from 21:58) took its detailed route through 9,823, 2,651, 2,179,
+1,078, 967, 818, 671, 603, 547, 526, 327, 300, 262, 257, 218, 166 and 101 violations after
+iterations 0 to 16; from iteration 12 on each iteration took 13 to 17 minutes, mostly on one
+thread. It was stopped at 23:42 in iteration 17, without a database. Its 904 rerouted nets came
+from the legalizer making room for the 150 resized cells, the slow-stage buffers and the diodes.
+A probe of the same pass up to its detailed route, with every new, resized or moved cell put into
+free row sites near its place first (the finishing pass's ``settle_changed_cells``), settled 220
+cells and came to 444 rerouted nets. Every pass now does so (commit 324c3d4, the procedures moved
+to ``flow/top/free_sites.tcl``), and the setup pass started again at 23:43.
+
 Core clock insertion at the finishing pass (commit 5a83ed1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

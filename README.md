@@ -115,10 +115,13 @@ Open:
   to the ECO. The ECO's first pass puts their diodes in, moves the markers' cells clear of the
   vias and routes their nets again with its own changes; its first two runs showed that the
   diodes made the pass's global route replace the SPEF's parasitics (now read again) and that
-  its incremental global route overflowed (now allowed). The third run, on commit 4974e2c, is
-  the state given under "Clean checkout" in `runs/signoff.rst`; no GDS of the top has been made
-  from a clean checkout yet (`runs/top_route.rst`, Clean checkout's route and the router
-  leftovers).
+  its incremental global route overflowed (now allowed); its third run rerouted 904 nets and its
+  detailed route slowed to 13 to 17 minutes an iteration (101 violations after 17 iterations)
+  before it was stopped. Every ECO pass now puts its changed cells into free row sites, as the
+  finishing pass did (444 nets in a probe of the same pass). The run on that commit, 324c3d4, is
+  the state given under "Clean checkout" in `runs/signoff.rst`; no ECO pass has ended and no GDS
+  of the top has been made from a clean checkout yet (`runs/top_route.rst`, Clean checkout's
+  route and the router leftovers).
 - The finishing pass now steps the root delay cells of the top's `core_clk` and `axil_clk` trees
   to bring the top's latest `core_clk` sink to 5.06 ns (flat timing allows 5.1 ns), which in a
   probe on the clean build's routed top took its sinks from 4.767-5.193 ns to 4.573-4.999 ns
