@@ -290,4 +290,7 @@ Fourth attempt, commit 4f0fb9e (bands removed; otherwise the third attempt's flo
   route allows its overflow). The setup pass's detailed route had 101 violations after 17
   iterations, at up to 17 minutes an iteration, when it was stopped at 23:42.
 - ECO again from 23:43 on commit 324c3d4 (every pass settles its changed cells into free sites,
-  444 nets routed again instead of 904).
+  444 nets routed again instead of 904). Its detailed route read 627 violations after 10
+  iterations when it was stopped at 00:23 for the end of the session. No ECO pass, GDS, top
+  sign-off or top check of this attempt has ended. The clone keeps the slice and the top up to
+  its routed database, which a restart takes as built.

@@ -515,7 +515,12 @@ from the legalizer making room for the 150 resized cells, the slow-stage buffers
 A probe of the same pass up to its detailed route, with every new, resized or moved cell put into
 free row sites near its place first (the finishing pass's ``settle_changed_cells``), settled 220
 cells and came to 444 rerouted nets. Every pass now does so (commit 324c3d4, the procedures moved
-to ``flow/top/free_sites.tcl``), and the setup pass started again at 23:43.
+to ``flow/top/free_sites.tcl``), and the setup pass started again at 23:43. Its detailed route
+read 8,033, 2,357, 1,842, 1,074, 890, 830, 735, 683, 635 and 627 violations after iterations 0
+to 9 (the run before: 526 after iteration 9), at 1 to 7 minutes an iteration, and it was stopped
+at 00:23 in iteration 10 so that the session could end; no database was written. Halving the
+rerouted nets therefore did not make this route converge faster. Where its markers lie is not
+known, since the ECO's route writes its report only when it ends.
 
 Core clock insertion at the finishing pass (commit 5a83ed1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

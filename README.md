@@ -28,7 +28,7 @@ Figures come from the runs named in the last column, on the commit named below t
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | slice: **SIGNOFF PASS** (28 checks, DRC and LVS clean) in `make signoff` from a clean checkout of commit 4f0fb9e, twice with the same figures. Top (working build): not signed off, 28 of 30 checks pass (slack, DRC with the extra rules, LVS, equiv, rtl, gatesim, IR among them); electrical (SRAM 2 clock pin slew 0.3824 ns at the fast corner, 0.38 allowed) and clocks (one pin at 167 ps, 150 allowed) open | `runs/signoff.rst`, `runs/top_route.rst` |
+| sign-off | SIGNOFF PASS at every level | slice: **SIGNOFF PASS** (28 checks, DRC and LVS clean) in `make signoff` from a clean checkout of commit 4f0fb9e, four times with the same figures in that clone (the later pulls changed no slice stage). Top (working build): not signed off, 28 of 30 checks pass (slack, DRC with the extra rules, LVS, equiv, rtl, gatesim, IR among them); electrical (SRAM 2 clock pin slew 0.3824 ns at the fast corner, 0.38 allowed) and clocks (one pin at 167 ps, 150 allowed) open | `runs/signoff.rst`, `runs/top_route.rst` |
 | core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 8.5106 ns, slack >= 0 | slice +0.169 ns (+0.16941, sign-off of the clean-checkout build, every mode); top +0.026 ns (+0.02558) in func and bist (working build's sign-off), -1.516 ns routed before its ECO, -0.195 ns after the closing pass | `runs/signoff.rst`, `runs/top_cts.rst`, `runs/top_route.rst` |
 | hold, fast corner, 50 ps uncertainty | slack >= 0 | slice +0.056 ns (+0.056486, sign-off of the clean-checkout build); top +0.030 ns (+0.029602) (working build's sign-off, every mode and corner) | `runs/signoff.rst`, `runs/top_route.rst` |
 | throughput, reference workload | >= 3,380 returns per 1,000 cycles | 3,526, on the RTL and on the slice's final netlist | bench `+test=workload` |
@@ -118,10 +118,11 @@ Open:
   its incremental global route overflowed (now allowed); its third run rerouted 904 nets and its
   detailed route slowed to 13 to 17 minutes an iteration (101 violations after 17 iterations)
   before it was stopped. Every ECO pass now puts its changed cells into free row sites, as the
-  finishing pass did (444 nets in a probe of the same pass). The run on that commit, 324c3d4, is
-  the state given under "Clean checkout" in `runs/signoff.rst`; no ECO pass has ended and no GDS
-  of the top has been made from a clean checkout yet (`runs/top_route.rst`, Clean checkout's
-  route and the router leftovers).
+  finishing pass did (444 nets in a probe of the same pass); on that commit, 324c3d4, the
+  pass's detailed route still read 627 violations after 10 iterations (526 in the run before)
+  when it was stopped for the end of the session. No ECO pass has ended and no GDS of the top
+  has been made from a clean checkout yet (`runs/signoff.rst`, Clean checkout;
+  `runs/top_route.rst`, Clean checkout's route and the router leftovers).
 - The finishing pass now steps the root delay cells of the top's `core_clk` and `axil_clk` trees
   to bring the top's latest `core_clk` sink to 5.06 ns (flat timing allows 5.1 ns), which in a
   probe on the clean build's routed top took its sinks from 4.767-5.193 ns to 4.573-4.999 ns
