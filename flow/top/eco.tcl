@@ -219,9 +219,9 @@ proc trim_hold_cells {rounds hold_margin {fresh_pins 0}} {
 # ROUTER LEFTOVERS
 # The router can stop with a few shorts in front of a slice's ports, where small cells sit under
 # the stacked vias of a TopMetal1 strap pair and their pins can only be reached through the via
-# pads. Each cell on a net of such a marker is moved clear of the via column beside it, which is
-# blocked over its row and two rows each side until the next legalization, and the marker's nets
-# are routed again with the pass's own. The input stage's router report gives the
+# pads. Each cell on a net of such a marker is moved clear of the via column beside it, which no
+# changed cell may then take over its row and two rows each side (settle_changed_cells), and the
+# marker's nets are routed again with the pass's own. The input stage's router report gives the
 # markers; a clean route leaves nothing to do.
 proc move_from_router_leftovers {report} {
   set block [ord::get_db_block]
@@ -313,8 +313,8 @@ proc move_from_router_leftovers {report} {
           }
           $inst setLocation [ord::microns_to_dbu $new_x] [$cell yMin]
           set rows [expr {2 * ([$cell yMax] - [$cell yMin])}]
-          lappend ::leftover_blockages [odb::dbBlockage_create $block [ord::microns_to_dbu $x0] \
-                                          [expr {[$cell yMin] - $rows}] [ord::microns_to_dbu $x1] [expr {[$cell yMax] + $rows}]]
+          lappend ::leftover_keep_free [list [ord::microns_to_dbu $x0] [expr {[$cell yMin] - $rows}] \
+                                          [ord::microns_to_dbu $x1] [expr {[$cell yMax] + $rows}]]
           puts [format "router leftovers: %s moved from x %.2f to %.2f, clear of the vias at %.2f to %.2f" \
             [$inst getName] $cx0 $new_x $x0 $x1]
           incr moved
@@ -411,16 +411,20 @@ if {$corner eq "slow"} {
 # routed 904 nets again, and its detailed route took 13 to 17 minutes an iteration from its 12th
 # on (166 violations after 16 iterations); settled this way, the same pass's changes came to 444
 # nets.
-settle_changed_cells $before
-move_off_slices
+#
+# The router leftovers' cells are settled the same way, with the via columns beside them kept
+# free of settled cells; the cells already standing in those columns stay. Run as blockages
+# until legalization, the columns had made the legalizer push those cells out (up to 30.7 um) in
+# the densest port gap, and the setup pass's detailed route read 1,842 violations after three
+# iterations, 837 of them within 200 um of that gap; without the leftover step it read 1,039,
+# 16 of them there (runs/top_route.rst, Router leftovers in the setup pass).
 set input_reports {route route_drc eco_setup eco_slow_drc eco_hold eco_fast_drc eco_both eco_both_drc
   eco_close eco_close_drc}
-set ::leftover_blockages {}
+set ::leftover_keep_free {}
 set leftover_nets [move_from_router_leftovers $build/[dict get $input_reports $::env(ECO_INPUT)].rpt]
+settle_changed_cells $before $::leftover_keep_free
+move_off_slices
 detailed_placement
-foreach blockage $::leftover_blockages {
-  odb::dbBlockage_destroy $blockage
-}
 
 # The wires of every net with a new, resized or moved cell are routed again, and those of the
 # router's leftovers.
