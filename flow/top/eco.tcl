@@ -217,114 +217,76 @@ proc trim_hold_cells {rounds hold_margin {fresh_pins 0}} {
 }
 
 # ROUTER LEFTOVERS
-# The router can stop with a few shorts in front of a slice's ports, where small cells sit under
-# the stacked vias of a TopMetal1 strap pair and their pins can only be reached through the via
-# pads. Each cell on a net of such a marker is moved clear of the via column beside it, which no
-# changed cell may then take over its row and two rows each side (settle_changed_cells), and the
-# marker's nets are routed again with the pass's own. The input stage's router report gives the
-# markers; a clean route leaves nothing to do.
-proc move_from_router_leftovers {report} {
+# The router can stop with a few shorts in front of a slice's ports, where the power grid's via
+# stacks (Via1 to Via4 at every rail under each TopMetal1 strap, 5.6 um wide) take the tracks that
+# the pins of the cells beneath need. On the clean checkout's route three of its five last shorts
+# were signal wires on those stacks' Metal2 and Metal4 pads (runs/top_route.rst). Each stack that
+# a marker of the input stage's router report meets within 1 um is taken out below Metal5 (Via1 to
+# Via4; TopVia1 and the strap stay), so the router repairs the markers in place with those tracks
+# free; the rail keeps its connections at the next straps, 45.6 um away on either side. Moving the
+# cells out of the via column instead (commits b1b3882 to 49aeed2) routed their nets again in the
+# densest port gap, and the setup pass's router stalled there. A clean route leaves nothing to do.
+proc open_leftover_stacks {report} {
   set block [ord::get_db_block]
-  set nets {}
-  set boxes {}
-  set marker_nets {}
   if {![file exists $report]} {
     error "router leftovers: no report $report"
   }
+  set boxes {}
   set file [open $report]
   foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      # Names keep the escapes of the database, so they are read as text and not as a list.
-      set marker_nets {}
-      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-        if {$name ni {VDD VSS}} { lappend marker_nets $name }
-      }
-    } elseif {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-      if {[llength $marker_nets]} {
-        lappend boxes [list $x0 $y0 $x1 $y1 $marker_nets]
-        foreach name $marker_nets {
-          if {$name ni $nets} { lappend nets $name }
-        }
-      }
+    if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list [ord::microns_to_dbu [expr {$x0 - 1.0}]] [ord::microns_to_dbu [expr {$y0 - 1.0}]] \
+                       [ord::microns_to_dbu [expr {$x1 + 1.0}]] [ord::microns_to_dbu [expr {$y1 + 1.0}]]]
     }
   }
   close $file
   if {[llength $boxes] == 0} {
     puts "router leftovers: none"
-    return {}
+    return
   }
-
-  # Via columns of the strap pairs near the markers
-  set reach 20.0
-  set columns {}
+  # The power vias that a marker meets
+  set hits {}
   foreach supply {VDD VSS} {
     foreach swire [[$block findNet $supply] getSWires] {
       foreach sbox [$swire getWires] {
-        if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL" || ![string match via1_2_* [[$sbox getBlockVia] getName]]} continue
-        set x0 [ord::dbu_to_microns [$sbox xMin]]
-        set x1 [ord::dbu_to_microns [$sbox xMax]]
-        set y0 [ord::dbu_to_microns [$sbox yMin]]
+        if {![$sbox isVia]} continue
         foreach box $boxes {
           lassign $box bx0 by0 bx1 by1
-          if {$x1 > $bx0 - $reach && $x0 < $bx1 + $reach && abs($y0 - $by0) < $reach} {
-            if {[list $x0 $x1] ni $columns} { lappend columns [list $x0 $x1] }
-          }
-        }
-      }
-    }
-  }
-
-  # A strap pair's two columns count as one, so that no cell is put between them.
-  set merged {}
-  foreach column [lsort -real -index 0 $columns] {
-    lassign $column x0 x1
-    if {[llength $merged] && $x0 - [lindex $merged end 1] < 5.0} {
-      lset merged end 1 [expr {max($x1, [lindex $merged end 1])}]
-    } else {
-      lappend merged $column
-    }
-  }
-  set columns $merged
-
-  set moved 0
-  foreach box $boxes {
-    lassign $box bx0 by0 bx1 by1 marker_nets
-    foreach name $marker_nets {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        error "router leftovers: net $name of $report not found"
-      }
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![[$inst getMaster] isCore] || [$inst isFixed]} continue
-        set cell [$inst getBBox]
-        set cx0 [ord::dbu_to_microns [$cell xMin]]
-        set cx1 [ord::dbu_to_microns [$cell xMax]]
-        set cy0 [ord::dbu_to_microns [$cell yMin]]
-        set cy1 [ord::dbu_to_microns [$cell yMax]]
-        if {$cx1 < $bx0 - 1.5 || $cx0 > $bx1 + 1.5 || $cy1 < $by0 - 1.5 || $cy0 > $by1 + 1.5} continue
-        foreach column $columns {
-          lassign $column x0 x1
-          if {$cx1 <= $x0 - 0.5 || $cx0 >= $x1 + 0.5} continue
-          if {($cx0 + $cx1) / 2 < ($x0 + $x1) / 2} {
-            set new_x [expr {$x0 - 1.0 - ($cx1 - $cx0)}]
-          } else {
-            set new_x [expr {$x1 + 1.0}]
-          }
-          $inst setLocation [ord::microns_to_dbu $new_x] [$cell yMin]
-          set rows [expr {2 * ([$cell yMax] - [$cell yMin])}]
-          lappend ::leftover_keep_free [list [ord::microns_to_dbu $x0] [expr {[$cell yMin] - $rows}] \
-                                          [ord::microns_to_dbu $x1] [expr {[$cell yMax] + $rows}]]
-          puts [format "router leftovers: %s moved from x %.2f to %.2f, clear of the vias at %.2f to %.2f" \
-            [$inst getName] $cx0 $new_x $x0 $x1]
-          incr moved
+          if {[$sbox xMax] < $bx0 || [$sbox xMin] > $bx1 || [$sbox yMax] < $by0 || [$sbox yMin] > $by1} continue
+          lappend hits [list $supply [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
           break
         }
       }
     }
   }
-  puts "router leftovers: [llength $boxes] markers, [llength $nets] nets, $moved cells moved"
-  return $nets
+  # Every via of the same crossing from Via1 to Via4 (block vias via1_2 to via4_5)
+  set removed 0
+  foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+      set doomed {}
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} continue
+        set via [$sbox getBlockVia]
+        set name [expr {$via eq "NULL" ? [[$sbox getTechVia] getName] : [$via getName]}]
+        if {![regexp {^via[1-4]_[2-5]_} $name]} continue
+        foreach hit $hits {
+          lassign $hit hit_supply hx0 hy0 hx1 hy1
+          if {$hit_supply ne $supply || [$sbox xMax] <= $hx0 || [$sbox xMin] >= $hx1
+              || [$sbox yMax] <= $hy0 || [$sbox yMin] >= $hy1} continue
+          lappend doomed $sbox
+          puts [format "router leftovers: %s %s at (%.2f, %.2f) - (%.2f, %.2f) taken out" $supply $name \
+            [ord::dbu_to_microns [$sbox xMin]] [ord::dbu_to_microns [$sbox yMin]] \
+            [ord::dbu_to_microns [$sbox xMax]] [ord::dbu_to_microns [$sbox yMax]]]
+          break
+        }
+      }
+      foreach sbox $doomed {
+        odb::dbSBox_destroy $sbox
+        incr removed
+      }
+    }
+  }
+  puts "router leftovers: [llength $boxes] markers, $removed power vias taken out"
 }
 
 # REPAIR
@@ -406,32 +368,21 @@ if {$corner eq "slow"} {
   }
   report_check_types -max_slew -max_capacitance -violators > $build/eco_both_electrical_after.rpt
 }
+# The power vias at the input route's leftover markers (ROUTER LEFTOVERS above)
+set input_reports {route route_drc eco_setup eco_slow_drc eco_hold eco_fast_drc eco_both eco_both_drc
+  eco_close eco_close_drc}
+open_leftover_stacks $build/[dict get $input_reports $::env(ECO_INPUT)].rpt
 # Every new, resized or moved cell goes into free row sites near its place, so that legalization
 # moves no other cell. With the legalizer making room instead, the clean checkout's setup pass
 # routed 904 nets again, and its detailed route took 13 to 17 minutes an iteration from its 12th
 # on (166 violations after 16 iterations); settled this way, the same pass's changes came to 444
 # nets.
-#
-# The router leftovers' cells are settled the same way, with the via columns beside them kept
-# free of settled cells; the cells already standing in those columns stay. Run as blockages
-# until legalization, the columns had made the legalizer push those cells out (up to 30.7 um) in
-# the densest port gap, and the setup pass's detailed route read 1,842 violations after three
-# iterations, 837 of them within 200 um of that gap; without the leftover step it read 1,039,
-# 16 of them there (runs/top_route.rst, Router leftovers in the setup pass).
-set input_reports {route route_drc eco_setup eco_slow_drc eco_hold eco_fast_drc eco_both eco_both_drc
-  eco_close eco_close_drc}
-set ::leftover_keep_free {}
-set leftover_nets [move_from_router_leftovers $build/[dict get $input_reports $::env(ECO_INPUT)].rpt]
-settle_changed_cells $before $::leftover_keep_free
+settle_changed_cells $before
 move_off_slices
 detailed_placement
 
-# The wires of every net with a new, resized or moved cell are routed again, and those of the
-# router's leftovers.
+# The wires of every net with a new, resized or moved cell are routed again.
 set touched {}
-foreach name $leftover_nets {
-  dict set touched $name [$block findNet $name]
-}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue

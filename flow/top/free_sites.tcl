@@ -7,9 +7,7 @@
 # row near where it was asked for, so the legalizer moves no other cell and only the nets of the
 # changed cells are routed again. The rows are those of the floorplan (cut around the macros), so
 # a free site is a legal one.
-# keep_free lists boxes {x0 y0 x1 y1} in dbu that no settled cell may take (the via columns of
-# the router leftovers, flow/top/eco.tcl); the cells already in them stay where they are.
-proc free_sites_init {unchanged {keep_free {}}} {
+proc free_sites_init {unchanged} {
   global free_rows free_used free_ys
   set block [ord::get_db_block]
   array unset free_rows
@@ -29,24 +27,17 @@ proc free_sites_init {unchanged {keep_free {}}} {
     free_occupy [$inst getBBox]
     incr count
   }
-  foreach box $keep_free {
-    free_occupy_box {*}$box
-  }
   puts "free sites: [llength $free_ys] row heights, $count cells in place"
 }
 
 proc free_occupy {box} {
-  free_occupy_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-
-proc free_occupy_box {bx0 by0 bx1 by1} {
   global free_rows free_used free_ys
   foreach y $free_ys {
-    if {$y >= $by1} break
+    if {$y >= [$box yMax]} break
     foreach row $free_rows($y) {
       lassign $row index x0 x1 site height orient
-      if {$y + $height <= $by0 || $bx1 <= $x0 || $bx0 >= $x1} continue
-      lappend free_used($index) [list $bx0 $bx1]
+      if {$y + $height <= [$box yMin] || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+      lappend free_used($index) [list [$box xMin] [$box xMax]]
     }
   }
 }
@@ -106,8 +97,8 @@ proc free_place {inst x y} {
 }
 
 # Every cell that the pass added, resized or moved goes into free sites nearest its present
-# place, in the order of the database, outside the keep_free boxes.
-proc settle_changed_cells {before {keep_free {}}} {
+# place, in the order of the database.
+proc settle_changed_cells {before} {
   set block [ord::get_db_block]
   set unchanged [dict create]
   set changed {}
@@ -120,7 +111,7 @@ proc settle_changed_cells {before {keep_free {}}} {
       lappend changed $inst
     }
   }
-  free_sites_init $unchanged $keep_free
+  free_sites_init $unchanged
   foreach inst $changed {
     set box [$inst getBBox]
     free_place $inst [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
