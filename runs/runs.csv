@@ -42,3 +42,8 @@ top_grt_port_gap_padding,rib_top,grt,-0.241,-0.672,-0.164,0,,,,4f0fb9e
 clean_top_route_stopped,rib_top,route,,,,,5,,,4f0fb9e
 clean_top_route_30_iterations,rib_top,route,,,,,5,,,6a8079d
 clean_top_route_antennas_to_eco,rib_top,route,-1.179,,,,5,,,086790f
+clean_top_eco_setup,rib_top,eco_setup,-0.593,-1.519,,,1,,,1df8316
+clean_top_eco_hold,rib_top,eco_hold,-1.976,-51.277,,,0,,,1df8316
+clean_top_eco_both,rib_top,eco_both,-0.226,-0.527,,,0,,,1df8316
+clean_top_eco_close,rib_top,eco_close,-0.229,-0.553,,,0,,,1df8316
+clean_top_final,rib_top,eco_finish,0.027,0.000,,,0,,,1df8316

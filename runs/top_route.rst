@@ -522,6 +522,98 @@ at 00:23 in iteration 10 so that the session could end; no database was written.
 rerouted nets therefore did not make this route converge faster. Where its markers lie is not
 known, since the ECO's route writes its report only when it ends.
 
+Router leftovers in the setup pass (commits 49aeed2 and 1df8316)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Six probes of the same setup pass on the clean build's route (commit 3e945f0's flow, 4 or 5
+threads each, ``detailed_route -drc_report_iter_step 1``, stopped at 12 iterations or earlier;
+scripts and logs kept outside the repository) looked at where the slow route's markers lie and what puts
+them there. The pass's sizing and buffers were the same in all of them (150 cells resized, -1.179
+ns before the pass).
+
+==========================================  ====  =======  ==================================  ===========
+Probe                                       Nets  Largest  Violations after iterations 0 to 4  Near the
+                                                  move     (after iteration 8)                 gap, it. 2
+==========================================  ====  =======  ==================================  ===========
+Commit 324c3d4: diodes, leftover cells      444   30.7 um  8,033 2,357 1,842 1,074 890         837
+moved, via columns blocked until
+legalization
+No diodes in the pass                       383   30.7 um  8,719 2,596 2,199                   895
+Wires kept on the 44 nets that only took a  444   30.7 um  8,048 2,411 1,911                   not counted
+diode
+No leftover step                            252   0.0 um   4,376 1,266 1,039 290 158 (53)      16
+Leftover cells settled into free sites,     270   0.0 um   4,379 1,214 1,076 431 346 (254)     214
+via columns kept free, no blockage at
+legalization
+Cells left in place, power via stacks at    252   0.0 um   4,373 1,263 1,035 261 142 (66)      13
+the markers taken out (Via1 to Via4)
+==========================================  ====  =======  ==================================  ===========
+
+"Near the gap, it. 2" counts the markers of iteration 2 within the 200 um square at x 2,000 to
+2,200 um, y 1,200 to 1,400 um, in front of ``u_slice1``'s first port pins.
+
+The diodes were not what slowed the route. Blocking the via columns (x 2,030.75 to 2,046.37 um,
+five rows around each moved cell) until legalization made the legalizer push out the cells that
+already stood in them, up to 30.7 um, in the densest port gap, and the nets of those cells were
+routed again there. Commit 49aeed2 took the fifth probe's way: the leftover cells move beside the
+column, the pass's changed cells are settled into free row sites outside the columns, and nothing
+else moves. Even so, the leftover area held 169 of that probe's 254 markers after iteration 8, on
+the moved cells' nets (``_14260_``, ``_14268_``, ``_14269_``, ``dr_data[168]``) and their
+neighbours: the three cells moved east of the column had gone into the last free sites between
+it and ``u_slice1``'s port pins. Without the leftover step the five original shorts stayed
+through iteration 8, and iteration 9 then took 16 minutes.
+
+Three of the five shorts are signal wires on the Metal2 and Metal4 pads of the power grid's via
+stacks (Via1 to Via4 at every rail under each TopMetal1 strap; the straps stand 45.6 um apart).
+The sixth probe left every cell in place and took out the 12 vias of the three rail crossings
+that those markers meet (``VDD`` at y 1,262.5 and 1,277.6 um, ``VSS`` at y 1,289.0 um, each Via1
+to Via4; TopVia1 and the strap stay). The three supply shorts were gone from iteration 0; the two
+signal shorts (``_14268_`` / ``net1013`` and ``dr_data[168]`` /
+``u_back.u_drain_sched.wr_data[16]``, Metal2) stayed through iteration 12. The route read 57
+violations after iteration 12 (iterations 0 to 12: 4,373, 1,263, 1,035, 261, 142, 90, 70, 67, 66,
+66, 59, 57, 57), 29 of them Metal5 shorts in the square x 1,800 to 2,000 um, y 1,000 to 1,200 um
+above store SRAM 3, and its iterations 9 to 12 took 13 to 26 s. Each ECO pass now takes out the
+stacks at its input route's markers this way, and no cell is moved for them (commit 1df8316). The
+rails keep their connections at the neighbouring straps; the three missing crossings' effect on
+IR drop is left to the IR runs on the final database.
+
+Clean checkout's ECO passes (commit 1df8316)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` in the clean clone, pulled to commit 1df8316 and started at 01:52 UTC, reused
+the slice and the top's route by their checksums and ran the five ECO passes, fill and GDS: the
+top's ``final.gds`` was written at 02:53, the first from a clean checkout (``top_build`` step,
+3,727 s with the route's extraction and the views). Setup and hold below are the slow corner's
+on each pass's extracted parasitics (functional SDC with ``constraints/rib_top_scan_capture.sdc``;
+the route read -1.179 ns), read by a short OpenROAD timing session outside the flow; the passes'
+own in-session figures are in their logs. The hold pass's delay cells cost setup at the slow
+corner (-1.976 ns), and the both-corner pass took them back, as in the working build.
+
+======  ==========================  ======  ==============================  ========  =========  ======
+Pass    Input antennas, leftovers   Nets    Router violations by iteration  End       Setup      Wall
+                                    routed                                  antennas  (slow)     time
+======  ==========================  ======  ==============================  ========  =========  ======
+setup   46 (88 diodes); 5 markers,  252     4,373 1,263 1,035 261 ... 57    4         -0.593 ns  30 min
+        12 power vias taken out             (it. 12), 19 (it. 13, 10 min),
+                                            ... 1 (it. 22 to 27)
+hold    4 (9 diodes); 1 marker, no  78      509 266 214 51 18 17 17 1 1 0   1         -1.976 ns  7 min
+        power via near it
+both    1 (2 diodes); none          97      1,334 235 201 41 24 22 22 0     0         -0.226 ns  7 min
+close   0; none                     13      190 81 72 14 6 5 5 0            0         -0.229 ns  5 min
+finish  0; none                     719     1,699 ... 0 (it. 12); antenna   0         +0.027 ns  12 min
+                                            round (15 diodes) 622 ... 0
+======  ==========================  ======  ==============================  ========  =========  ======
+
+The setup pass's last marker (a Metal5 short between ``u_regs.count_duplicate[0]`` and
+``net2558`` above store SRAM 3) went to the hold pass as a leftover with no power via near it,
+and that pass's route cleared it. The finishing pass's clock step ran for the first time in a
+pass: the top's ``core_clk`` sinks read 4.715 to 5.159 ns before it and 4.605 to 5.049 ns after
+(``clock_clk_delay_3`` dlygate4sd1_1 to buf_2, -0.110 ns), and ``axil_clk`` 4.730 to 4.917 ns
+before and 4.615 to 4.801 ns after (``clock_axil_clk_delay_1`` dlygate4sd3_1 to dlygate4sd2_1,
+``clock_axil_clk_delay_7`` buf_2 to dlygate4sd1_1, -0.116 ns), on the close pass's parasitics.
+The final database's worst setup paths are ``u_regs.reg_read_data[24]`` and ``[25]`` (+0.027
+ns); worst hold at the slow corner +0.198 ns.
+
 Core clock insertion at the finishing pass (commit 5a83ed1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
