@@ -294,3 +294,27 @@ Fourth attempt, commit 4f0fb9e (bands removed; otherwise the third attempt's flo
   iterations when it was stopped at 00:23 for the end of the session. No ECO pass, GDS, top
   sign-off or top check of this attempt has ended. The clone keeps the slice and the top up to
   its routed database, which a restart takes as built.
+- ``make signoff`` from 01:52 on 2026-12-26, commit 1df8316 (pulled into the same clone: each ECO
+  pass takes out the power grid's via stacks at its input route's leftover markers instead of
+  moving cells; ``runs/top_route.rst``, Router leftovers in the setup pass). The slice and the
+  top's route were taken as built. The five ECO passes ran in 61 minutes, each routed to 0
+  violations but the setup pass (1 marker, cleared by the hold pass) and with 0 antenna
+  violations at the end, and the top's ``final.gds`` was written at 02:53: ``top_build`` passed
+  (3,727 s), the first top GDS from a clean checkout (``runs/top_route.rst``, Clean checkout's
+  ECO passes). The slice's sign-off beside it gave **SIGNOFF PASS** a fifth time (2,388 s, the
+  same figures), with its scan shift and channels passing. The top's own checks on the final
+  netlists and SPEF of both levels:
+
+  - ``top_scan_shift``: passes, 8 chains of 1,673 to 1,745 flops.
+  - ``flat_timing``: fails on hold at the fast corner (3 of 6 runs): -0.002 ns in func and bist
+    at ``u_axil_bridge.reg_address[7]`` (scan data from ``scan_in[4]``); in shift removal
+    -0.073 ns at ``u_axil_bridge.reg_write_data[7]`` from ``axil_rst_n`` and hold -0.010 ns at
+    ``reg_write_data[0]`` from ``s_axil_wdata[0]``. Setup passes in every mode (+0.027 ns at the
+    slow corner). ``core_clk`` insertion through both levels 4.522 to 5.057 ns, spread 0.535 ns,
+    and port registers from 4.708 ns: these pass, for the first time.
+  - ``top_channels``: passes. ``reset_xcheck``: passes (13 control outputs known).
+  - ``ir_virus`` at 1.25 times the virus power: slice 0.057% per rail; top 0.899% VDD and 0.676%
+    VSS, stacked with the slices 0.848% and 0.684%; 271.4 mW at the virus power (51.2 mW in the
+    top's cells and store SRAMs); hot spots at the west arm's end by the ``in_data`` input
+    buffers, as in the working build. The 12 power vias that the setup pass took out stand at
+    x 2,030 to 2,047 um, far from them.

@@ -614,6 +614,29 @@ before and 4.615 to 4.801 ns after (``clock_axil_clk_delay_1`` dlygate4sd3_1 to 
 The final database's worst setup paths are ``u_regs.reg_read_data[24]`` and ``[25]`` (+0.027
 ns); worst hold at the slow corner +0.198 ns.
 
+Capture register clock slew on the clean build (probe)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``clocks`` check on the clean build's final database reads 289 ps at the typical corner
+(150 allowed) at ``u_back.u_store.capture[30]``, and 8 of 3,180 clock pins over: the capture
+registers ``capture[2]``, ``[3]``, ``[4]`` and ``[30]`` on ``clkbuf_leaf_225_clk`` (283 to 289
+ps) and ``capture[1]``, ``[14]``, ``[16]`` and ``[18]`` on ``clkbuf_leaf_227_clk`` (250 to 252
+ps). The registers stand in the east arm at x 2,287 to 2,437 um; both leaves stand at x 1,779 um
+by store SRAM 3, where the tree stage now puts the SRAMs' leaves (commit e3b05ea). Store SRAM 2's
+fast-corner slew, which the working build missed, is met.
+
+A probe of the finishing pass (on the clean build's closing-pass database, scratch folder, 6
+threads) let ``split_far_clock_sinks`` take ``core_clk`` leaves as well as ``axil_clk`` ones. It
+split exactly these two leaves (4 of 8 sinks each, 844 and 748 um from the leaf) besides the two
+``axil_clk`` leaves, and routed to 0 violations and 0 antenna violations. After extraction the
+eight pins read at most 0.143 ns at the typical corner, setup +0.019 ns at the slow corner, hold
++0.021 ns at the fast corner (functional SDC with the scan-input bound). But the far groups were
+already the latest ``core_clk`` sinks (5.057 and 5.037 ns on the final database), and the buffer
+took them to 5.266 and 5.224 ns at the top's own slow-corner timing, over the 5.1 ns limit. The
+pass was not changed. A copy of each leaf buffer driven from the leaf's own input net and placed
+by the far group would move the long wire in front of the buffer instead of adding a stage; it
+has not been tried.
+
 Core clock insertion at the finishing pass (commit 5a83ed1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
