@@ -47,3 +47,4 @@ clean_top_eco_hold,rib_top,eco_hold,-1.976,-51.277,,,0,,,1df8316
 clean_top_eco_both,rib_top,eco_both,-0.226,-0.527,,,0,,,1df8316
 clean_top_eco_close,rib_top,eco_close,-0.229,-0.553,,,0,,,1df8316
 clean_top_final,rib_top,eco_finish,0.027,0.000,,,0,,,1df8316
+clean_top_signoff,rib_top,final,0.026653,,0.015351,,0,444936,24986,1df8316

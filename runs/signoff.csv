@@ -4,33 +4,33 @@ rib_slice,bench_list_update_pct,100
 rib_slice,bench_returns_per_kcycle,3526
 rib_slice,bench_virus_end_ns,26530
 rib_slice,bench_virus_start_ns,11706
-rib_slice,cell_area_um2,319712
+rib_slice,cell_area_um2,320218
 rib_slice,core_area_um2,1.57545e+06
 rib_slice,die_area_um2,1.57545e+06
 rib_slice,excepted_endpoints,0
 rib_slice,exceptions,10
-rib_slice,hold_slack_ns,0.055671
+rib_slice,hold_slack_ns,0.056486
 rib_slice,period_ns,8.5106
-rib_slice,power_mw,53.7643
-rib_slice,setup_slack_ns,0.257641
+rib_slice,power_mw,53.7417
+rib_slice,setup_slack_ns,0.169407
 rib_slice,synth_cells,11084
 rib_slice,timed_endpoints,25212
-rib_slice,wire_length_um,1.39266e+06
+rib_slice,wire_length_um,1.39298e+06
 rib_top,bench_cycles,3697
 rib_top,bench_list_update_pct,100
 rib_top,bench_returns_per_kcycle,3526
 rib_top,bench_virus_end_ns,26530
 rib_top,bench_virus_start_ns,11706
-rib_top,cell_area_um2,448707
+rib_top,cell_area_um2,444936
 rib_top,core_area_um2,8.10046e+06
 rib_top,die_area_um2,8.41227e+06
-rib_top,excepted_endpoints,424
+rib_top,excepted_endpoints,422
 rib_top,exceptions,17
-rib_top,hold_slack_ns,0.029602
+rib_top,hold_slack_ns,0.015351
 rib_top,max_delays_ns,25.5
 rib_top,period_ns,8.5106
-rib_top,power_mw,264.305
-rib_top,setup_slack_ns,0.02558
+rib_top,power_mw,264.209
+rib_top,setup_slack_ns,0.026653
 rib_top,synth_cells,17957
-rib_top,timed_endpoints,30981
-rib_top,wire_length_um,2.41992e+06
+rib_top,timed_endpoints,30979
+rib_top,wire_length_um,2.41862e+06

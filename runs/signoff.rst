@@ -318,3 +318,30 @@ Fourth attempt, commit 4f0fb9e (bands removed; otherwise the third attempt's flo
     top's cells and store SRAMs); hot spots at the west arm's end by the ``in_data`` input
     buffers, as in the working build. The 12 power vias that the setup pass took out stand at
     x 2,030 to 2,047 um, far from them.
+
+  The top's sign-off in that run (``signoff run -j 8``, 5,347 s for DRC, beside the own checks):
+  **SIGNOFF FAIL**, 27 passed; DRC with the extra rules, LVS, equiv, rtl, gatesim, IR, routing,
+  antenna, slack (setup +0.026653 ns, hold +0.015351 ns), mutants and coverage among them.
+
+  - ``clocks``: open on its pending row, but with other figures than the row named: 8 of 3,180
+    clock pins over 150 ps at the typical corner, the worst 289.04 ps at
+    ``u_back.u_store.capture[30]`` (the row gave 167.04 ps at ``capture[6]`` of the working
+    build) (``runs/top_route.rst``, Capture register clock slew on the clean build).
+  - ``electrical``: failed with all 28 of its own items passing, because store SRAM 2's
+    fast-corner slew row in ``signoff/pending`` no longer failed ("nothing fails under the
+    pending row ... remove the row"). The near SRAM leaves of commit e3b05ea met it.
+  - ``record``: failed on ``excepted_endpoints``, 422 against the working build's recorded 424.
+
+  A ``--only clocks,electrical`` run on the same database gave the same two results. The pending
+  file was then brought to this build (commit 74b6b03: the slew row removed, the clocks and
+  flat-timing rows given this build's figures), and a second full run on the same database, from
+  a clone of that commit (03:27 to 04:58, ``-j 8``, DRC 5,400 s), gave **SIGNOFF FAIL** with 28
+  checks passed (``electrical`` among them), ``clocks`` open on its row, and ``record`` failed on
+  the same stale figure (422 against 424). The figures of ``runs/signoff.csv`` were
+  renewed from this build with ``--record`` runs limited to the checks that make them (top:
+  design, size, structure, bench, slack, power, exceptions, constrained, sdc, routing,
+  parasitics, then placement and grid; slice: the same and placement and grid; each SIGNOFF
+  PARTIAL, as ``--only`` runs are). The slice's recorded setup figure moved from +0.257641 ns
+  (the working build) to +0.169407 ns, the top's from +0.02558 to +0.026653 ns and its hold from
+  +0.029602 to +0.015351 ns. No full run has yet compared against the renewed file; with it, the
+  second run's results would leave ``clocks`` as the only open check and nothing failed.

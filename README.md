@@ -11,14 +11,17 @@ register block, memory BIST and a JTAG TAP.
 
 ![rib_slice routed: slot SRAM strips north and south, the central band, TopMetal1 straps with the two corridors, and the port gap at the south-east corner](runs/rib_slice_routed.png)
 
-The design is **not signed off**. The slice is routed, streamed to GDS and signed off (SIGNOFF PASS).
-The top is routed, repaired by its timing ECO in five passes, streamed to GDS with its views, and
-its sign-off is open: DRC (0 markers with the extra rules), LVS, the RTL and netlist comparisons, gate simulation, IR and slack pass (28 of 30 checks). Setup (+0.026 ns) and hold (+0.030 ns) are met in every mode and
-corner and every port is buffered, but store SRAM 2's clock pins have 0.3824 ns of slew at the fast
-corner (0.38 allowed) and one register on the same clock leaf 167 ps at the typical corner (150
-allowed), and flat timing fails on its insertion limit by 0.020 ns and on hold at the inputs by
-0.021 ns. Every open item is in `signoff/pending` and below. RTL freeze is declared at commit
-3300137 (`doc/spec.rst`, section RTL freeze).
+The design is **not signed off**. The slice is routed, streamed to GDS and signed off (SIGNOFF
+PASS). The top reaches GDS from a clean checkout in `make signoff` (commit 1df8316): five timing
+ECO passes, fill, GDS and views. Its last full sign-off run passed 28 checks, DRC and LVS among them,
+left one open, clock pin slew at the typical corner (8 store capture registers at up to 289 ps,
+150 allowed, on two clock leaves that stand by the store SRAMs 510 to 660 um away), and failed
+`record` on a recorded figure of the older build, renewed since but not yet compared by a full
+run. Flat timing through both levels meets setup and, for the
+first time, the clock insertion and spread limits (5.057 ns, 0.535 ns), and fails on hold at the
+fast corner by up to 0.073 ns (a reset removal in the shift mode). Every open item is in
+`signoff/pending` and below. RTL freeze is declared at commit 3300137 (`doc/spec.rst`, section
+RTL freeze).
 
 ![rib_top routed: the four slices in the quadrants, the store SRAMs in the vertical spine, the TopMetal1 straps of the cross-shaped top](runs/rib_top_routed.png)
 
@@ -28,27 +31,27 @@ Figures come from the runs named in the last column, on the commit named below t
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | slice: **SIGNOFF PASS** (28 checks, DRC and LVS clean) in `make signoff` from a clean checkout of commit 4f0fb9e, four times with the same figures in that clone (the later pulls changed no slice stage). Top (working build): not signed off, 28 of 30 checks pass (slack, DRC with the extra rules, LVS, equiv, rtl, gatesim, IR among them); electrical (SRAM 2 clock pin slew 0.3824 ns at the fast corner, 0.38 allowed) and clocks (one pin at 167 ps, 150 allowed) open | `runs/signoff.rst`, `runs/top_route.rst` |
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 8.5106 ns, slack >= 0 | slice +0.169 ns (+0.16941, sign-off of the clean-checkout build, every mode); top +0.026 ns (+0.02558) in func and bist (working build's sign-off), -1.516 ns routed before its ECO, -0.195 ns after the closing pass | `runs/signoff.rst`, `runs/top_cts.rst`, `runs/top_route.rst` |
-| hold, fast corner, 50 ps uncertainty | slack >= 0 | slice +0.056 ns (+0.056486, sign-off of the clean-checkout build); top +0.030 ns (+0.029602) (working build's sign-off, every mode and corner) | `runs/signoff.rst`, `runs/top_route.rst` |
+| sign-off | SIGNOFF PASS at every level | slice: **SIGNOFF PASS** (28 checks, DRC and LVS clean) in `make signoff` from a clean checkout, five times with the same figures (commits 4f0fb9e to 1df8316; no later commit changed a slice stage). Top, from the same clean checkout at commit 1df8316: not signed off. Its second full run (pending rows brought to this build, commit 74b6b03) passed 28 checks (slack, electrical, DRC with the extra rules, LVS, equiv, rtl, gatesim, IR, routing, antenna, mutants among them), left clocks open (8 capture register clock pins up to 289 ps at the typical corner, 150 allowed), and failed record on the working build's recorded exception count (422 against 424), renewed since | `runs/signoff.rst`, `runs/top_route.rst` |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 8.5106 ns, slack >= 0 | slice +0.169 ns (+0.16941, sign-off of the clean-checkout build, every mode); top +0.027 ns (+0.026653, sign-off of the clean-checkout build, every mode and corner), -1.179 ns routed before its ECO | `runs/signoff.rst`, `runs/top_route.rst` |
+| hold, fast corner, 50 ps uncertainty | slack >= 0 | slice +0.056 ns (+0.056486), top +0.015 ns (+0.015351), both from the sign-off of the clean-checkout build, every mode and corner | `runs/signoff.rst` |
 | throughput, reference workload | >= 3,380 returns per 1,000 cycles | 3,526, on the RTL and on the slice's final netlist | bench `+test=workload` |
 | share of returns that change their list, same run | >= 99% | 100% | bench `+test=workload` |
-| size | about 75,000 placed cells, 20 SRAMs | slice 15,585 placed (clean-checkout build's sign-off); top 25,248 in the working build's final database (fillers aside; 24,895 before the finishing ECO pass); about 87,600 in all, 20 SRAMs | `runs/signoff.csv`, `runs/top_route.rst` |
+| size | about 75,000 placed cells, 20 SRAMs | slice 15,585 placed; top 24,986 placed in its final database (fillers aside); 87,326 in all, 20 SRAMs (clean-checkout build) | `runs/signoff.csv`, `runs/top_route.rst` |
 | outline | 3:2 rectangle | 3,552.24 x 2,368.16 um (goal `die_area_um2` 8,412,273 um2 in the specification) | `runs/top_placement.rst` |
 | slice utilization | 53% | 55.7% placed, 58.6% routed (clean-checkout build) | `make slice-channels` |
-| plain channels | at most 25 um | widest plain channel 4.75 um in the slice (clean-checkout build); at the top every gap holds rows (working build) | `make slice-channels`, `make top-channels` |
-| clock insertion, skew | <= 5.1 ns, <= 0.7 ns; 4.4 to 5.1 ns at port registers | **fails** by 0.020 ns: 4.560 to 5.120 ns (latest at top registers of `u_front`; store SRAM 2's clock pins at 5.105 ns), spread 0.559 ns, over the sinks of both levels on the final netlists and SPEF; port registers from 4.846 ns (flat) | `make flat-timing`, `runs/top_route.rst` |
-| static IR drop at 1.25 x virus power | 2% per rail (1.0% top, 0.6% slice at the virus power) | sign-off at the workload: slice 0.044%, top 0.70% (264.3 mW). At 1.25 x virus on the final databases: slice 0.056% and 0.057%, top 0.897% VDD and 0.692% VSS, stacked 0.848% and 0.684% (271.5 mW at 1.0 x); hot spots at the west arm's end between `u_slice0` and `u_slice2`, by the `in_data` port buffers | `runs/signoff.rst`, `make top-ir-virus` |
-| scan | every chain shifts | slice 2 chains (1,300 and 1,299 flops) on the clean-checkout build's slice; top 8 chains (1,673 to 1,745 flops) on the final netlists of both levels | `make slice-scan-shift top-scan-shift` |
+| plain channels | at most 25 um | widest plain channel 4.75 um in the slice; at the top every gap holds rows (clean-checkout build) | `make slice-channels`, `make top-channels` |
+| clock insertion, skew | <= 5.1 ns, <= 0.7 ns; 4.4 to 5.1 ns at port registers | passes: 4.522 to 5.057 ns, spread 0.535 ns, over the sinks of both levels on the final netlists and SPEF; port registers from 4.708 ns (clean-checkout build; flat timing itself fails on hold, below) | `make flat-timing`, `runs/signoff.rst` |
+| static IR drop at 1.25 x virus power | 2% per rail (1.0% top, 0.6% slice at the virus power) | at 1.25 x virus on the clean-checkout build's final databases: slice 0.057% per rail, top 0.899% VDD and 0.676% VSS, stacked 0.848% and 0.684% (271.4 mW at 1.0 x); hot spots at the west arm's end between `u_slice0` and `u_slice2`, by the `in_data` input buffers. Sign-off `ir` passes at the workload | `runs/signoff.rst`, `make top-ir-virus` |
+| scan | every chain shifts | slice 2 chains (1,300 and 1,299 flops); top 8 chains (1,673 to 1,745 flops) on the final netlists of both levels (clean-checkout build) | `make slice-scan-shift top-scan-shift` |
 | mutants | 85% of 30, 70% of 20 in control logic | `rib_top` in CI: 27 of 30, 16 of 20; `rib_slice` in the clean-checkout build's sign-off: 27 of 30, 17 of 20 | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | `rib_top` in CI: 98.8% of lines, 95.4% of branches; `rib_slice` in the clean-checkout build's sign-off: 99.07% and 99.17% | `signoff run --only coverage` |
 
-The slice's figures, apart from IR at the virus power, come from `make signoff` on a clean
-checkout of commit 4f0fb9e, whose flow is the current one (later commits change documents and
-the Makefile's restart points only). The top's figures and the IR figures at the virus power come
-from the working build, made on the flows of commits 0512dd3 (slice) and 46f0714 (top) before
-the tree stages changed in commit e3b05ea (`runs/top_route.rst`, `runs/signoff.rst`). Bench,
-coverage and mutant figures of `rib_top` come from CI, on RTL unchanged since commit 3300137.
+The figures of both levels come from `make signoff` on a clean checkout (clone of commit
+4f0fb9e, pulled to commit 1df8316, whose flow is the current one; later commits change
+documents, `signoff/pending` and `runs/signoff.csv` only) and from the top's sign-off runs on
+that build (`runs/signoff.rst`, Clean checkout). Bench, coverage and mutant figures of `rib_top`
+come from CI, on RTL unchanged since commit 3300137. The working build's figures, made on older
+flows, are in `runs/top_route.rst` and `runs/signoff.rst`.
 
 ## State of the work
 
@@ -62,16 +65,18 @@ Done:
   clock tree, global and detailed routing, a timing ECO at each corner on the routed parasitics,
   fill and GDS, with its views (LEF, Liberty per corner in sessions of their own, GDS).
 - The top to GDS on the slice's views (`make top-route top-gds top-views`): clock trunk and
-  delay-cell roots, one tie cell a pin, global route with no overflow, detailed route with 0
-  violations, and a timing ECO in five passes (slow-corner sizing and buffers, fast-corner hold,
-  both corners for slew and capacitance, the reset synchronizers and the hold cells, then a
-  closing pass: the slices' clock branch 0.6 ns earlier, hold delay moved from shared delay cells
-  to the endpoints that need it, which met the `s_axil_rdata` crossing, and the last electrical
-  misses; then a finishing pass: a buffer at every port, the far pins of three `axil_clk` leaves
-  on buffers of their own, the slow stages of the register read mux and the `pushed` counter
-  upsized, buffered or given their wire buffer back, every cell put into free row sites so that
-  legalization moved nothing), each routed again to 0 violations and 0 antenna violations; LEF and
-  Liberty per corner (`runs/top_route.rst`). The top's sign-off runs are in `runs/signoff.rst`.
+  delay-cell roots, one tie cell a pin, global route with no overflow, a detailed route that
+  stops at 30 iterations and leaves its antennas and last markers to the ECO, and a timing ECO in
+  five passes (slow-corner sizing and buffers, fast-corner hold, both corners for slew and
+  capacitance, the reset synchronizers and the hold cells, then a closing pass: the slices' clock
+  branch earlier, hold delay moved to the endpoints that need it, the last electrical misses; then
+  a finishing pass: a buffer at every port, the far pins of `axil_clk` leaves on buffers of their
+  own, the root delay cells of both top clock trees stepped to bring the latest `core_clk` sink
+  under 5.06 ns, the last slow stages upsized or buffered). Every pass puts the diodes for its
+  input route's antennas in, takes out the power vias at its input route's leftover markers, and
+  settles its changed cells into free row sites, so that legalization moves nothing; on the clean
+  checkout the passes ended with 0 router violations and 0 antenna violations. LEF and Liberty
+  per corner (`runs/top_route.rst`). The top's sign-off runs are in `runs/signoff.rst`.
 - The func and bist modes bound the scan inputs' paths instead of their setup check
   (`constraints/rib_top_scan_capture.sdc`, with its proof), and the top's sign-off configuration
   holds the slices' scan inputs at 0 and lists the registers that synthesis merged, so that
@@ -92,48 +97,35 @@ Done:
 
 Open:
 
-- Store SRAM 2's clock: its four clock pins read 0.3824 ns of slew at the fast corner (0.38, the
-  SRAM's limit; sign-off `electrical`) and `u_back.u_store.capture[6]` on the same leaf 167 ps at
-  the typical corner (150 allowed; sign-off `clocks`). The tree stage put the SRAM's clock pins on
-  a leaf 1,100 um away in the east arm; the SRAM's pins are also among the latest `core_clk` sinks
-  (5.105 ns flat, 5.097 ns before the finishing pass), so each ECO trial that split or copied that leaf broke flat insertion or hold
-  (`runs/top_route.rst`, Finishing pass). Since commit e3b05ea the tree stage puts each store
-  SRAM on the earliest leaf within 300 um of its clock pin (137 to 232 um in the trial, 0.046 to
-  0.055 ns of slew at the fast corner on placement parasitics; `runs/top_cts.rst`). No routed top
-  has been made with it yet: the figures above are the working build's.
-- Flat timing through both levels fails on the final netlists: insertion up to 5.120 ns at top
-  registers of `u_front` and 5.105 ns at store SRAM 2 (5.1 allowed; the spread, 0.559 ns, passes), hold -0.021 ns at the fast
-  corner from `in_data` and scan inputs to their first registers, whose input delay counts from the
-  mean arrival over all registers, the slices' included, and removal -0.01 ns at
-  `u_axil_bridge.reg_write_data[7]` in the shift mode. Setup passes in every mode.
+- Top clock pin slew (sign-off `clocks`, in `signoff/pending`): 8 of 3,180 clock pins read 250 to
+  289 ps at the typical corner (150 allowed), all store capture registers in the east arm
+  (`u_back.u_store.capture[1]`, `[2]`, `[3]`, `[4]`, `[14]`, `[16]`, `[18]`, `[30]`), on the two
+  `core_clk` leaves that the tree stage put by store SRAM 3, 510 to 660 um to the west. Giving
+  their far pins a buffer of their own met the slew in a probe, but took those registers to 5.266
+  ns of insertion (5.1 allowed), so the pass was not changed; a copy of the leaf buffer fed from
+  the leaf's input net has not been tried (`runs/top_route.rst`, Capture register clock slew on
+  the clean build). Store SRAM 2's slew, which the working build missed, is met.
+- Flat timing through both levels fails on hold at the fast corner on the final netlists (in
+  `signoff/pending`): -0.002 ns in func and bist at `u_axil_bridge.reg_address[7]` (scan data
+  from `scan_in[4]`); in shift removal -0.073 ns at `u_axil_bridge.reg_write_data[7]` from
+  `axil_rst_n` and hold -0.010 ns at `reg_write_data[0]` from `s_axil_wdata[0]`. The inputs'
+  delay counts from the mean arrival over all registers, the slices' included; the top's own
+  sign-off meets these paths. Setup, insertion (4.522 to 5.057 ns) and spread (0.535 ns) pass.
 - The read data's single cycle across the `core_clk` to `axil_clk` crossing is still the RTL's,
   met in layout with delay cells; no run now misses there, so no RTL change was made.
-- `make signoff` has not yet run end to end from a clean checkout. The fourth attempt's clone
-  (first on commit 4f0fb9e) has signed off the slice four times with the same figures, and its
-  top route, since commit 086790f, ends its 30 iterations with 5 shorts on a TopMetal1 strap
-  pair's stacked vias in front of `u_slice1`'s ports and 46 antenna violations, which it leaves
-  to the ECO. The ECO's first pass puts their diodes in, moves the markers' cells clear of the
-  vias and routes their nets again with its own changes; its first two runs showed that the
-  diodes made the pass's global route replace the SPEF's parasitics (now read again) and that
-  its incremental global route overflowed (now allowed); its third run rerouted 904 nets and its
-  detailed route slowed to 13 to 17 minutes an iteration (101 violations after 17 iterations)
-  before it was stopped. Every ECO pass now puts its changed cells into free row sites, as the
-  finishing pass did (444 nets in a probe of the same pass); on that commit, 324c3d4, the
-  pass's detailed route still read 627 violations after 10 iterations (526 in the run before)
-  when it was stopped for the end of the session. No ECO pass has ended and no GDS of the top
-  has been made from a clean checkout yet (`runs/signoff.rst`, Clean checkout;
-  `runs/top_route.rst`, Clean checkout's route and the router leftovers).
-- The finishing pass now steps the root delay cells of the top's `core_clk` and `axil_clk` trees
-  to bring the top's latest `core_clk` sink to 5.06 ns (flat timing allows 5.1 ns), which in a
-  probe on the clean build's routed top took its sinks from 4.767-5.193 ns to 4.573-4.999 ns
-  with both trees moved alike (`runs/top_route.rst`, Core clock insertion at the finishing
-  pass). It has not yet run in a finishing pass.
-- The working build's databases, from which the figures above come, were made before commit
-  e3b05ea. The slice's clock-tree stage then sorted registers by their Tcl handles (memory
-  addresses), so the same inputs gave other leaves in each session (169 against 170 hold buffers
-  in two runs); sorted by name, two runs write identical databases. A build from the checkout
-  therefore does not reproduce the working build's slice or top bit for bit, and the top's tree
-  stage (store SRAM leaves) and the slice's setup pass have changed since.
+- `make signoff` now runs end to end from a clean checkout (commit 1df8316): both levels reach
+  GDS, the slice is SIGNOFF PASS, and the top's sign-off and own checks run on the result
+  (`runs/signoff.rst`, Clean checkout). The top's route ends its 30 iterations with 5 shorts
+  in front of `u_slice1`'s ports, three of them on the power grid's via stacks, and 46 antenna
+  violations; the ECO's first pass puts the diodes in and takes out the 12 power vias at those
+  three rail crossings (Via1 to Via4; the rails keep the next straps, 45.6 um away), and the
+  passes then end with 0 violations and 0 antennas (`runs/top_route.rst`, Router leftovers in
+  the setup pass, Clean checkout's ECO passes). The top's route itself takes about 2 hours.
+- The recorded sign-off figures (`runs/signoff.csv`) were the working build's, and the clean
+  build's excepted endpoint count (422 against 424) failed `record` in the top's full sign-off
+  runs on that build. Both levels' figures were then renewed from the clean build with `--record`
+  runs limited to the checks that make them; no full sign-off run has yet compared against the
+  renewed file (`runs/signoff.rst`, Clean checkout).
 - `repair_timing`'s restructuring moves and `repair_design` fail with RSZ-0074 on the routed top;
   own buffering steps in `flow/top/eco.tcl` stand in.
 - The router's last violations gather at the east slices' port gaps in every top route: each gap
