@@ -633,9 +633,17 @@ eight pins read at most 0.143 ns at the typical corner, setup +0.019 ns at the s
 +0.021 ns at the fast corner (functional SDC with the scan-input bound). But the far groups were
 already the latest ``core_clk`` sinks (5.057 and 5.037 ns on the final database), and the buffer
 took them to 5.266 and 5.224 ns at the top's own slow-corner timing, over the 5.1 ns limit. The
-pass was not changed. A copy of each leaf buffer driven from the leaf's own input net and placed
-by the far group would move the long wire in front of the buffer instead of adding a stage; it
-has not been tried.
+pass was not changed.
+
+A second probe gave each far group a copy of its leaf buffer (sg13g2_buf_16, fed from the leaf's
+own input net, placed at the group's middle) instead of a stage more. Before routing, the pass's
+own estimate put the latest ``core_clk`` sink at 5.077 ns (5.159 ns in the kept pass), and the
+root step moved the tree by only -0.039 ns. Routed (0 violations, 0 antenna violations) and
+extracted, the eight pins read at most 0.143 ns at the typical corner and setup +0.050 ns, but
+the long wires now loaded the leaves' common input net: the copies' sinks read 5.387 and 5.376 ns,
+the neighbouring leaves ``clkbuf_leaf_224_clk``, ``_225_`` and ``_227_`` 5.236 to 5.244 ns, and
+hold at the fast corner -0.038 ns. Not kept either. Both probes' scripts and databases are
+outside the repository.
 
 Core clock insertion at the finishing pass (commit 5a83ed1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

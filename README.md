@@ -100,11 +100,12 @@ Open:
 - Top clock pin slew (sign-off `clocks`, in `signoff/pending`): 8 of 3,180 clock pins read 250 to
   289 ps at the typical corner (150 allowed), all store capture registers in the east arm
   (`u_back.u_store.capture[1]`, `[2]`, `[3]`, `[4]`, `[14]`, `[16]`, `[18]`, `[30]`), on the two
-  `core_clk` leaves that the tree stage put by store SRAM 3, 510 to 660 um to the west. Giving
-  their far pins a buffer of their own met the slew in a probe, but took those registers to 5.266
-  ns of insertion (5.1 allowed), so the pass was not changed; a copy of the leaf buffer fed from
-  the leaf's input net has not been tried (`runs/top_route.rst`, Capture register clock slew on
-  the clean build). Store SRAM 2's slew, which the working build missed, is met.
+  `core_clk` leaves that the tree stage put by store SRAM 3, 510 to 660 um to the west. Two
+  probes of the finishing pass met the slew and broke the 5.1 ns insertion limit: a buffer for
+  the far pins took them to 5.266 ns, and a copy of the leaf buffer fed from the leaf's input net
+  loaded that net and took them to 5.387 ns (hold -0.038 ns), so the pass was not changed
+  (`runs/top_route.rst`, Capture register clock slew on the clean build). The tree stage's
+  clustering of these registers with the SRAMs' leaves is where a fix belongs. Store SRAM 2's slew, which the working build missed, is met.
 - Flat timing through both levels fails on hold at the fast corner on the final netlists (in
   `signoff/pending`): -0.002 ns in func and bist at `u_axil_bridge.reg_address[7]` (scan data
   from `scan_in[4]`); in shift removal -0.073 ns at `u_axil_bridge.reg_write_data[7]` from
