@@ -27,7 +27,8 @@ proc location_of {pin} {
 # add a stage in front of them all: in a trial of this pass it did so for store SRAMs 1 and 3,
 # whose clocks came later and missed hold at their B_DIN pins by up to 0.14 ns at the fast
 # corner, so such a leaf is left. The slice clock pins have their own drivers from the tree stage.
-# The core_clk leaves are left too. Every core_clk sink is held to 5.1 ns of insertion through both
+# The core_clk leaves are left whole here (their far register pins go to other leaves, FAR CAPTURE
+# REGISTERS OF THE STORE below). Every core_clk sink is held to 5.1 ns of insertion through both
 # levels, and store SRAM 2's clock pins already read 5.097 ns; each trial that split its leaf
 # (clkbuf_leaf_407_clk, which also drives u_back.u_store.capture[6], one of the ten slow pins)
 # broke that or more (runs/top_route.rst, Finishing pass):
@@ -85,6 +86,89 @@ proc split_far_clock_sinks {slew_limit} {
     incr count
   }
   puts "clock far groups: $count"
+}
+
+# FAR CAPTURE REGISTERS OF THE STORE
+# The sign-off run on the clean checkout's final database (commit 1df8316) read up to 289 ps of
+# clock slew at the typical corner (150 allowed) at eight of the store's capture registers,
+# u_back.u_store.capture[*], in the east arm at x 2,287 to 2,437 um (0.30 to 0.33 ns at the slow
+# corner in this pass). The tree stage moves the capture registers that are clocked ahead of their
+# SRAM onto later leaves (follow_sram_clocks in flow/clock_leaves.tcl); these eight ended on two
+# leaves beside the store SRAMs at x 1,779 um (clknet_leaf_225_clk and clknet_leaf_227_clk),
+# while seven leaves beside them (clknet_leaf_406_clk to clknet_leaf_412_clk) drove no sink. On
+# that database their data pins had 1.32 to 1.82 ns of setup slack at the slow corner, so the
+# third of a nanosecond by which the leaves beside them are earlier is not needed. Splitting the far
+# pins off with a buffer, or with a copy of the leaf, met the slew but put them at 5.266 and
+# 5.387 ns of insertion (5.1 allowed; runs/top_route.rst).
+# Each core_clk register clock pin of the top over the slew limit at the slow corner is moved to
+# the nearest leaf net of its own tree whose driver lies within reach (microns) of the pin and
+# which has room for a sink (at most eight, the kit's fanout limit), and the wires of both leaf
+# nets are taken out, so that they are routed again with the pass's other changes. The hold
+# mending below takes any hold miss that the earlier clock gives the paths from these registers.
+source flow/clock_leaves.tcl
+proc rehang_far_clock_sinks {slew_limit reach} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match "clkbuf_leaf_*" [[$driver getInst] getName]]} continue
+    lappend leaves $net
+  }
+  set leaves [by_name $leaves]
+  set rewired [dict create]
+  set moved 0
+  set left 0
+  foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock"] {
+    set name [get_full_name $pin]
+    if {[string match u_slice* $name]} continue
+    if {![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew <= $slew_limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set from [$iterm getNet]
+    if {[lsearch -exact $leaves $from] < 0} {
+      puts [format "far clock sink: %s (%.3f ns) is on %s, not a leaf net, left" $name $slew [$from getName]]
+      incr left
+      continue
+    }
+    set root [tree_root $from]
+    lassign [$iterm getAvgXY] valid x y
+    set nearest ""
+    set best ""
+    foreach candidate $leaves {
+      if {$candidate eq $from || [sink_count $candidate] >= $::leaf_fanout} continue
+      if {[tree_root $candidate] ne $root} continue
+      lassign [[driver_of $candidate] getAvgXY] valid cx cy
+      set distance [ord::dbu_to_microns [expr {abs($cx - $x) + abs($cy - $y)}]]
+      if {$distance > $reach} continue
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set nearest $candidate
+      }
+    }
+    lassign [[driver_of $from] getAvgXY] valid fx fy
+    set from_distance [ord::dbu_to_microns [expr {abs($fx - $x) + abs($fy - $y)}]]
+    if {$nearest eq ""} {
+      puts [format "far clock sink: %s (%.3f ns, %.0f um from %s), no leaf with room within %.0f um, left" \
+        $name $slew $from_distance [$from getName] $reach]
+      incr left
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $nearest
+    dict set rewired [$from getName] $from
+    dict set rewired [$nearest getName] $nearest
+    puts [format "far clock sink: %s (%.3f ns), %s at %.0f um to %s at %.0f um" \
+      $name $slew [$from getName] $from_distance [$nearest getName] $best]
+    incr moved
+  }
+  dict for {net_name net} $rewired {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "far clock sinks: $moved moved, $left left, [dict size $rewired] leaf nets routed again"
 }
 
 # CORE CLOCK INSERTION
@@ -295,18 +379,148 @@ proc speed_up_stages {margin min_delay} {
   puts "slow stages: $sized cells made stronger, $moved buffers moved, $added added"
 }
 
+# PORT HOLD FOR FLAT TIMING
+# Port budgets count from the mean clock arrival at the registers. The top's sign-off takes that
+# mean over the top's own registers, while flat timing through both levels (make flat-timing)
+# takes it over the slices' registers too, whose mean comes earlier: on the clean checkout's
+# final database (commit 1df8316) the shift mode's reference at the fast corner was 1.856 ns in
+# sign-off and 1.768 ns in flat timing. Flat timing then read hold misses on paths from ports
+# that sign-off met: removal -0.073 ns at u_axil_bridge.reg_write_data[7] from axil_rst_n and hold
+# -0.010 ns at reg_write_data[0] from s_axil_wdata[0] in the shift mode, and -0.002 ns at
+# u_axil_bridge.reg_address[7] from scan_in[4] in the functional and BIST modes.
+#
+# In the shift mode the resets pass their synchronizers through the test-mode multiplexer straight
+# from their ports (rtl/rib_reset_sync.v), with a quarter of the 40 ns scan clock as their budget,
+# and the functional and BIST modes hold test_mode at 0, so that input is timed in the shift mode
+# alone. Each core and AXI4-Lite bypass multiplexer (the one whose other input is its
+# synchronizer's second stage) gets one sg13g2_dlygate4sd3_1 in front of its port-side input.
+proc delay_reset_bypass {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach sync {u_rst_core_sync u_rst_axil_sync} {
+    set flop [$block findInst $sync.second_stage\$_DFF_P_]
+    if {$flop eq "NULL"} {
+      error "reset bypass: no $sync.second_stage flop"
+    }
+    set found 0
+    foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {![string match sg13g2_mux2_* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A0"} continue
+      set bypass [get_pins [$inst getName]/A1]
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $bypass] -load_pins $bypass \
+        -buffer_name reset_bypass_$count -net_name reset_bypass_net_$count
+      puts "reset bypass: [$inst getName]/A1 ($sync) to reset_bypass_$count"
+      incr count
+      incr found
+    }
+    if {$found != 1} {
+      error "reset bypass: $found multiplexers behind $sync.second_stage, one expected"
+    }
+  }
+}
+
+# Every other path from a data input port gets a hold margin of 0.12 ns at the fast corner in the
+# functional mode: the 0.088 ns by which the flat reference comes earlier and the 0.03 ns margin of
+# the hold mending. Each endpoint below it whose setup slack is at least setup_floor gets an
+# sg13g2_dlygate4sd1_1 in front of its pin, a round at a time. A probe of the functional mode on
+# the database of this pass with the far capture registers moved and without the steps after them
+# found 25 such endpoints on the extracted wires: the AXI4-Lite bridge's write data and address
+# registers from 0.012 ns, and the ingress registers from 0.100 ns.
+proc mend_port_hold {rounds margin setup_floor} {
+  set inputs [delete_from_list [all_inputs] [get_ports {clk axil_clk tck}]]
+  set count 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    # The paths are read out before any other timing query, which would leave them stale: asking a
+    # pin's setup slack inside this loop stopped the session (an assertion in the path search).
+    set found {}
+    foreach path [find_timing_paths -from $inputs -path_delay min -slack_max $margin -group_path_count 500 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      lappend found [list [get_full_name $pin] [get_property $pin is_port] [get_property $path slack]]
+    }
+    set ends {}
+    foreach item $found {
+      lassign $item name is_port slack
+      if {$is_port} {
+        puts "port hold: $name is a port, left"
+        continue
+      }
+      set setup [get_property [get_pins $name] slack_max]
+      if {$setup < $setup_floor} {
+        puts [format "port hold: %s (%.3f ns) has %.3f ns of setup, left" $name $slack $setup]
+        continue
+      }
+      lappend ends $name
+    }
+    if {[llength $ends] == 0} break
+    foreach name $ends {
+      set pin [get_pins $name]
+      insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets -of_objects $pin] -load_pins $pin \
+        -buffer_name port_hold_$count -net_name port_hold_net_$count
+      incr count
+    }
+    puts "port hold round $round: [llength $ends] endpoints"
+  }
+  puts "port hold: $count delay cells"
+}
+
+# STORE SRAM OUTPUT LOAD
+# The store SRAMs' data outputs allow 64 fF (their Liberty limit, sign-off's electrical check).
+# The both pass buffered those over it at the pins, and the others drive one wire buffer up to
+# 270 um away. On the clean checkout's final database six read 60.1 to 63.8 fF at the slow
+# corner, and a sign-off run on the version of this pass that moved the far capture registers and
+# had none of the later steps read 64.71 fF at store SRAM 2's A_DOUT[19] (runs/top_route.rst).
+# Each data output over limit less margin at either corner whose one load is a buffer gets that
+# buffer moved 5 um below its pin (the pins face down), so that the long wire hangs on the buffer.
+proc shorten_sram_outputs {master limit margin} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master" *] -filter "direction == output"] {
+    # The B port's outputs are unused and have no net (NULL here).
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} continue
+    set load 0.0
+    foreach scene [sta::scenes] {
+      set load [expr {max($load, [$net capacitance $scene max])}]
+    }
+    if {$load <= $limit - $margin} continue
+    set name [get_full_name $pin]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set buffer ""
+    if {[llength $loads] == 1} {
+      set cell [get_cells -of_objects $loads]
+      if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+        set buffer [sta::sta_to_db_inst $cell]
+      }
+    }
+    if {$buffer eq ""} {
+      puts [format "store SRAM output: %s (%.1f fF) drives no single buffer, left" $name [expr {$load * 1e15}]]
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] valid x y
+    $buffer setLocation $x [expr {$y - [ord::microns_to_dbu 5.0]}]
+    puts [format "store SRAM output: %s (%.1f fF), %s moved under the pin" $name [expr {$load * 1e15}] [$buffer getName]]
+    incr moved
+  }
+  puts "store SRAM outputs: $moved buffers moved"
+}
+
 # THE PASS
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 split_far_clock_sinks 0.19
 # 0.04 ns under the 5.1 ns limit for what legalization and routing after the pass add, and the
 # earliest top sink 0.1 ns above the 4.4 ns that the port registers need.
 top_clock_earlier 5.06 4.5
+# After the root change, which is judged on the arrivals as the tree stage left them.
+rehang_far_clock_sinks 0.19 150
 speed_up_stages 0.05 0.6
+shorten_sram_outputs RM_IHPSG13_2P_256x32_c2_bm_bist 64e-15 4e-15
 # Hold to a margin of 0.03 ns where setup has 0.5 ns to spare, with the scan enable free, as in
 # the closing pass.
 unset_case_analysis [get_ports scan_en]
 mend_hold 4 0.03 0.5
 set_case_analysis 0 [get_ports scan_en]
+delay_reset_bypass
+mend_port_hold 3 0.12 0.5
 foreach delay {max min} {
   set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
   puts "worst $delay path after the pass: [get_full_name [get_property $path endpoint]] [get_property $path slack]"
