@@ -63,12 +63,12 @@ First review
      - The divider delays ``axil_clk`` against ``clk``, and no hold check sees it with both clocks at zero offset.
      - medium
      - The accepted offset range is stated, and the SDC models it as source latency at the middle of the range with half the range added to the uncertainty between the two clocks.
-     - ``signoff`` timing, hold at the fast corner with the offset range (planned)
+     - ``signoff`` timing of the routed top in every mode and corner with the SDC's offset model: hold +0.036 ns at the fast corner, setup +0.017 ns (``runs/signoff.rst``, Finishing pass with the far capture registers)
    * - R9
      - Fed down the arms alone, 146 mA over 1,210 um of TopMetal1 drops about 19.5 mV, 1.6% against the top's 1.0%.
      - high
      - Symmetric TopMetal1 corridors of about 8% of the slice width per rail for top straps (estimate 0.74%), and each tap on a local widening of the ring.
-     - IR estimates on the placed grids of both levels (``runs/slice_placement.rst``, ``runs/top_placement.rst``); the top's estimate still misses its share in the arm. ``signoff`` IR at both levels and the 1.25x IR run are planned
+     - IR estimates on the placed grids of both levels (``runs/slice_placement.rst``, ``runs/top_placement.rst``); ``signoff`` ``ir`` passes at both levels, and at 1.25 times the virus power the top drops 0.899% (VDD) and 0.676% (VSS) against its 1.0%, the slice 0.057% (``make slice-ir-virus top-ir-virus``, ``runs/signoff.rst``)
    * - R10
      - Rows recur every 32 beats, so with data alternating every other cycle a cell gets eight identical returns a column and seven are dropped without a write, which signs off IR at about 80% of the virus power.
      - medium-high
@@ -78,17 +78,17 @@ First review
      - Two store SRAMs side by side in a 380 um arm must be turned and leave about 264 usable tracks for about 275 nets, and their turned Metal4 supply pins run parallel to Metal5.
      - medium
      - 460 um arms, turned SRAMs facing a shared centre channel, macro grid on TopMetal1 with stacked vias.
-     - top placement with the store SRAMs at R90 and R270 in a 459 um arm (``runs/top_placement.rst``); global-route congestion is planned
+     - top placement with the store SRAMs at R90 and R270 in a 459 um arm (``runs/top_placement.rst``); the top's global route has no overflow, and its sign-off ``routing`` check passes (``runs/signoff.rst``)
    * - R12
      - A 512x32 read leaves 0.96 to 1.06 ns, and an SRAM clock 0.7 ns later than its capture flops leaves about 0.3 ns.
      - medium
      - Capture flops on their SRAM's leaf clock buffer, never clocked earlier than it.
-     - slice clock tree: each SRAM is clocked 13 to 110 ps ahead of its capture flops and every SRAM-to-capture path has at least +0.941 ns (``runs/slice_cts.rst``, placement parasitics); at sign-off it is planned
+     - slice clock tree: each SRAM is clocked 13 to 110 ps ahead of its capture flops and every SRAM-to-capture path has at least +0.941 ns (``runs/slice_cts.rst``, placement parasitics); the slice's sign-off meets setup by +0.169 ns in every mode and corner, these paths included (``runs/signoff.rst``). At the top, whose 256x32 store SRAMs are read through a multiplexer into registers 840 to 1,020 um away, the finishing ECO pass clocks eight of those registers about 0.3 ns ahead of their SRAM to meet the clock slew limit; they keep 1.00 to 1.49 ns of setup slack at sign-off (``runs/top_route.rst``)
    * - R13
      - Slice ports at the middle of the port edge put about 690 signals along about 1,000 um of the spine, 58% of its Metal3 and Metal5 tracks.
      - low
      - Port gap and clock pin at the inner end of the strip, cutting the runs to about 200 um.
-     - slice floorplan with the port gap at the inner end, held by the floorplan check; top global-route congestion is planned
+     - slice floorplan with the port gap at the inner end, held by the floorplan check; the top's global route has no overflow (``runs/signoff.rst``)
 
 Second review
 =============
@@ -127,9 +127,9 @@ Second review
      - An asynchronously asserted ``rst_n`` changes core flops between edges, inside the setup window of ``axil_clk`` flops on timed paths.
      - medium
      - ``rst_n`` and ``axil_rst_n`` are asserted and released through two flops on their own clocks.
-     - ``+test=access`` and ``+test=resets``; the reset-to-output paths are timed by ``signoff`` timing (planned)
+     - ``+test=access`` and ``+test=resets``; ``signoff`` timing of the routed top times the reset paths in every mode, and its ``constrained`` and ``slack`` checks pass (``runs/signoff.rst``)
    * - S6
      - Port budgets count from the mean clock arrival at our registers, so a clock tree of 3 ns insertion passes our own timing while the neighbours, balanced to 5.1 ns, lose up to 2.1 ns of the budget.
      - medium
      - Insertion at the port registers is held to 4.4 to 5.1 ns at the slow corner.
-     - clock-tree run, not built yet (planned)
+     - flat timing through both levels on the final netlists and SPEF: port registers from 4.712 ns, every ``core_clk`` sink 4.527 to 4.961 ns at the slow corner (``make flat-timing``, ``runs/signoff.rst``)

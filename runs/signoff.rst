@@ -345,3 +345,50 @@ Fourth attempt, commit 4f0fb9e (bands removed; otherwise the third attempt's flo
   (the working build) to +0.169407 ns, the top's from +0.02558 to +0.026653 ns and its hold from
   +0.029602 to +0.015351 ns. No full run has yet compared against the renewed file; with it, the
   second run's results would leave ``clocks`` as the only open check and nothing failed.
+
+Finishing pass with the far capture registers (commit 8a5650a)
+--------------------------------------------------------------
+
+The finishing pass of commit 8a5650a (``runs/top_route.rst``, Finishing pass: far capture
+registers, port hold and store SRAM outputs) was made by ``make`` on the clean checkout's build:
+the stages up to the closing pass were taken as built, since the checksums of their inputs had not
+changed, and the finishing pass, extraction, GDS, views and hand-off were made again.
+
+- A first version of the pass, with only the far capture register step, ran a full sign-off
+  (``-j 7 --record``) that was stopped in DRC once ``electrical`` had failed: 64.71 fF at store
+  SRAM 2's ``A_DOUT[19]`` at the slow corner in every mode (64 fF allowed). ``clocks`` passed
+  all its items, and failed only on its stale pending row ("nothing fails under the pending row
+  ``rib_top:clocks:*``: remove the row"); slack, routing and the checks before DRC passed.
+- The kept pass (all three steps), with ``signoff/pending`` emptied, from a clone of the commit
+  (``signoff run -j 8 --record``, 06:32 to 08:06 UTC, DRC 5,836 s): **SIGNOFF PASS**, 30 checks
+  passed; not applicable: frozen, rebuilt, faults, and ``record``, since the run wrote its 18
+  figures to ``runs/signoff.csv``. Lock was compared (the clone lies beside the locked limits).
+  Setup +0.017347 ns (slow corner, func and bist, ``u_regs.reg_read_data[5]``), hold +0.036231
+  ns (fast corner), ``clocks`` 30 of 30 items, ``electrical`` 28 of 28, DRC with the extra
+  rules 0 markers of 862 rules, LVS 0 opens and no fault at either macro's edge, ``routing`` 0
+  violations and 0 shorts over 24,826 signal nets, 25,021 placed cells (16,142 logic cells),
+  445,462 um2 of cells, 2.417 m of wire, 264.1 mW at the typical corner on the workload. The
+  eight moved capture registers keep 1.00 to 1.49 ns of setup slack at the slow corner.
+- The slice, whose stages are unchanged since commit 1df8316, from a clone of commit 8a5650a
+  beside the locked limits (``signoff run -j 6 signoff/rib_slice.toml``, 07:44 to 08:28 UTC, DRC
+  2,597 s): **SIGNOFF PASS**, 29 checks passed, ``lock`` and ``record`` among them (19 of 19
+  figures within their bounds of ``runs/signoff.csv``); not applicable: frozen, rebuilt, levels,
+  goals, faults. The same figures as the five runs above: setup +0.16941 ns, hold +0.056486 ns.
+  Those five runs were made from a clone outside the project's folder, where ``lock`` found no
+  locked limits to compare and was not applicable.
+- Own checks on the kept pass's final netlists and SPEF (``make`` in a clone of commit 8a5650a):
+
+  - ``flat_timing``: passes in all six runs. Setup +0.017 ns (slow corner, func and bist), hold
+    +0.022 ns at worst (shift, fast corner), +0.036 ns in func and bist at the fast corner.
+    ``core_clk`` insertion through both levels 4.527 to 4.961 ns, spread 0.435 ns, port registers
+    from 4.712 ns.
+  - ``top_scan_shift``: passes, 8 chains of 1,673 to 1,745 flops. ``top_channels``: passes.
+    ``reset_xcheck``: passes (13 control outputs known).
+  - ``ir_virus`` at 1.25 times the virus power: slice 0.057% per rail; top 0.899% VDD and 0.676%
+    VSS, stacked with the slices 0.848% and 0.684%; 271.3 mW at the virus power (51.1 mW in the
+    top's cells and store SRAMs); hot spots at the west arm's end by the ``in_data`` input
+    buffers, as before.
+
+The pass was run twice from the commit's flow (the second time in another copy of the build, from
+a file that differed from the first only in comments), and wrote bit-identical ``final.odb``,
+``final.def`` and ``final.v``; the SPEF files differ only in their date line.

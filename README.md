@@ -11,16 +11,15 @@ register block, memory BIST and a JTAG TAP.
 
 ![rib_slice routed: slot SRAM strips north and south, the central band, TopMetal1 straps with the two corridors, and the port gap at the south-east corner](runs/rib_slice_routed.png)
 
-The design is **not signed off**. The slice is routed, streamed to GDS and signed off (SIGNOFF
-PASS). The top reaches GDS from a clean checkout in `make signoff` (commit 1df8316): five timing
-ECO passes, fill, GDS and views. Its last full sign-off run passed 28 checks, DRC and LVS among them,
-left one open, clock pin slew at the typical corner (8 store capture registers at up to 289 ps,
-150 allowed, on two clock leaves that stand by the store SRAMs 510 to 660 um away), and failed
-`record` on a recorded figure of the older build, renewed since but not yet compared by a full
-run. Flat timing through both levels meets setup and, for the
-first time, the clock insertion and spread limits (5.057 ns, 0.535 ns), and fails on hold at the
-fast corner by up to 0.073 ns (a reset removal in the shift mode). Every open item is in
-`signoff/pending` and below. RTL freeze is declared at commit 3300137 (`doc/spec.rst`, section
+Both levels are routed, streamed to GDS and signed off: `signoff run` gives **SIGNOFF PASS** on
+the slice and **SIGNOFF PASS** on the top, with `signoff/pending` empty. The top's database comes from
+`make signoff` on a clean checkout (commit 1df8316) with the finishing ECO pass and the steps after
+it made again by `make` at commit 8a5650a, which moved the store's far capture registers onto the
+clock leaves beside them, gave the port paths the hold margin that flat timing needs, and took
+the store SRAMs' outputs off their load limit. The project's own checks pass on both levels'
+final netlists: flat timing through both levels in every mode and corner (insertion 4.527 to
+4.961 ns, spread 0.435 ns), scan shift, channels, IR drop at 1.25 times the virus power and the
+four-state reset simulation. RTL freeze is declared at commit 3300137 (`doc/spec.rst`, section
 RTL freeze).
 
 ![rib_top routed: the four slices in the quadrants, the store SRAMs in the vertical spine, the TopMetal1 straps of the cross-shaped top](runs/rib_top_routed.png)
@@ -31,27 +30,30 @@ Figures come from the runs named in the last column, on the commit named below t
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | slice: **SIGNOFF PASS** (28 checks, DRC and LVS clean) in `make signoff` from a clean checkout, five times with the same figures (commits 4f0fb9e to 1df8316; no later commit changed a slice stage). Top, from the same clean checkout at commit 1df8316: not signed off. Its second full run (pending rows brought to this build, commit 74b6b03) passed 28 checks (slack, electrical, DRC with the extra rules, LVS, equiv, rtl, gatesim, IR, routing, antenna, mutants among them), left clocks open (8 capture register clock pins up to 289 ps at the typical corner, 150 allowed), and failed record on the working build's recorded exception count (422 against 424), renewed since | `runs/signoff.rst`, `runs/top_route.rst` |
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 8.5106 ns, slack >= 0 | slice +0.169 ns (+0.16941, sign-off of the clean-checkout build, every mode); top +0.027 ns (+0.026653, sign-off of the clean-checkout build, every mode and corner), -1.179 ns routed before its ECO | `runs/signoff.rst`, `runs/top_route.rst` |
-| hold, fast corner, 50 ps uncertainty | slack >= 0 | slice +0.056 ns (+0.056486), top +0.015 ns (+0.015351), both from the sign-off of the clean-checkout build, every mode and corner | `runs/signoff.rst` |
+| sign-off | SIGNOFF PASS at every level | slice: **SIGNOFF PASS** (29 checks, DRC and LVS clean, lock and record compared) on the clean checkout's build, `signoff run -j 6` from a clone of commit 8a5650a (2026-12-26, 07:44 to 08:28 UTC); the same verdict and figures five times before in `make signoff` from that clean checkout (commits 4f0fb9e to 1df8316), where `lock` found no locked limits to compare (that clone lay outside the project's folder). Top: **SIGNOFF PASS** (30 checks: slack, clocks, electrical, DRC with the extra rules (862 rules, 0 markers), LVS, equiv, rtl, gatesim, IR, routing, antenna, mutants and coverage among them; `signoff/pending` empty; lock compared) on the same build with the finishing pass of commit 8a5650a, `signoff run -j 8 --record` from a clone of that commit (2026-12-26, 06:32 to 08:06 UTC); `record` was not applicable, as that run wrote the figures of `runs/signoff.csv` | `runs/signoff.rst`, `runs/top_route.rst` |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 8.5106 ns, slack >= 0 | slice +0.169 ns (+0.16941); top +0.017 ns (+0.017347, every mode and corner), -1.179 ns routed before its ECO; both from the sign-off runs above | `runs/signoff.rst`, `runs/top_route.rst` |
+| hold, fast corner, 50 ps uncertainty | slack >= 0 | slice +0.056 ns (+0.056486), top +0.036 ns (+0.036231), both from the sign-off runs above, every mode and corner | `runs/signoff.rst` |
 | throughput, reference workload | >= 3,380 returns per 1,000 cycles | 3,526, on the RTL and on the slice's final netlist | bench `+test=workload` |
 | share of returns that change their list, same run | >= 99% | 100% | bench `+test=workload` |
-| size | about 75,000 placed cells, 20 SRAMs | slice 15,585 placed; top 24,986 placed in its final database (fillers aside); 87,326 in all, 20 SRAMs (clean-checkout build) | `runs/signoff.csv`, `runs/top_route.rst` |
+| size | about 75,000 placed cells, 20 SRAMs | slice 15,585 placed; top 25,021 placed in its final database (fillers aside); 87,361 in all, 20 SRAMs | `runs/signoff.csv`, `runs/top_route.rst` |
 | outline | 3:2 rectangle | 3,552.24 x 2,368.16 um (goal `die_area_um2` 8,412,273 um2 in the specification) | `runs/top_placement.rst` |
-| slice utilization | 53% | 55.7% placed, 58.6% routed (clean-checkout build) | `make slice-channels` |
-| plain channels | at most 25 um | widest plain channel 4.75 um in the slice; at the top every gap holds rows (clean-checkout build) | `make slice-channels`, `make top-channels` |
-| clock insertion, skew | <= 5.1 ns, <= 0.7 ns; 4.4 to 5.1 ns at port registers | passes: 4.522 to 5.057 ns, spread 0.535 ns, over the sinks of both levels on the final netlists and SPEF; port registers from 4.708 ns (clean-checkout build; flat timing itself fails on hold, below) | `make flat-timing`, `runs/signoff.rst` |
-| static IR drop at 1.25 x virus power | 2% per rail (1.0% top, 0.6% slice at the virus power) | at 1.25 x virus on the clean-checkout build's final databases: slice 0.057% per rail, top 0.899% VDD and 0.676% VSS, stacked 0.848% and 0.684% (271.4 mW at 1.0 x); hot spots at the west arm's end between `u_slice0` and `u_slice2`, by the `in_data` input buffers. Sign-off `ir` passes at the workload | `runs/signoff.rst`, `make top-ir-virus` |
-| scan | every chain shifts | slice 2 chains (1,300 and 1,299 flops); top 8 chains (1,673 to 1,745 flops) on the final netlists of both levels (clean-checkout build) | `make slice-scan-shift top-scan-shift` |
-| mutants | 85% of 30, 70% of 20 in control logic | `rib_top` in CI: 27 of 30, 16 of 20; `rib_slice` in the clean-checkout build's sign-off: 27 of 30, 17 of 20 | `signoff run --only mutants` |
-| coverage | 90% of lines and branches | `rib_top` in CI: 98.8% of lines, 95.4% of branches; `rib_slice` in the clean-checkout build's sign-off: 99.07% and 99.17% | `signoff run --only coverage` |
+| slice utilization | 53% | 55.7% placed, 58.6% routed | `make slice-channels` |
+| plain channels | at most 25 um | widest plain channel 4.75 um in the slice; at the top every gap holds rows | `make slice-channels`, `make top-channels` |
+| clock insertion, skew | <= 5.1 ns, <= 0.7 ns; 4.4 to 5.1 ns at port registers | passes: 4.527 to 4.961 ns, spread 0.435 ns, over the sinks of both levels on the final netlists and SPEF; port registers from 4.712 ns | `make flat-timing`, `runs/signoff.rst` |
+| static IR drop at 1.25 x virus power | 2% per rail (1.0% top, 0.6% slice at the virus power) | at 1.25 x virus on the final databases: slice 0.057% per rail, top 0.899% VDD and 0.676% VSS, stacked 0.848% and 0.684% (271.3 mW at 1.0 x); hot spots at the west arm's end between `u_slice0` and `u_slice2`, by the `in_data` input buffers. Sign-off `ir` passes at the workload | `runs/signoff.rst`, `make top-ir-virus` |
+| scan | every chain shifts | slice 2 chains (1,300 and 1,299 flops); top 8 chains (1,673 to 1,745 flops) on the final netlists of both levels | `make slice-scan-shift top-scan-shift` |
+| mutants | 85% of 30, 70% of 20 in control logic | `rib_top` in CI: 27 of 30, 16 of 20; `rib_slice` in its sign-off: 27 of 30, 17 of 20 | `signoff run --only mutants` |
+| coverage | 90% of lines and branches | `rib_top` in CI: 98.8% of lines, 95.4% of branches; `rib_slice` in its sign-off: 99.07% and 99.17% | `signoff run --only coverage` |
 
-The figures of both levels come from `make signoff` on a clean checkout (clone of commit
-4f0fb9e, pulled to commit 1df8316, whose flow is the current one; later commits change
-documents, `signoff/pending` and `runs/signoff.csv` only) and from the top's sign-off runs on
-that build (`runs/signoff.rst`, Clean checkout). Bench, coverage and mutant figures of `rib_top`
-come from CI, on RTL unchanged since commit 3300137. The working build's figures, made on older
-flows, are in `runs/top_route.rst` and `runs/signoff.rst`.
+The figures of both levels come from one build: `make signoff` on a clean checkout (clone of
+commit 4f0fb9e, pulled to commit 1df8316), whose top finishing pass and the steps after it were
+made again by `make` at commit 8a5650a; every earlier stage's inputs are unchanged since commit
+1df8316, and later commits change documents, pictures, `signoff/pending` and `runs/signoff.csv`
+only. The
+sign-off runs and own checks on it are in `runs/signoff.rst` (Finishing pass with the far capture
+registers). Bench, coverage and mutant figures of `rib_top` come from CI, on RTL unchanged since
+commit 3300137. The working build's figures, made on older flows, are in `runs/top_route.rst`
+and `runs/signoff.rst`.
 
 ## State of the work
 
@@ -72,7 +74,10 @@ Done:
   branch earlier, hold delay moved to the endpoints that need it, the last electrical misses; then
   a finishing pass: a buffer at every port, the far pins of `axil_clk` leaves on buffers of their
   own, the root delay cells of both top clock trees stepped to bring the latest `core_clk` sink
-  under 5.06 ns, the last slow stages upsized or buffered). Every pass puts the diodes for its
+  under 5.06 ns, far `core_clk` register pins moved to the nearest leaf with room, the last slow
+  stages upsized or buffered, store SRAM outputs near their load limit given their buffer under
+  the pin, and a delay on the reset bypass and a 0.12 ns hold margin on port paths for flat
+  timing). Every pass puts the diodes for its
   input route's antennas in, takes out the power vias at its input route's leftover markers, and
   settles its changed cells into free row sites, so that legalization moves nothing; on the clean
   checkout the passes ended with 0 router violations and 0 antenna violations. LEF and Liberty
@@ -97,36 +102,21 @@ Done:
 
 Open:
 
-- Top clock pin slew (sign-off `clocks`, in `signoff/pending`): 8 of 3,180 clock pins read 250 to
-  289 ps at the typical corner (150 allowed), all store capture registers in the east arm
-  (`u_back.u_store.capture[1]`, `[2]`, `[3]`, `[4]`, `[14]`, `[16]`, `[18]`, `[30]`), on the two
-  `core_clk` leaves that the tree stage put by store SRAM 3, 510 to 660 um to the west. Two
-  probes of the finishing pass met the slew and broke the 5.1 ns insertion limit: a buffer for
-  the far pins took them to 5.266 ns, and a copy of the leaf buffer fed from the leaf's input net
-  loaded that net and took them to 5.387 ns (hold -0.038 ns), so the pass was not changed
-  (`runs/top_route.rst`, Capture register clock slew on the clean build). The tree stage's
-  clustering of these registers with the SRAMs' leaves is where a fix belongs. Store SRAM 2's slew, which the working build missed, is met.
-- Flat timing through both levels fails on hold at the fast corner on the final netlists (in
-  `signoff/pending`): -0.002 ns in func and bist at `u_axil_bridge.reg_address[7]` (scan data
-  from `scan_in[4]`); in shift removal -0.073 ns at `u_axil_bridge.reg_write_data[7]` from
-  `axil_rst_n` and hold -0.010 ns at `reg_write_data[0]` from `s_axil_wdata[0]`. The inputs'
-  delay counts from the mean arrival over all registers, the slices' included; the top's own
-  sign-off meets these paths. Setup, insertion (4.522 to 5.057 ns) and spread (0.535 ns) pass.
 - The read data's single cycle across the `core_clk` to `axil_clk` crossing is still the RTL's,
   met in layout with delay cells; no run now misses there, so no RTL change was made.
-- `make signoff` now runs end to end from a clean checkout (commit 1df8316): both levels reach
-  GDS, the slice is SIGNOFF PASS, and the top's sign-off and own checks run on the result
-  (`runs/signoff.rst`, Clean checkout). The top's route ends its 30 iterations with 5 shorts
-  in front of `u_slice1`'s ports, three of them on the power grid's via stacks, and 46 antenna
-  violations; the ECO's first pass puts the diodes in and takes out the 12 power vias at those
-  three rail crossings (Via1 to Via4; the rails keep the next straps, 45.6 um away), and the
-  passes then end with 0 violations and 0 antennas (`runs/top_route.rst`, Router leftovers in
-  the setup pass, Clean checkout's ECO passes). The top's route itself takes about 2 hours.
-- The recorded sign-off figures (`runs/signoff.csv`) were the working build's, and the clean
-  build's excepted endpoint count (422 against 424) failed `record` in the top's full sign-off
-  runs on that build. Both levels' figures were then renewed from the clean build with `--record`
-  runs limited to the checks that make them; no full sign-off run has yet compared against the
-  renewed file (`runs/signoff.rst`, Clean checkout).
+- `make signoff` has run end to end from a clean checkout up to commit 1df8316 (both levels to
+  GDS, both sign-offs and the own checks); the finishing pass of commit 8a5650a and what follows
+  it were then made by `make` on that build, not in a new clone from scratch. The ECO pass wrote
+  bit-identical databases when run twice, and the top's detailed route repeated its counts
+  iteration for iteration when restarted, but no whole build from scratch has been compared bit
+  for bit. The top's route ends its 30 iterations with 5 shorts in front of `u_slice1`'s ports,
+  which the ECO's first pass clears by taking out 12 power vias at three rail crossings (Via1 to
+  Via4; the rails keep the next straps, 45.6 um away); the route itself takes about 2 hours
+  (`runs/top_route.rst`).
+- The top's register clock pins read up to 0.143 ns of slew at the typical corner, close to the
+  150 ps allowed. The tree stage still hangs capture registers on the store SRAMs' leaves far
+  from them (`follow_sram_clocks`); the finishing pass moves such pins to near leaves after
+  routing, and the tree stage itself was not changed.
 - `repair_timing`'s restructuring moves and `repair_design` fail with RSZ-0074 on the routed top;
   own buffering steps in `flow/top/eco.tcl` stand in.
 - The router's last violations gather at the east slices' port gaps in every top route: each gap
