@@ -51,3 +51,4 @@ clean_top_signoff,rib_top,final,0.026653,,0.015351,,0,444936,24986,1df8316
 clean_top_finish_far_only,rib_top,eco_finish,0.012,,0.012,,0,,,
 clean_top_final_8a5650a,rib_top,eco_finish,0.017,0.000,0.036,,0,,,8a5650a
 clean_top_signoff_8a5650a,rib_top,final,0.017347,,0.036231,,0,445462,25021,8a5650a
+clean_top_signoff_7e5852d,rib_top,final,0.017347,,0.036231,,0,445462,25021,7e5852d

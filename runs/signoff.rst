@@ -369,6 +369,11 @@ changed, and the finishing pass, extraction, GDS, views and hand-off were made a
   violations and 0 shorts over 24,826 signal nets, 25,021 placed cells (16,142 logic cells),
   445,462 um2 of cells, 2.417 m of wire, 264.1 mW at the typical corner on the workload. The
   eight moved capture registers keep 1.00 to 1.49 ns of setup slack at the slow corner.
+- The kept pass again, on the copy of the build in which the pass was made a second time (from
+  the file of commit 8a5650a; bit-identical database), from a clone of commit 7e5852d without
+  ``--record`` (``signoff run -j 8``, 08:31 to 10:00 UTC, DRC 5,481 s): **SIGNOFF PASS**, 31
+  checks passed, ``record`` among them (20 of 20 figures against ``runs/signoff.csv``); not
+  applicable: frozen, rebuilt, faults. The same figures as the run before.
 - The slice, whose stages are unchanged since commit 1df8316, from a clone of commit 8a5650a
   beside the locked limits (``signoff run -j 6 signoff/rib_slice.toml``, 07:44 to 08:28 UTC, DRC
   2,597 s): **SIGNOFF PASS**, 29 checks passed, ``lock`` and ``record`` among them (19 of 19
@@ -376,6 +381,9 @@ changed, and the finishing pass, extraction, GDS, views and hand-off were made a
   goals, faults. The same figures as the five runs above: setup +0.16941 ns, hold +0.056486 ns.
   Those five runs were made from a clone outside the project's folder, where ``lock`` found no
   locked limits to compare and was not applicable.
+  In its power run on the workload (final netlist, typical corner, 53.7 mW) the activity file
+  gives each of the four slot SRAMs' write enable ``B_WEN`` and read enable ``A_REN`` a duty of
+  0.986 (``activity/activity.tcl`` of the run).
 - Own checks on the kept pass's final netlists and SPEF (``make`` in a clone of commit 8a5650a):
 
   - ``flat_timing``: passes in all six runs. Setup +0.017 ns (slow corner, func and bist), hold

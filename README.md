@@ -30,7 +30,7 @@ Figures come from the runs named in the last column, on the commit named below t
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | slice: **SIGNOFF PASS** (29 checks, DRC and LVS clean, lock and record compared) on the clean checkout's build, `signoff run -j 6` from a clone of commit 8a5650a (2026-12-26, 07:44 to 08:28 UTC); the same verdict and figures five times before in `make signoff` from that clean checkout (commits 4f0fb9e to 1df8316), where `lock` found no locked limits to compare (that clone lay outside the project's folder). Top: **SIGNOFF PASS** (30 checks: slack, clocks, electrical, DRC with the extra rules (862 rules, 0 markers), LVS, equiv, rtl, gatesim, IR, routing, antenna, mutants and coverage among them; `signoff/pending` empty; lock compared) on the same build with the finishing pass of commit 8a5650a, `signoff run -j 8 --record` from a clone of that commit (2026-12-26, 06:32 to 08:06 UTC); `record` was not applicable, as that run wrote the figures of `runs/signoff.csv` | `runs/signoff.rst`, `runs/top_route.rst` |
+| sign-off | SIGNOFF PASS at every level | slice: **SIGNOFF PASS** (29 checks, DRC and LVS clean, lock and record compared) on the clean checkout's build, `signoff run -j 6` from a clone of commit 8a5650a (2026-12-26, 07:44 to 08:28 UTC); the same verdict and figures five times before in `make signoff` from that clean checkout (commits 4f0fb9e to 1df8316), where `lock` found no locked limits to compare (that clone lay outside the project's folder). Top: **SIGNOFF PASS** (30 checks: slack, clocks, electrical, DRC with the extra rules (862 rules, 0 markers), LVS, equiv, rtl, gatesim, IR, routing, antenna, mutants and coverage among them; `signoff/pending` empty; lock compared) on the same build with the finishing pass of commit 8a5650a, `signoff run -j 8 --record` from a clone of that commit (2026-12-26, 06:32 to 08:06 UTC), which wrote the figures of `runs/signoff.csv`; a second full run from a clone of commit 7e5852d on the same database, remade from that commit's flow, gave **SIGNOFF PASS** with 31 checks, `record` among them (20 of 20 figures; 08:31 to 10:00 UTC) | `runs/signoff.rst`, `runs/top_route.rst` |
 | core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 8.5106 ns, slack >= 0 | slice +0.169 ns (+0.16941); top +0.017 ns (+0.017347, every mode and corner), -1.179 ns routed before its ECO; both from the sign-off runs above | `runs/signoff.rst`, `runs/top_route.rst` |
 | hold, fast corner, 50 ps uncertainty | slack >= 0 | slice +0.056 ns (+0.056486), top +0.036 ns (+0.036231), both from the sign-off runs above, every mode and corner | `runs/signoff.rst` |
 | throughput, reference workload | >= 3,380 returns per 1,000 cycles | 3,526, on the RTL and on the slice's final netlist | bench `+test=workload` |
