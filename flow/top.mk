@@ -165,7 +165,7 @@ $(TOP_BUILD)/eco_close.odb: $(TOP_SUMS)/eco_close.md5
 	  || (tail -20 $(TOP_BUILD)/eco_close.log; false)
 	$(call TOP_EXTRACT_LAST,eco_close)
 
-$(TOP_SUMS)/eco_finish.md5: $(TOP_BUILD)/eco_close.odb flow/top/eco.tcl flow/top/free_sites.tcl flow/eco_stages.tcl flow/top/eco_finish.tcl flow/clock_leaves.tcl flow/top/slices.tcl \
+$(TOP_SUMS)/eco_finish.md5: $(TOP_BUILD)/eco_close.odb flow/top/eco.tcl flow/top/free_sites.tcl flow/eco_stages.tcl flow/top/eco_finish.tcl flow/top/slices.tcl \
     flow/top/corners.tcl flow/extract.tcl flow/kit_rc.tcl $(TOP_SDC) constraints/rib_top_scan_capture.sdc $(TOP_VIEWS)
 	$(update_checksums)
 

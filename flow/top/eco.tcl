@@ -217,76 +217,36 @@ proc trim_hold_cells {rounds hold_margin {fresh_pins 0}} {
 }
 
 # ROUTER LEFTOVERS
-# The router can stop with a few shorts in front of a slice's ports, where the power grid's via
-# stacks (Via1 to Via4 at every rail under each TopMetal1 strap, 5.6 um wide) take the tracks that
-# the pins of the cells beneath need. On the clean checkout's route three of its five last shorts
-# were signal wires on those stacks' Metal2 and Metal4 pads (runs/top_route.rst). Each stack that
-# a marker of the input stage's router report meets within 1 um is taken out below Metal5 (Via1 to
-# Via4; TopVia1 and the strap stay), so the router repairs the markers in place with those tracks
-# free; the rail keeps its connections at the next straps, 45.6 um away on either side. Moving the
-# cells out of the via column instead (commits b1b3882 to 49aeed2) routed their nets again in the
-# densest port gap, and the setup pass's router stalled there. A clean route leaves nothing to do.
-proc open_leftover_stacks {report} {
+# A marker that the input stage's router left gets its signal nets routed again with the pass's
+# own changes. The grid keeps every via stack: the straps stand clear of the slices' port gaps
+# (flow/top/pdn.tcl), where the router's last shorts once sat on them.
+proc leftover_nets {report} {
   set block [ord::get_db_block]
   if {![file exists $report]} {
     error "router leftovers: no report $report"
   }
-  set boxes {}
+  set nets {}
+  set markers 0
   set file [open $report]
   foreach line [split [read $file] "\n"] {
-    if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-      lappend boxes [list [ord::microns_to_dbu [expr {$x0 - 1.0}]] [ord::microns_to_dbu [expr {$y0 - 1.0}]] \
-                       [ord::microns_to_dbu [expr {$x1 + 1.0}]] [ord::microns_to_dbu [expr {$y1 + 1.0}]]]
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach source [regexp -all -inline {net:\S+} $line] {
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "router leftovers: no net $name"
+      }
+      if {![$net isSpecial]} {
+        dict set nets $name $net
+      }
     }
   }
   close $file
-  if {[llength $boxes] == 0} {
-    puts "router leftovers: none"
-    return
-  }
-  # The power vias that a marker meets
-  set hits {}
-  foreach supply {VDD VSS} {
-    foreach swire [[$block findNet $supply] getSWires] {
-      foreach sbox [$swire getWires] {
-        if {![$sbox isVia]} continue
-        foreach box $boxes {
-          lassign $box bx0 by0 bx1 by1
-          if {[$sbox xMax] < $bx0 || [$sbox xMin] > $bx1 || [$sbox yMax] < $by0 || [$sbox yMin] > $by1} continue
-          lappend hits [list $supply [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
-          break
-        }
-      }
-    }
-  }
-  # Every via of the same crossing from Via1 to Via4 (block vias via1_2 to via4_5)
-  set removed 0
-  foreach supply {VDD VSS} {
-    foreach swire [[$block findNet $supply] getSWires] {
-      set doomed {}
-      foreach sbox [$swire getWires] {
-        if {![$sbox isVia]} continue
-        set via [$sbox getBlockVia]
-        set name [expr {$via eq "NULL" ? [[$sbox getTechVia] getName] : [$via getName]}]
-        if {![regexp {^via[1-4]_[2-5]_} $name]} continue
-        foreach hit $hits {
-          lassign $hit hit_supply hx0 hy0 hx1 hy1
-          if {$hit_supply ne $supply || [$sbox xMax] <= $hx0 || [$sbox xMin] >= $hx1
-              || [$sbox yMax] <= $hy0 || [$sbox yMin] >= $hy1} continue
-          lappend doomed $sbox
-          puts [format "router leftovers: %s %s at (%.2f, %.2f) - (%.2f, %.2f) taken out" $supply $name \
-            [ord::dbu_to_microns [$sbox xMin]] [ord::dbu_to_microns [$sbox yMin]] \
-            [ord::dbu_to_microns [$sbox xMax]] [ord::dbu_to_microns [$sbox yMax]]]
-          break
-        }
-      }
-      foreach sbox $doomed {
-        odb::dbSBox_destroy $sbox
-        incr removed
-      }
-    }
-  }
-  puts "router leftovers: [llength $boxes] markers, $removed power vias taken out"
+  puts "router leftovers: $markers markers, [dict size $nets] signal nets routed again"
+  return $nets
 }
 
 # REPAIR
@@ -368,10 +328,6 @@ if {$corner eq "slow"} {
   }
   report_check_types -max_slew -max_capacitance -violators > $build/eco_both_electrical_after.rpt
 }
-# The power vias at the input route's leftover markers (ROUTER LEFTOVERS above)
-set input_reports {route route_drc eco_setup eco_slow_drc eco_hold eco_fast_drc eco_both eco_both_drc
-  eco_close eco_close_drc}
-open_leftover_stacks $build/[dict get $input_reports $::env(ECO_INPUT)].rpt
 # Every new, resized or moved cell goes into free row sites near its place, so that legalization
 # moves no other cell. With the legalizer making room instead, the clean checkout's setup pass
 # routed 904 nets again, and its detailed route took 13 to 17 minutes an iteration from its 12th
@@ -393,6 +349,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The nets at the input route's leftover markers (ROUTER LEFTOVERS above)
+set input_reports {route route_drc eco_setup eco_slow_drc eco_hold eco_fast_drc eco_both eco_both_drc
+  eco_close eco_close_drc}
+set touched [dict merge $touched [leftover_nets $build/[dict get $input_reports $::env(ECO_INPUT)].rpt]]
 puts "cells changed [expr {[llength [$block getInsts]] - [dict size $before]}] added, nets rerouted [dict size $touched]"
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {

@@ -88,89 +88,6 @@ proc split_far_clock_sinks {slew_limit} {
   puts "clock far groups: $count"
 }
 
-# FAR CAPTURE REGISTERS OF THE STORE
-# The sign-off run on the clean checkout's final database (commit 1df8316) read up to 289 ps of
-# clock slew at the typical corner (150 allowed) at eight of the store's capture registers,
-# u_back.u_store.capture[*], in the east arm at x 2,287 to 2,437 um (0.30 to 0.33 ns at the slow
-# corner in this pass). The tree stage moves the capture registers that are clocked ahead of their
-# SRAM onto later leaves (follow_sram_clocks in flow/clock_leaves.tcl); these eight ended on two
-# leaves beside the store SRAMs at x 1,779 um (clknet_leaf_225_clk and clknet_leaf_227_clk),
-# while seven leaves beside them (clknet_leaf_406_clk to clknet_leaf_412_clk) drove no sink. On
-# that database their data pins had 1.32 to 1.82 ns of setup slack at the slow corner, so the
-# third of a nanosecond by which the leaves beside them are earlier is not needed. Splitting the far
-# pins off with a buffer, or with a copy of the leaf, met the slew but put them at 5.266 and
-# 5.387 ns of insertion (5.1 allowed; runs/top_route.rst).
-# Each core_clk register clock pin of the top over the slew limit at the slow corner is moved to
-# the nearest leaf net of its own tree whose driver lies within reach (microns) of the pin and
-# which has room for a sink (at most eight, the kit's fanout limit), and the wires of both leaf
-# nets are taken out, so that they are routed again with the pass's other changes. The hold
-# mending below takes any hold miss that the earlier clock gives the paths from these registers.
-source flow/clock_leaves.tcl
-proc rehang_far_clock_sinks {slew_limit reach} {
-  set block [ord::get_db_block]
-  set leaves {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [driver_of $net]
-    if {$driver eq "" || ![string match "clkbuf_leaf_*" [[$driver getInst] getName]]} continue
-    lappend leaves $net
-  }
-  set leaves [by_name $leaves]
-  set rewired [dict create]
-  set moved 0
-  set left 0
-  foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock"] {
-    set name [get_full_name $pin]
-    if {[string match u_slice* $name]} continue
-    if {![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    set slew [get_property $pin slew_max]
-    if {$slew <= $slew_limit} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    set from [$iterm getNet]
-    if {[lsearch -exact $leaves $from] < 0} {
-      puts [format "far clock sink: %s (%.3f ns) is on %s, not a leaf net, left" $name $slew [$from getName]]
-      incr left
-      continue
-    }
-    set root [tree_root $from]
-    lassign [$iterm getAvgXY] valid x y
-    set nearest ""
-    set best ""
-    foreach candidate $leaves {
-      if {$candidate eq $from || [sink_count $candidate] >= $::leaf_fanout} continue
-      if {[tree_root $candidate] ne $root} continue
-      lassign [[driver_of $candidate] getAvgXY] valid cx cy
-      set distance [ord::dbu_to_microns [expr {abs($cx - $x) + abs($cy - $y)}]]
-      if {$distance > $reach} continue
-      if {$best eq "" || $distance < $best} {
-        set best $distance
-        set nearest $candidate
-      }
-    }
-    lassign [[driver_of $from] getAvgXY] valid fx fy
-    set from_distance [ord::dbu_to_microns [expr {abs($fx - $x) + abs($fy - $y)}]]
-    if {$nearest eq ""} {
-      puts [format "far clock sink: %s (%.3f ns, %.0f um from %s), no leaf with room within %.0f um, left" \
-        $name $slew $from_distance [$from getName] $reach]
-      incr left
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $nearest
-    dict set rewired [$from getName] $from
-    dict set rewired [$nearest getName] $nearest
-    puts [format "far clock sink: %s (%.3f ns), %s at %.0f um to %s at %.0f um" \
-      $name $slew [$from getName] $from_distance [$nearest getName] $best]
-    incr moved
-  }
-  dict for {net_name net} $rewired {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "far clock sinks: $moved moved, $left left, [dict size $rewired] leaf nets routed again"
-}
-
 # CORE CLOCK INSERTION
 # Flat timing holds every core_clk sink to 5.1 ns of insertion through both levels. For the top's
 # own sinks the top's arrival at the slow corner, less that at the clk port, is that figure (the
@@ -510,8 +427,6 @@ split_far_clock_sinks 0.19
 # 0.04 ns under the 5.1 ns limit for what legalization and routing after the pass add, and the
 # earliest top sink 0.1 ns above the 4.4 ns that the port registers need.
 top_clock_earlier 5.06 4.5
-# After the root change, which is judged on the arrivals as the tree stage left them.
-rehang_far_clock_sinks 0.19 150
 speed_up_stages 0.05 0.6
 shorten_sram_outputs RM_IHPSG13_2P_256x32_c2_bm_bist 64e-15 4e-15
 # Hold to a margin of 0.03 ns where setup has 0.5 ns to spare, with the scan enable free, as in

@@ -75,11 +75,13 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with GROUND
 add_pdn_ring -grid core -layers TopMetal2 -widths $ring_width -spacings 2.0 -core_offsets $ring_offset
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
-# Pairs of 10 um straps, 4 um clear of the slice's own straps. The offset locates the centre of the
-# first ground strap.
-set corridor_width 10.0
-set corridor_spacing 5.0
-set corridor_pitch 30.0
+# Pairs of straps, 4 um clear of the slice's own straps. The offset locates the centre of the
+# first ground strap. The corridors carry most of the current from the edge taps to the spine, so
+# they are filled to 82%: six pairs of 11.5 um straps took the top's drop at 1.25 times the virus
+# power from 0.860% to 0.660% (VDD) against five pairs of 10 um (runs/top_grid.rst).
+set corridor_width 11.5
+set corridor_spacing 2.0
+set corridor_pitch 27.9
 foreach corridor $corridors {
   lassign $corridor low high
   set pair [expr {2 * $corridor_width + $corridor_spacing}]
@@ -94,8 +96,11 @@ foreach corridor $corridors {
 # ARM STRAPS
 # The arm's straps run from ring to ring over the store SRAMs, whose TopMetal1 is free, so the south
 # half of the arm is fed from the north taps without a break. The channel between the SRAMs carries the
-# register block and the store's pipeline, so it gets its own pairs of 10 um straps, and the 6 um arm
-# straps that would meet them are left out.
+# register block and the store's pipeline, so it gets its own pairs of 10 um straps, and the arm
+# straps that would meet them are left out. Arm and spine straps are 10 um wide, in pairs at a
+# 45.6 um pitch.
+set strap_width 10.0
+set strap_pair [expr {2 * $strap_width + 4.0}]
 set arm_west [expr {$west_x + $slice_width}]
 set arm_centre [expr {($arm_west + $east_x) / 2}]
 set channel_west $arm_west
@@ -117,13 +122,13 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -spacing 4.0 -pitch 28.0 
 puts [format "arm channel %.2f to %.2f um: %d pairs of 10 um straps from %.2f um" \
   $channel_west $channel_east $channel_pairs $channel_first]
 
-set arm_pairs [expr {int(($east_x - $arm_west - 8.0 - 16.0) / 45.6) + 1}]
-set arm_first [expr {round(($arm_west + ($east_x - $arm_west - ($arm_pairs - 1) * 45.6 - 16.0) / 2) / 0.01) * 0.01}]
+set arm_pairs [expr {int(($east_x - $arm_west - 8.0 - $strap_pair) / 45.6) + 1}]
+set arm_first [expr {round(($arm_west + ($east_x - $arm_west - ($arm_pairs - 1) * 45.6 - $strap_pair) / 2) / 0.01) * 0.01}]
 set arm_groups {}
 set group {}
 for {set pair 0} {$pair < $arm_pairs} {incr pair} {
   set low [expr {$arm_first + $pair * 45.6}]
-  if {$low + 16.0 > $channel_first - 4.0 && $low < $channel_first + $channel_group + 4.0} {
+  if {$low + $strap_pair > $channel_first - 4.0 && $low < $channel_first + $channel_group + 4.0} {
     if {[llength $group]} { lappend arm_groups $group }
     set group {}
     continue
@@ -133,8 +138,8 @@ for {set pair 0} {$pair < $arm_pairs} {incr pair} {
 if {[llength $group]} { lappend arm_groups $group }
 foreach group $arm_groups {
   lassign $group low pairs
-  add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 4.0 -pitch 45.6 \
-    -offset [expr {$low + 3.0 - $core_west}] -number_of_straps $pairs -starts_with GROUND \
+  add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing 4.0 -pitch 45.6 \
+    -offset [expr {$low + $strap_width / 2 - $core_west}] -number_of_straps $pairs -starts_with GROUND \
     -extend_to_core_ring
 }
 
@@ -154,15 +159,44 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
     set from [expr {max($from, [ord::microns_to_dbu [lindex $corridor 1]])}]
   }
 }
-set taken [lsort -real -index 0 [concat $corridors [list [list $arm_west $east_x]]]]
+# PORT GAPS
+# Each slice brings its 235 signals out over about 140 um of its inner edge. The straps' via stacks
+# from Metal1 to TopMetal1 took every track from Metal2 to Metal5 at each rail in front of those
+# pins, and the top's detailed route ended with shorts on them at u_slice1's gap. No strap stands
+# within 12 um of a gap's pins; the rails in front of a gap are fed from the straps beside it.
+set gap_clearance 12.0
+set port_gaps {}
+foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+  set low 1e9
+  set high -1e9
+  foreach iterm [[$block findInst $slice] getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    set low [expr {min($low, [ord::dbu_to_microns [$box xMin]])}]
+    set high [expr {max($high, [ord::dbu_to_microns [$box xMax]])}]
+  }
+  lappend port_gaps [list [expr {$low - $gap_clearance}] [expr {$high + $gap_clearance}]]
+  puts [format "port gap %s: %.2f to %.2f um" $slice $low $high]
+}
+
+# Ranges taken by the corridors, the arm and the port gaps, merged where they overlap
+set taken {}
+foreach range [lsort -real -index 0 [concat $corridors [list [list $arm_west $east_x]] $port_gaps]] {
+  lassign $range low high
+  if {[llength $taken] && $low <= [lindex $taken end 1]} {
+    lset taken end 1 [expr {max([lindex $taken end 1], $high)}]
+  } else {
+    lappend taken $range
+  }
+}
 set free_west [expr {$core_west}]
 foreach range [concat $taken [list [list [ord::dbu_to_microns [$core xMax]] 0]]] {
   lassign $range low high
-  set pairs [expr {int(($low - $free_west - 8.0 - 16.0) / 45.6) + 1}]
+  set pairs [expr {int(($low - $free_west - 8.0 - $strap_pair) / 45.6) + 1}]
   if {$pairs > 0} {
-    set first [expr {round(($free_west + ($low - $free_west - ($pairs - 1) * 45.6 - 16.0) / 2) / 0.01) * 0.01}]
-    add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 4.0 -pitch 45.6 \
-      -offset [expr {$first + 3.0 - $core_west}] -number_of_straps $pairs -starts_with GROUND \
+    set first [expr {round(($free_west + ($low - $free_west - ($pairs - 1) * 45.6 - $strap_pair) / 2) / 0.01) * 0.01}]
+    add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing 4.0 -pitch 45.6 \
+      -offset [expr {$first + $strap_width / 2 - $core_west}] -number_of_straps $pairs -starts_with GROUND \
       -extend_to_core_ring
   }
   set free_west $high
@@ -244,7 +278,7 @@ set sources {}
 foreach site $sites {
   lassign $site side nominal
 
-  # Strap group nearest the nominal place, at most 130 um of it
+  # Strap group nearest the nominal place, and 130 um about its centre
   set groups {}
   set current {}
   foreach strap [lsort -real -index 2 [lsearch -all -inline -index 0 $straps $side]] {
@@ -263,8 +297,16 @@ foreach site $sites {
   }
   lassign $best - low high
   set centre [expr {($low + $high) / 2}]
-  set low [expr {max($low, $centre - 65.0)}]
-  set high [expr {min($high, $centre + 65.0)}]
+  set low [expr {$centre - 65.0}]
+  set high [expr {$centre + 65.0}]
+
+  # A plate edge inside a strap would leave that crossing without its via, so the plate takes
+  # the whole strap.
+  foreach strap [lsearch -all -inline -index 0 $straps $side] {
+    lassign $strap - - xmin xmax
+    if {$xmin < $low && $xmax > $low} { set low $xmin }
+    if {$xmin < $high && $xmax > $high} { set high $xmax }
+  }
 
   # Depth up to 2 um short of the nearest TopMetal2 strap
   if {$side eq "north"} {

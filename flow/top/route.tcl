@@ -3,9 +3,9 @@ source flow/top/corners.tcl
 set_thread_count 8
 
 # DETAILED ROUTE
-# The router stops at 30 iterations. In front of u_slice1's ports its last few markers sat on a
-# strap pair's stacked vias from iteration 28 on (the first iteration is 0), and later iterations took up to 30 minutes
-# each without clearing them; the ECO's first pass takes such leftovers (flow/top/eco.tcl).
+# The router stops at 30 iterations. Its last markers once sat on a strap pair's via stacks in
+# front of u_slice1's ports, and later iterations took up to 30 minutes each without clearing them;
+# the grid now keeps its straps clear of the port gaps (flow/top/pdn.tcl).
 set route_args [list -output_drc $build/route_drc.rpt -verbose 1 -drc_report_iter_step 10 -droute_end_iter 30]
 detailed_route {*}$route_args
 
