@@ -78,7 +78,7 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 # Pairs of straps, 4 um clear of the slice's own straps. The offset locates the centre of the
 # first ground strap. The corridors carry most of the current from the edge taps to the spine, so
 # they are filled to 82%: six pairs of 11.5 um straps took the top's drop at 1.25 times the virus
-# power from 0.860% to 0.660% (VDD) against five pairs of 10 um (runs/top_grid.rst).
+# power from 0.860% to 0.680% (VDD) against five pairs of 10 um (runs/top_grid.rst).
 set corridor_width 11.5
 set corridor_spacing 2.0
 set corridor_pitch 27.9
@@ -97,9 +97,10 @@ foreach corridor $corridors {
 # The arm's straps run from ring to ring over the store SRAMs, whose TopMetal1 is free, so the south
 # half of the arm is fed from the north taps without a break. The channel between the SRAMs carries the
 # register block and the store's pipeline, so it gets its own pairs of 10 um straps, and the arm
-# straps that would meet them are left out. Arm and spine straps are 10 um wide, in pairs at a
-# 45.6 um pitch.
-set strap_width 10.0
+# straps that would meet them are left out. Arm and spine straps stay 6 um wide, in pairs at a
+# 45.6 um pitch: their via stacks close Metal2 and Metal4 under their whole width, and 10 um
+# straps gained only 0.02 points of drop for 44% of the arm's vertical tracks.
+set strap_width 6.0
 set strap_pair [expr {2 * $strap_width + 4.0}]
 set arm_west [expr {$west_x + $slice_width}]
 set arm_centre [expr {($arm_west + $east_x) / 2}]
