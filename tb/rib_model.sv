@@ -53,6 +53,11 @@ package rib_model_pkg;
     int unsigned late;
     int unsigned frames;
 
+    // RETURN EXPECTED LATE
+    bit          late_armed;
+    int unsigned late_column;
+    int unsigned late_row;
+
     function new();
       core_reset();
     endfunction
@@ -67,6 +72,8 @@ package rib_model_pkg;
       pushed    = 0;
       late      = 0;
       frames    = 0;
+
+      late_armed = 1'b0;
       flush(1'b0, 0, 0, 4'b0000);
       running   = 1'b0;
     endfunction
@@ -199,7 +206,19 @@ package rib_model_pkg;
         closed[lane] = column_add(column, -1);
         advance();
       end
+      if (late_armed && column == late_column && word[46:40] == late_row) begin
+        late_armed = 1'b0;
+        late++;
+        return;
+      end
       insert(lane, column, word[46:40], word[28:13], word[12:5], word[4:0]);
+    endfunction
+
+    // The bench arms this for a return that reaches its slice after the slice drained the column
+    function void expect_late(int unsigned column, int unsigned row);
+      late_armed  = 1'b1;
+      late_column = column & 11'h7ff;
+      late_row    = row;
     endfunction
 
     function bit ranks_above(bit [31:0] candidate, bit [31:0] slot);

@@ -1004,6 +1004,20 @@ module rib_top_tb;
     check_counters("lanes disabled mid-traffic");
     tready_percent = 100;
 
+    // Lane 2 off and on again in back-to-back writes. Its returns wait at the port, valid in every
+    // cycle, until it joins.
+    column = model.base;
+    random_traffic(column, 4, 30, 40, 0, 0, 0, 0, 300, 64, 4'b1010, 1'b0);
+    repeat (100) @(posedge clk);
+    set_lanes(4'b1010);
+    for (int k = 0; k < 24; k++)
+      push_return(2, lane_row(2, k), column_add(column, 8), 1000 + 100 * k, 10 + k, k);
+    set_lanes(4'b1110);
+    wait_lane_ready(2);
+    close_through(column_add(column, 9), 4'b1110);
+    wait_idle();
+    check_counters("lane 2 off and on again");
+
     // No lane active: empty frames follow each other until lane 3 joins. Its first returns skip the
     // base column, because the slices may have asked to drain it before the lane's enable token
     // reached them.
@@ -1021,6 +1035,39 @@ module rib_top_tb;
     random_traffic(column_add(status[26:16], 1), 3, 10, 20, 20, 0, 0, 0, 300, 64, 4'b1000);
     wait_idle();
     check_counters("lane 3 joined with no lane active");
+
+    // A return of a joining lane that reaches slice 0 after the slice drained the base column.
+    // The stream is held with both store buffers full, so the join waits for the end of one frame and
+    // the drain of the base column for the end of the next. Slice 0 asked for that drain before the
+    // enable token reached it, and it drains first, well before the base advances.
+    set_lanes(4'b0000);
+    repeat (600) @(posedge clk);
+    tready_hold_low = 1'b1;
+    repeat (1500) @(posedge clk);
+    set_lanes(4'b1000);
+    frames_before = frames_seen;
+    tready_hold_low = 1'b0;
+    while (frames_seen == frames_before)
+      @(posedge clk);
+    tready_hold_low = 1'b1;
+    wait_lane_ready(3);
+    read_register(REG_STATUS, status);
+    model.lane_join(status[26:16]);
+    column = status[26:16];
+    repeat (100) @(posedge clk);
+    frames_before = frames_seen;
+    tready_hold_low = 1'b0;
+    while (frames_seen == frames_before)
+      @(posedge clk);
+    repeat (40) @(posedge clk);
+    model.expect_late(column, 12);
+    push_return(3, 12, column, 2222, 99, 9);
+    push_marker(3, column);
+    random_traffic(column_add(column, 1), 3, 10, 20, 20, 0, 0, 0, 300, 64, 4'b1000);
+    wait_idle();
+    check_counters("late return after the join");
+    if (model.late != 1)
+      report_error($sformatf("late return not taken, %0d counted", model.late));
   endtask
 
   task automatic run_config();
@@ -1075,6 +1122,15 @@ module rib_top_tb;
     wait_idle();
     check_counters("re-enabled");
     expect_register(REG_STATUS, {5'd0, 11'd330, 4'd0, 4'hf, 8'h01}, 32'h07ff_0f01, "STATUS after re-enable");
+
+    // Lane 2 closes ahead of the next start column and then runs alone, so the flush must forget that close
+    push_marker(2, 340);
+    repeat (200) @(posedge clk);
+    stop_engine();
+    start_engine(1'b0, 4, 336, 4'b0100);
+    random_traffic(336, 4, 10, 20, 30, 0, 5, 0, 300, 64, 4'b0100);
+    wait_idle();
+    check_counters("lane 2 alone after a close ahead of the start");
   endtask
 
   task automatic bist_run(string when, bit expect_refused);
@@ -1163,6 +1219,16 @@ module rib_top_tb;
     random_traffic(905, 3, 20, 60, 30, 0, 5, 0, 300, 64, 4'hf);
     wait_idle();
     check_counters("after the second BIST");
+
+    // Lists of an open column still in the cells when the march starts
+    random_traffic(908, 2, 40, 60, 0, 0, 0, 0, 3000, 256, 4'hf, 1'b0);
+    wait_idle();
+    stop_engine();
+    bist_run("over lists left in the cells", 1'b0);
+    start_engine(1'b0, 3, 908, 4'hf);
+    random_traffic(908, 2, 20, 40, 30, 0, 5, 0, 300, 64, 4'hf);
+    wait_idle();
+    check_counters("after the third BIST");
   endtask
 
   // Test mode takes rst_n and axil_rst_n straight from the ports, so both act before the next edge.
@@ -1471,7 +1537,7 @@ module rib_top_tb;
       default:    report_error({"unknown test ", test_name});
     endcase
 
-    if (model.late != 0)
+    if (model.late != 0 && test_name != "lanes")
       report_error("model counted a late return");
     $display("run %s: %0d frames, %0d returns accepted, %0d cycles", test_name, frames_seen, model.accepted, cycle);
     if (errors == 0)
