@@ -433,6 +433,67 @@ The slice routes signals on Metal1 to Metal5 and has its grid on Metal5 and TopM
 The top routes signals up to TopMetal1 and uses TopMetal2 for power only.
 Every SRAM sits behind a wrapper with its pins on the edge facing the logic.
 
+Slice utilization
+-----------------
+
+The slice's utilization is the area of its placed instances, standard cells and SRAMs, over its core of 1,521.12 x 1,035.72 um (1,575,454 um2).
+Filler and decap cells are left out, and tie cells, buffers and antenna diodes count.
+The four slot SRAMs alone take 38.25% of the core.
+
+The target of 53% sized the outline from the synthesized netlist with scan flops in.
+Synthesis gave 808,116 um2 with the SRAMs (First synthesis and list depth), which is 205,516 um2 of cells.
+Taking out its buffers left 194,620 um2, and scan flops in place of the flops brought it to 232,350 um2, so scan is already inside the 53%.
+Placement then adds cells that the synthesized netlist does not have, in amounts set by the floorplan's wire lengths and by fanout:
+
+- a buffer on every port (234 cells),
+- a tie cell for every tied SRAM pin in place of one per wrapper (521 high and 272 low), since one tie cell drove up to 131 pins far past the SRAM's slew limit,
+- design repair buffers on long and high-fanout nets, the scan enable's tree to its 2,599 flops among them (2,749 buffers in 362 nets when they were brought in),
+- setup repair buffers and upsized cells.
+
+The tie cells and the design repair alone took the cell area from 253,471 to 264,487 um2 and the utilization from 54% to 55% (Slice placement runs, Design repair after the spread).
+On the slice of the build signed off at commit 8a5650a the placed figure is 55.7% (``make slice-channels``).
+Its placed database, read by cell kind, splits the growth like this:
+
+.. list-table:: Growth from synthesis to placement, build of commit 8a5650a
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Cells
+     - Count
+     - Area (um2)
+     - Points of the core
+   * - synthesized cells with scan flops, and the SRAMs
+     - 10,255
+     - 834,946
+     - 53.00
+   * - port buffers
+     - 234
+     - 2,123
+     - 0.13
+   * - tie cells, one per tied pin
+     - 783
+     - 5,682
+     - 0.36
+   * - design repair buffers
+     - 2,714
+     - 32,293
+     - 2.05
+   * - setup repair buffers and upsized cells
+     - 148
+     - 2,558
+     - 0.16
+   * - placed slice
+     - 14,134
+     - 877,602
+     - 55.70
+
+The floorplan check (``make slice-check``) and the channel check (``make slice-channels``) hold the placed slice to 53% within 3 points either way.
+The upper side allows for what placement adds, 2.0 points in the placement run above and 2.7 points in the signed-off build, and keeps about 0.3 points (4,700 um2) of margin over the larger.
+A slice that placement grows by more than that has an outline too small for its netlist and repair, and is sized again.
+The lower side catches the opposite case, a netlist that has lost more than 47,000 um2 of cells (a fifth of them) against the outline.
+The clock tree, the hold repair, the timing ECO and the antenna diodes add 2.9 points after placement, to 58.6% on the routed slice, of which the 89 diodes take 0.03 points.
+That figure is reported and not judged, because the 53% sizes the outline for placement, and the 47% left free at that target holds the tree, the hold cells and the routing.
+
 Power plan
 ==========
 
