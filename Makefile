@@ -36,14 +36,23 @@ signoff:
 	scripts/signoff.sh
 
 # HAND-OFF VIEWS
+# GDS, LEF, Liberty by corner, netlist, SPEF by corner and SDC by mode of both levels, then the
+# virus activity, the IR reports and maps and the netlist simulation logs, with a manifest that
+# names each file's make target and the commit. A file that its target did not make fails the
+# hand-off. HANDOFF_SIMS names the targets of the BIST and TAP simulations on the final netlists.
 HANDOFF := build/handoff
-handoff: slice-gds slice-views top-gds top-views
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/rib_slice $(HANDOFF)/rib_top
-	cp build/rib_slice/final.gds build/rib_slice/final.v build/rib_slice/final_*.spef build/rib_slice/views/*.lef \
-	  build/rib_slice/views/*.lib constraints/rib_slice.*.sdc $(HANDOFF)/rib_slice
-	cp build/rib_top/final.gds build/rib_top/final.v build/rib_top/final_*.spef build/rib_top/views/*.lef \
-	  build/rib_top/views/*.lib constraints/rib_top.*.sdc $(HANDOFF)/rib_top
+HANDOFF_SIMS ?= netsim
+HANDOFF_VIRUS_REPORTS ?= build/virus/report*
+HANDOFF_SIM_LOGS ?= build/netsim/*.log
+
+# The last hand-off is removed first, so that a run that stops at any target leaves none behind.
+.PHONY: handoff-clear
+handoff-clear:
+	rm -rf $(HANDOFF) $(HANDOFF).part
+
+handoff: handoff-clear slice-gds slice-views top-gds top-views virus-activity virus-report ir-reports $(HANDOFF_SIMS)
+	$(PYTHON) scripts/handoff.py --out $(HANDOFF) --virus-vcd $(VIRUS_VCD) --virus-reports '$(HANDOFF_VIRUS_REPORTS)' \
+	  --ir build/ir --sim-logs '$(HANDOFF_SIM_LOGS)' --sims-target '$(HANDOFF_SIMS)'
 
 .PHONY: clean
 clean:
