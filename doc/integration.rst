@@ -2,8 +2,83 @@
 Integration notes
 =================
 
-The engine is delivered as ``rib_top`` with four placed copies of the hardened ``rib_slice`` inside it.
+The engine is delivered as ``rib_top``, a hard block of 3,552.24 x 2,368.16 um with four placed copies of the hardened ``rib_slice`` inside it.
 The chip has one instance, between the detector's front end and the point-cloud DMA.
+
+Every figure below names the run that made it.
+Unless a line says otherwise, the runs are those of the build signed off at commit 8a5650a (Sign-off runs, Finishing pass with the far capture registers), where both levels gave SIGNOFF PASS.
+Figures are at the slow corner (1.08 V, 125 C) on the routed parasitics of both levels unless a line says otherwise.
+
+Hand-off views
+==============
+
+``make handoff`` makes whatever is out of date and then collects the views into ``build/handoff``.
+It fails, and leaves no ``build/handoff``, when a file that one of its targets should have made is missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - File
+     - Made by
+     - Use
+   * - ``rib_top/rib_top.gds``
+     - ``make top-gds``
+     - full layout, with the slices, the SRAMs and the kit's cells merged in
+   * - ``rib_top/rib_top.lef``
+     - ``make top-views``
+     - abstract for chip floorplan and routing
+   * - ``rib_top/rib_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``make top-views``
+     - timing model at each corner, for chip timing
+   * - ``rib_top/rib_top.v``
+     - ``make top-route``
+     - final netlist, in which the slices are instances of ``rib_slice``, whose module is in the slice's netlist
+   * - ``rib_top/rib_top_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - ``make top-route``
+     - parasitics of the top's own nets at each corner
+   * - ``rib_top/rib_top.func.sdc``, ``.shift.sdc``, ``.bist.sdc``
+     - ``make handoff``
+     - constraints of each mode, as sign-off reads them
+   * - ``rib_slice/...``
+     - ``make slice-gds``, ``slice-views``, ``slice-route``
+     - the same views of the slice, for timing or simulating the top flat
+   * - ``virus/virus.vcd``
+     - ``make virus-activity``
+     - activity of the power-virus window on the final netlists
+   * - ``virus/...``
+     - ``make virus-report``
+     - the virus run's report
+   * - ``ir/...``
+     - ``make ir-reports``
+     - static IR drop report and map of each level and rail at 1.25 times the virus power
+   * - ``netsim/*.log``
+     - the netlist simulations
+     - BIST and TAP runs of the testbench on the final netlists
+   * - ``manifest.csv``
+     - ``make handoff``
+     - one row per file
+
+The manifest has the columns ``file``, ``bytes``, ``md5``, ``target``, ``source``, ``commit`` and ``tree``.
+``target`` is the make target that built the file and ``source`` the file in ``build/`` that it was copied from.
+``commit`` is the checkout's commit, and ``tree`` reads ``clean`` or ``modified``, so a hand-off from a checkout with changes that are not committed says so.
+
+Notes on the views:
+
+- The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAMs' -55 C models).
+- The Liberty views model the ``func`` mode, written from the routed database with propagated clocks, so their clock arcs carry the block's own insertion delay.
+  The ``shift`` and ``bist`` modes have no Liberty view. The netlist, SPEF and SDC time them.
+- The SPEF is one extraction at the typical corner with the kit's OpenRCX rules.
+  The slow and fast files scale its capacitance by 1.12 and 0.88 through the SPEF's capacitance unit, as sign-off's corners do, and keep its resistance.
+- Each mode's SDC holds the files that sign-off reads for that mode, one after the other, with the common port constraints written in place of their ``source`` line.
+  The port budgets take their reference register from ``at_mean_arrival``, which the SDC reads from the installed sign-off's ``/opt/signoff/sdc.tcl`` (see Port timing budgets).
+  The SDC serves to time the block alone on its netlist and SPEF. Chip timing uses the Liberty views.
+- The top's DRC with the kit's deck and its extra rules gave 0 markers in the top sign-off run.
+  Density rules were not checked, so the chip's fill and density check must cover the block.
+- The netlist and layout hold the ``IDCODE`` that the top was synthesized with (see IDCODE).
+- The virus activity is the window of the workload run from 11,706 to 26,530 ns (1,742 cycles), moved to start at 0, in picoseconds.
+  The block is the scope ``rib_virus_dump.bench.dut``, with the slices below it as ``u_slice0`` to ``u_slice3``.
+  The virus activity run (``make virus-activity``) reached BENCH PASS on the final netlists before it wrote the dump.
 
 Clocks
 ======
@@ -19,13 +94,136 @@ Port            Period        Source
 ``axil_clk`` must come from the chip's divide-by-two of ``clk``, rising on a rising edge of ``clk``.
 Every path between the two clocks is timed, so the offset between them matters.
 We accept ``axil_clk`` lagging ``clk`` at the block's pins by 0 to 2.0 ns, over all corners, which covers the divider's clock-to-output and the difference in routing.
-The SDC models the offset as 1.0 ns of source latency on ``axil_clk``, the middle of the range, and adds the other 1.0 ns to the setup and hold uncertainty between ``core_clk`` and ``axil_clk``, so the paths between the two clocks are checked at both ends of the range. Paths inside ``axil_clk`` share one divider output and see no offset.
+The SDC models the offset as 1.0 ns of source latency on ``axil_clk``, the middle of the range, and adds the other 1.0 ns to the setup and hold uncertainty between ``core_clk`` and ``axil_clk`` (1.25 ns and 1.05 ns in place of 0.25 ns and 0.05 ns).
+The paths between the two clocks are therefore checked at both ends of the range.
+Paths inside ``axil_clk`` share one divider output and see no offset.
 An ``axil_clk`` that leads ``clk``, or lags it by more than 2.0 ns, is outside what we have timed.
 
 In the ``shift`` mode, ``clk`` and ``axil_clk`` both carry the 25 MHz scan clock, and ``tck`` keeps its own clock.
 
-Clock insertion inside the block, and at its port registers, is given in the Specification, Clocking.
-The front end and the DMA should balance their own trees to the same 5.1 ns, so that the port budgets below hold across the edge.
+Clock insertion
+---------------
+
+Inside the block each clock reaches every flop and SRAM within 5.1 ns of its pin, with a skew within 0.7 ns, through both levels.
+The front end and the DMA balance their trees to the same figure, so that the registers on either side of the block edge see the clock at the same time.
+The flat timing run (``make flat-timing``) measured these arrivals from each pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 11 11 11 11
+
+   * - Clock
+     - Sinks
+     - Earliest
+     - Latest
+     - Mean
+     - Spread
+   * - ``core_clk``
+     - 13,436: 3,000 top flops, 10,396 slice flops, 40 SRAM clock pins
+     - 4.527 ns
+     - 4.961 ns
+     - 4.759 ns
+     - 0.435 ns
+   * - ``core_clk`` port registers
+     - 496 ingress and stream registers
+     - 4.712 ns
+     -
+     -
+     -
+   * - ``axil_clk``
+     - 70
+     - 4.655 ns
+     - 5.009 ns
+     -
+     - 0.354 ns
+   * - ``tck``
+     - 110
+     - 0.699 ns
+     - 0.765 ns
+     -
+     - 0.066 ns
+
+The mean is taken over the run's list of ``core_clk`` arrivals.
+We ask the chip to bring the clock to the registers of the front end and the DMA that face our ports about 4.76 ns after it reaches our ``clk`` pin, and in any case 4.4 to 5.1 ns after, at the slow corner.
+The AXI4-Lite master's registers should see ``axil_clk`` 4.7 to 5.0 ns after our ``axil_clk`` pin.
+Registers on either side of the edge then lie within the same 0.7 ns that we allow inside the block, which the port budgets below assume.
+``tck`` needs no balancing, since the JTAG ports have half a ``tck`` period each way.
+
+Port timing budgets
+===================
+
+A budget is the share of the period left outside the block.
+It counts from the clock arrival at one of the block's registers, the one nearest the mean arrival of its clock at each corner, as ``at_mean_arrival`` picks it.
+Each input is driven by an ``sg13g2_buf_4`` and each output carries 20 fF.
+The minimum delay outside is 0 ns in every case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 11 11 11 29
+
+   * - Ports
+     - Clock
+     - Modes
+     - Input delay
+     - Output delay
+     - Reason
+   * - ``in_valid``, ``in_data`` in, ``in_ready`` out
+     - ``clk``
+     - func, bist
+     - 3.4 ns
+     - 3.4 ns
+     - front end adjacent
+   * - ``m_axis_tready`` in, the other ``m_axis_*`` out
+     - ``clk``
+     - func, bist
+     - 4.3 ns
+     - 4.3 ns
+     - DMA across the die
+   * - ``s_axil_*``
+     - ``axil_clk``
+     - func, bist
+     - 7.7 ns
+     - 7.7 ns
+     - register bus
+   * - ``tms``, ``tdi`` in, ``tdo`` out
+     - ``tck``
+     - all
+     - 15.0 ns
+     - 15.0 ns
+     - half a ``tck`` period (25 ns) each way, of which 10 ns is left to the block
+   * - ``scan_in`` in, ``scan_out`` out
+     - ``clk``
+     - func, bist
+     - 2.1 ns
+     - 2.1 ns
+     - a quarter of the period, with the setup check from ``scan_in`` replaced by a bound of 17.0 ns
+   * - ``scan_in``, ``rst_n``, ``axil_rst_n`` in, ``scan_out`` out
+     - ``scan_clk``
+     - shift
+     - 10.0 ns
+     - 10.0 ns
+     - the tester, a quarter of the 40 ns period
+   * - ``rst_n``, ``axil_rst_n``
+     - own clock
+     - func, bist
+     - at most 8.5 ns to the synchronizer
+     -
+     - asynchronous, no hold check
+   * - ``trst_n``
+     - ``tck``
+     - all
+     - at most 8.5 ns
+     -
+     - asynchronous, no hold check
+
+``scan_en`` and ``test_mode`` are held constant in each mode by case analysis.
+In the ``shift`` mode the ingress, stream and AXI4-Lite budgets apply against ``scan_clk``.
+``tms`` and ``tdi`` are sampled on the rising edge of ``tck`` and ``tdo`` changes on the falling edge.
+
+With these budgets the top sign-off run met setup by +0.017 ns (slow corner, ``func`` and ``bist``) and hold by +0.036 ns (fast corner), in every mode.
+
+The slice's own budgets, for timing the top with the slice views, are 4.0 ns of input and output delay on every slice port against the slice's ``clk``, with the same driver and load.
+They leave the slice 4.26 ns of the 8.26 ns that remain after uncertainty.
 
 Resets
 ======
@@ -40,7 +238,7 @@ Reset               Minimum length                         Releases through
 ``trst_n``          4 ``tck`` cycles                       two ``tck`` flops (assertion is immediate)
 ==================  =====================================  ===========================================
 
-At power-on we assert all three with the clocks running and hold them for 200 ns or more, which meets every minimum.
+At power-on the chip asserts all three with the clocks running and holds them for 200 ns or more, which meets every minimum.
 The releases may come in any order.
 Each reset may also be applied alone at any time.
 What each one clears, and why its minimum is enough, is in the Specification, Resets.
@@ -53,92 +251,105 @@ The chip must take care of these:
 - After ``rst_n`` the engine is disabled and spends 512 cycles clearing its cells.
   Software enables it by writing CTRL.ENABLE, and ``in_ready`` rises after one more 512-cycle clear.
 
-Port timing budgets
-===================
-
-Budgets are the share of the period left outside the block.
-They count from the mean clock arrival at the block's registers, with an ``sg13g2_buf_4`` driving each input and 20 fF on each output.
-The minimum delay outside is 0 ns in every case.
-
-===============  ===============  =============  ================  ======================================
-Ports            Clock            Input delay    Output delay      Reason
-===============  ===============  =============  ================  ======================================
-``in_*``         ``clk``          3.4 ns         3.4 ns            front end adjacent, ``in_ready`` alike
-``m_axis_*``     ``clk``          4.3 ns         4.3 ns            DMA across the die, ``tready`` alike
-``s_axil_*``     ``axil_clk``     7.7 ns         7.7 ns            register bus
-===============  ===============  =============  ================  ======================================
-
-``tms`` and ``tdi`` are sampled on the rising edge of ``tck`` and ``tdo`` changes on the falling edge, which leaves half a ``tck`` period each way.
-
 Pins
 ====
 
-=========  ========================================================  =======
-Edge       Ports                                                     Count
-=========  ========================================================  =======
-west       ``in_valid``, ``in_ready``, ``in_data``, at the spine     200
-east       ``m_axis_*``, at the spine                                80
-south      ``s_axil_*``, JTAG, scan, clocks and resets, at the arm   125
-north      none                                                      0
-=========  ========================================================  =======
+Each group of pins sits where its arm of the top meets the die edge.
+Every signal pin is a 0.20 x 0.72 um rectangle at the edge, as the top's LEF view gives them.
 
-Signal pins are on the layers that the top routes (up to TopMetal1).
-The die is a 3:2 rectangle of 3,552.24 x 2,368.16 um.
+=========  =========================================================  =====  ========  ======================================
+Edge       Ports                                                      Count  Layer     Span (um)
+=========  =========================================================  =====  ========  ======================================
+west       ``in_valid``, ``in_ready``, ``in_data``, on the spine      200    Metal3    y 1,126.34 to 1,293.70
+east       ``m_axis_*``, on the spine                                 80     Metal3    y 1,150.70 to 1,217.26
+south      ``s_axil_*``, JTAG, scan, clocks and resets, on the arm    125    Metal2    x 1,557.02 to 1,838.50
+north      none                                                       0
+=========  =========================================================  =====  ========  ======================================
+
+``clk`` is the westmost south pin (x 1,557.02 um) and ``axil_clk`` the eastmost (x 1,838.30 um).
+The chip routes no signal across the block.
+The LEF obstructs TopMetal2 over the whole block outside its supply pins, and on the layers below it gives the block's own shapes as obstructions, with gaps between them that are not meant for chip wires.
 
 Supply
 ======
 
-The block has one supply, VDD and VSS, with the SRAM arrays on VDD.
-It is fed through five taps per rail on the TopMetal2 core ring, with the VDD and VSS taps of each place side by side:
+The block has one supply, VDD and VSS at 1.2 V nominal, with each SRAM's VDDARRAY on VDD.
+It is fed through five taps per rail on the TopMetal2 core ring, three on the north side and two on the south side.
+Each tap is a pair of TopMetal2 plates, VDD and VSS side by side, where a group of the top's TopMetal1 straps meets the ring.
+The power grid stage of the top (``flow/top/pdn.tcl``) placed them here:
 
-=========  ====================  ======================  ==========================
-Side       Position (of width)   Nominal x (um)          Tap centre x (um)
-=========  ====================  ======================  ==========================
-north      1/6                   592                     630.37
-north      1/2                   1,776                   1,776.24
-north      5/6                   2,960                   2,922.12
-south      1/4                   888                     937.64
-south      3/4                   2,664                   2,614.84
-=========  ====================  ======================  ==========================
+=====  ============  ========================  ========================  ========================  ======
+Side   Nominal x     Plate x (um)              VDD plate y (um)          VSS plate y (um)          Straps
+=====  ============  ========================  ========================  ========================  ======
+north  W/6, 592      565.37 to 695.37          2,315.30 to 2,328.06      2,332.06 to 2,344.82      4
+north  W/2, 1,776    1,750.24 to 1,802.24      2,315.26 to 2,328.04      2,332.04 to 2,344.82      2
+north  5W/6, 2,960   2,857.12 to 2,987.12      2,315.30 to 2,328.06      2,332.06 to 2,344.82      4
+south  W/4, 888      872.64 to 1,002.64        37.46 to 49.46            21.46 to 33.46            4
+south  3W/4, 2,664   2,549.84 to 2,679.84      37.46 to 49.46            21.46 to 33.46            4
+=====  ============  ========================  ========================  ========================  ======
 
-Each tap moves from its nominal place onto the group of TopMetal1 straps in the slice corridor
-below it. The VDD and VSS taps of a place share the x position. On the north side VDD is at
-y = 2,321.68 um and VSS at 2,338.44 um, on the south side VDD at 43.46 um and VSS at 27.46 um, on a
-die of 3,552.24 x 2,368.16 um. The figures come from the top's placement run (``runs/top_placement.rst``)
-and move with the corridors if the slice changes.
-The chip grid must feed every tap, since the block's IR budget counts from the taps.
-The first power estimate is about 350 mW at the virus load (estimate).
+The tap centres, which the IR runs take as their sources, are at x 630.37, 1,776.24, 2,922.12, 937.64 and 2,614.84 um.
+Each tap moves from its nominal place onto the straps in the slice corridor or arm channel below it, so the positions move if the slice's corridors change.
+The straps column counts the TopMetal1 straps of each rail that the plate joins.
 
-IDCODE
-======
+The LEF's VDD and VSS pins carry the whole grid as ``write_abstract_lef`` writes it: the TopMetal2 ring and straps, the TopMetal1 and Metal5 straps and the Metal1 rails.
+The chip's grid connects only to the ten plates, and must feed every one of them, because the block's IR figures count from the plates taken as ideal sources.
 
-``rib_top`` has a 32-bit parameter ``IDCODE``, default ``32'h1A5B_0001``.
-The chip sets it to its own version, part number and JEDEC manufacturer code, and bit 0 must be 1.
-The TAP's IDCODE instruction and the ID register both return it.
+The limit is 2% static drop per rail at 1.25 times the virus power.
+We share it as 1.0% for the top and 0.6% for the slice at the virus power (Specification, Power plan).
+The drop of the chip's own grid up to the plates is outside this budget.
+The IR run at 1.25 times the virus power (``make slice-ir-virus top-ir-virus``, typical corner, 1.2 V) gave:
+
+=====  ==================  =========================  ==================  =====
+Rail   Top, worst cell     Top and slice, stacked     Slice, inside       Limit
+=====  ==================  =========================  ==================  =====
+VDD    10.79 mV, 0.899%    10.18 mV, 0.848%           0.68 mV, 0.057%     2%
+VSS    8.11 mV, 0.676%     8.21 mV, 0.684%            0.69 mV, 0.057%     2%
+=====  ==================  =========================  ==================  =====
+
+The same run put the block at 271.3 mW at the virus power (51.1 mW in the top's cells and store SRAMs, 220.2 mW in the slices), and the top sign-off run put it at 264.1 mW at the typical corner on the workload.
+Its hot spots are at the west end of the spine, between ``u_slice0`` and ``u_slice2``, beside the ``in_data`` input buffers.
 
 Scan
 ====
 
 In the ``shift`` mode ``scan_en`` and ``test_mode`` are held at 1, and ``clk`` and ``axil_clk`` carry the scan clock.
 ``test_mode`` also takes ``rst_n`` and ``axil_rst_n`` straight from the ports, so the tester controls them.
-The TAP is not scanned.
+The TAP is not scanned, and no chain ends on the first stage of a synchronizer.
+Only the shift is timed. A capture cycle (``scan_en`` at 0, ``test_mode`` at 1) has no mode of its own.
 
 There are eight chains.
-Chain k runs from ``scan_in[k]`` through a segment of top flops and then through chain k mod 2 of slice k / 2 to ``scan_out[k]``.
-Each slice has two chains, on its ``scan_in[1:0]`` and ``scan_out[1:0]``.
-No chain ends on the first stage of a synchronizer.
+Chain k runs from ``scan_in[k]`` through a segment of top flops and then through chain k mod 2 of slice k / 2 to ``scan_out[k]``, with no inversion.
+The scan shift run (``make top-scan-shift``) traced them in the final netlists and shifted through each:
 
-Hand-off
-========
+=====  ==========  =========  ===========================  ======
+Chain  Top flops   Slice      Slice chain, flops           Length
+=====  ==========  =========  ===========================  ======
+0      375         u_slice0   0, 1,300                     1,675
+1      374         u_slice0   1, 1,299                     1,673
+2      375         u_slice1   0, 1,300                     1,675
+3      375         u_slice1   1, 1,299                     1,674
+4      445         u_slice2   0, 1,300                     1,745
+5      375         u_slice2   1, 1,299                     1,674
+6      376         u_slice3   0, 1,300                     1,676
+7      375         u_slice3   1, 1,299                     1,674
+=====  ==========  =========  ===========================  ======
 
-For each level, ``rib_slice`` and ``rib_top``, we hand over:
+Every one of the 3,070 top scan flops and 2,599 flops of each slice is on a chain.
+The order of the flops along each chain is that of the final netlist.
 
-- GDS of the final layout
-- LEF abstract
-- Liberty timing models at the slow and fast corners
-- the final gate-level netlist
-- SPEF for each corner
-- SDC for each mode (``func``, ``shift``, ``bist``)
+IDCODE
+======
 
-With them come the virus activity from the workload run, IR reports for VDD and VSS, and BIST and TAP simulations on the final netlist.
-The Makefile builds the views from a clean checkout.
+``rib_top`` has a 32-bit parameter ``IDCODE``, default ``32'h1A5B_0001``.
+The TAP's IDCODE instruction and the ID register both return it, and bit 0 must be 1.
+The hand-off views were synthesized with the default, and the value is part of the netlist and layout.
+A chip that needs its own version, part number and JEDEC manufacturer code sets the parameter for the top's synthesis, and the top's flow then runs again from synthesis.
+
+What was not run
+================
+
+- Density rules were not checked on either level's GDS.
+- The Liberty views cover the ``func`` mode alone.
+- The IR runs take the plates as ideal sources and model no package or chip grid.
+- The virus activity comes from a zero-delay simulation of the final netlists, which counts no glitches.
