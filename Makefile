@@ -43,6 +43,7 @@ signoff:
 HANDOFF := build/handoff
 HANDOFF_SIMS ?= netsim
 HANDOFF_VIRUS_REPORTS ?= build/virus/report*
+HANDOFF_IR ?= build/ir
 HANDOFF_SIM_LOGS ?= build/netsim/*.log
 
 # The last hand-off is removed first, so that a run that stops at any target leaves none behind.
@@ -52,7 +53,7 @@ handoff-clear:
 
 handoff: handoff-clear slice-gds slice-views top-gds top-views virus-activity virus-report ir-reports $(HANDOFF_SIMS)
 	$(PYTHON) scripts/handoff.py --out $(HANDOFF) --virus-vcd $(VIRUS_VCD) --virus-reports '$(HANDOFF_VIRUS_REPORTS)' \
-	  --ir build/ir --sim-logs '$(HANDOFF_SIM_LOGS)' --sims-target '$(HANDOFF_SIMS)'
+	  --ir $(HANDOFF_IR) --sim-logs '$(HANDOFF_SIM_LOGS)' --sims-target '$(HANDOFF_SIMS)'
 
 .PHONY: clean
 clean:
