@@ -26,6 +26,16 @@ set_clock_uncertainty -setup 1.25 -from [get_clocks axil_clk] -to [get_clocks co
 set_clock_uncertainty -hold 1.05 -from [get_clocks core_clk] -to [get_clocks axil_clk]
 set_clock_uncertainty -hold 1.05 -from [get_clocks axil_clk] -to [get_clocks core_clk]
 
+# REGISTER READ DATA
+set read_data_registers [get_cells {u_regs.reg_read_data*}]
+set read_data_captures [get_cells {u_axil_bridge.s_axil_rdata*}]
+# Setup from the register read data into the bridge is timed over two axil_clk cycles. The register
+# file raises its acknowledge two clk cycles after it loads the data, so the data is stable for a
+# whole axil_clk cycle before the bridge takes it.
+set_multicycle_path -setup 2 -end -from $read_data_registers -to $read_data_captures
+# Hold stays at the edge that both clocks share. -end counts the shift in axil_clk cycles, as for setup.
+set_multicycle_path -hold 1 -end -from $read_data_registers -to $read_data_captures
+
 # CORE AND AXI4-LITE RESETS
 # Both resets are sampled by a two-flop synchronizer that asserts and releases on its own clock, so
 # each port is an asynchronous input with a bound and no hold check.

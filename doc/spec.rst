@@ -233,7 +233,9 @@ Configuration and control
 Settings reach the core as AXI4-Lite writes.
 The bridge in the ``axil_clk`` domain holds no register.
 It passes each accepted access to the core as a level request with address, data and direction, held until the core acknowledges (a four-phase handshake over timed synchronous paths).
-The core performs the access in its own domain and returns read data with the acknowledge.
+The core performs the access in its own domain and loads the read data when it takes the access.
+It raises the acknowledge two ``clk`` cycles later, so the read data is stable for a whole ``axil_clk`` cycle before the bridge samples it.
+This costs one ``axil_clk`` cycle per access and lets the read data cross as a multicycle path (see Clocking).
 One access is in flight at a time.
 
 The core keeps an active copy of every setting, reset by ``rst_n`` alone, so ``axil_rst_n`` never changes the running configuration.
@@ -359,6 +361,7 @@ Clock uncertainty is 250 ps for setup and 50 ps for hold.
 The ``func`` and ``bist`` modes have the same constraints except for the SRAMs' BIST enables, held at 0 in ``func`` and at 1 in ``bist`` by case analysis.
 
 ``clk`` and ``axil_clk`` are one timing domain, and every path between them is timed.
+In the ``func`` and ``bist`` modes the register read data into the bridge has two ``axil_clk`` cycles for setup, and its hold check stays at the edge that both clocks share.
 The chip's divider delays ``axil_clk`` against ``clk`` by a range of offsets, which we model in the SDC as source latency on ``axil_clk`` at the middle of the range, with half the range added to the uncertainty between the two clocks.
 Setup and hold are then checked at both ends of the range (the range is in the Integration notes).
 ``tck`` crossings are two-flop synchronizers on level handshakes, each with a bounded ``set_max_delay``.

@@ -135,4 +135,20 @@ module rib_axil_bridge (
     end
   end
 
+  // READ DATA CHECK
+  // The read data is timed as a multicycle path from the core, so it must not change in the
+  // axil_clk cycle before the bridge takes it. The copy serves only the assertion, and synthesis,
+  // which ignores assertions, removes it.
+  reg [31:0] read_data_before;
+
+  always @(posedge clk) begin
+    read_data_before <= reg_read_data;
+  end
+
+  always @(posedge clk) begin
+    if (state == STATE_REQUEST && core_ready && reg_ack) begin
+      read_data_held: assert (reg_read_data == read_data_before);
+    end
+  end
+
 endmodule

@@ -118,6 +118,7 @@ module rib_regs #(
   wire [31:0] count_late;
   wire [31:0] count_frames;
   reg  [31:0] read_word;
+  reg  [1:0]  access_wait;  // access taken one and two cycles ago
 
   assign all_ready = &slice_rx_ready;
   assign clearing  = ~all_ready & ~bist_run;
@@ -294,7 +295,7 @@ module rib_regs #(
   // is not a register.
   assign index       = reg_address[7:2];
   assign aligned     = (reg_address[1:0] == 2'b00);
-  assign access_take = reg_request & ~reg_ack;
+  assign access_take = reg_request & ~reg_ack & (access_wait == 2'b00);
   assign index_valid = aligned & ((index <= INDEX_BIST_RESULT) | ((index >= INDEX_ACCEPTED) & (index <= INDEX_FRAMES)));
   assign ctrl_write  = access_take & reg_write & aligned & (index == INDEX_CTRL);
 
@@ -350,17 +351,26 @@ module rib_regs #(
   end
 
   // ACCESS HANDSHAKE
+  // The acknowledge rises two cycles after the access is taken, so the read data is stable for a
+  // whole axil_clk cycle before the bridge samples it. The constraints time that path over two
+  // axil_clk cycles.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      access_wait   <= 2'b00;
       reg_ack       <= 1'b0;
       reg_error     <= 1'b0;
       reg_read_data <= 32'd0;
-    end else if (access_take) begin
-      reg_ack       <= 1'b1;
-      reg_error     <= ~index_valid;
-      reg_read_data <= reg_write ? 32'd0 : read_word;
-    end else if (!reg_request) begin
-      reg_ack <= 1'b0;
+    end else begin
+      access_wait <= {access_wait[0], access_take};
+      if (access_take) begin
+        reg_error     <= ~index_valid;
+        reg_read_data <= reg_write ? 32'd0 : read_word;
+      end
+      if (access_wait[1]) begin
+        reg_ack <= 1'b1;
+      end else if (!reg_request) begin
+        reg_ack <= 1'b0;
+      end
     end
   end
 
