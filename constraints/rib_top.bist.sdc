@@ -33,8 +33,24 @@ set read_data_captures [get_cells {u_axil_bridge.s_axil_rdata*}]
 # file raises its acknowledge two clk cycles after it loads the data, so the data is stable for a
 # whole axil_clk cycle before the bridge takes it.
 set_multicycle_path -setup 2 -end -from $read_data_registers -to $read_data_captures
-# Hold stays at the edge that both clocks share. -end counts the shift in axil_clk cycles, as for setup.
-set_multicycle_path -hold 1 -end -from $read_data_registers -to $read_data_captures
+# Hold moves back one more axil_clk cycle, ahead of the launch, so it is not checked. The data is
+# loaded only at the edge where the core takes an access, and there the bridge is still waiting for
+# the acknowledge and keeps s_axil_rdata. The bridge asserts that the data is the same one edge
+# before and one edge after each load of s_axil_rdata (read_data_held, read_data_kept).
+set_multicycle_path -hold 2 -end -from $read_data_registers -to $read_data_captures
+
+# REGISTER REQUEST
+set request_registers [get_cells {u_axil_bridge.reg_address* u_axil_bridge.reg_write*}]
+set request_captures [get_cells {u_regs.reg_read_data* u_regs.reg_error* u_regs.ctrl_enable* u_regs.ctrl_sort_key*
+                                 u_regs.lane_enable* u_regs.range_gate* u_regs.start_col* u_regs.engine_run*}]
+# Setup from the bridge's address, direction and write data into the register file is timed over two
+# clk cycles. They change with the rising request, and the register file takes the access one clk
+# cycle after it first sees the request, so they are stable for a whole axil_clk cycle when used.
+# The register file asserts that they are the same in the cycle before and at that edge
+# (request_held_before_take, request_held_at_take).
+set_multicycle_path -setup 2 -end -from $request_registers -to $request_captures
+# Hold stays at the edge that both clocks share. -end counts the shift in clk cycles, as for setup.
+set_multicycle_path -hold 1 -end -from $request_registers -to $request_captures
 
 # CORE AND AXI4-LITE RESETS
 # Both resets are sampled by a two-flop synchronizer that asserts and releases on its own clock, so

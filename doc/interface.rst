@@ -378,9 +378,10 @@ The access is performed in the core, and then the response is given:
 - SLVERR for an address that is not in the map, or when the core reset stopped the access (see below).
   An access answered with SLVERR has no effect.
 
-With the core out of reset, ``rvalid`` or ``bvalid`` rises at the second ``axil_clk`` edge after the edge that completes the address phase.
-One of those two cycles is spent on the read data.
-The core acknowledges an access two ``clk`` cycles after it takes it, so the read data is stable for a whole ``axil_clk`` cycle before the bridge samples it.
+With the core out of reset, ``rvalid`` or ``bvalid`` rises at the third ``axil_clk`` edge after the edge that completes the address phase.
+Two of those three cycles are spent on timing between the clocks.
+The core takes an access one ``clk`` cycle after it first sees the request, so the address, direction and write data are stable for a whole ``axil_clk`` cycle when it uses them.
+It acknowledges the access two ``clk`` cycles after it takes it, so the read data is stable for a whole ``axil_clk`` cycle before the bridge samples it.
 
 An address that is not a multiple of 4 is not in the map.
 A write to a read-only register is ignored and answered OKAY.

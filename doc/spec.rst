@@ -233,9 +233,9 @@ Configuration and control
 Settings reach the core as AXI4-Lite writes.
 The bridge in the ``axil_clk`` domain holds no register.
 It passes each accepted access to the core as a level request with address, data and direction, held until the core acknowledges (a four-phase handshake over timed synchronous paths).
-The core performs the access in its own domain and loads the read data when it takes the access.
-It raises the acknowledge two ``clk`` cycles later, so the read data is stable for a whole ``axil_clk`` cycle before the bridge samples it.
-This costs one ``axil_clk`` cycle per access and lets the read data cross as a multicycle path (see Clocking).
+The core takes the access one ``clk`` cycle after it first sees the request, so the address, direction and write data have been stable for a whole ``axil_clk`` cycle when it reads or writes a register.
+It loads the read data when it takes the access and raises the acknowledge two ``clk`` cycles later, so the read data is stable for a whole ``axil_clk`` cycle before the bridge samples it.
+Each of the two waits costs one ``axil_clk`` cycle per access and lets its data cross as a multicycle path (see Clocking).
 One access is in flight at a time.
 
 The core keeps an active copy of every setting, reset by ``rst_n`` alone, so ``axil_rst_n`` never changes the running configuration.
@@ -301,8 +301,9 @@ Each reset clears only its own domain, and no port accepts a transfer while the 
        Stored and active settings, counters and traffic are unchanged.
      - 8 ``axil_clk`` cycles, ``axil_clk`` running
      - Two ``axil_clk`` edges for the synchronizer.
-       The bridge's request then falls, the core drops its acknowledge within two ``clk`` cycles (one ``axil_clk`` cycle), and the bridge must see it low on one more edge before release.
-       This gives 4 cycles, and we double it.
+       The bridge's request then falls.
+       An access that the core takes on that edge still raises its acknowledge two ``clk`` cycles later and drops it one ``clk`` cycle after that, so the bridge sees the acknowledge low from the second ``axil_clk`` edge after the request falls, and it must see it low on one more edge before release.
+       This gives 2 + 2 + 1 = 5 cycles, and 8 leaves a margin of 3.
    * - ``trst_n``
      - Puts the TAP in Test-Logic-Reset with IDCODE selected and drops its BIST request.
        A BIST run that the core has started completes, and a request that the core has not yet taken is lost.
@@ -361,7 +362,13 @@ Clock uncertainty is 250 ps for setup and 50 ps for hold.
 The ``func`` and ``bist`` modes have the same constraints except for the SRAMs' BIST enables, held at 0 in ``func`` and at 1 in ``bist`` by case analysis.
 
 ``clk`` and ``axil_clk`` are one timing domain, and every path between them is timed.
-In the ``func`` and ``bist`` modes the register read data into the bridge has two ``axil_clk`` cycles for setup, and its hold check stays at the edge that both clocks share.
+In the ``func`` and ``bist`` modes two register paths are multicycle paths:
+
+- The bridge's address, direction and write data into the core's registers have two ``clk`` cycles for setup, and their hold check stays at the edge that both clocks share.
+- The register read data into the bridge has two ``axil_clk`` cycles for setup and no hold check.
+  Apart from a core reset, which clears it through the reset path, it changes only at the edge where the core takes an access, and the bridge, which is then waiting for the acknowledge, never samples it there.
+
+Assertions in the RTL check both in every testbench run, and the constraints give the reasons.
 The chip's divider delays ``axil_clk`` against ``clk`` by a range of offsets, which we model in the SDC as source latency on ``axil_clk`` at the middle of the range, with half the range added to the uncertainty between the two clocks.
 Setup and hold are then checked at both ends of the range (the range is in the Integration notes).
 ``tck`` crossings are two-flop synchronizers on level handshakes, each with a bounded ``set_max_delay``.

@@ -136,18 +136,24 @@ module rib_axil_bridge (
   end
 
   // READ DATA CHECK
-  // The read data is timed as a multicycle path from the core, so it must not change in the
-  // axil_clk cycle before the bridge takes it. The copy serves only the assertion, and synthesis,
-  // which ignores assertions, removes it.
+  // The read data is timed as a multicycle path from the core with no hold check, so it must not
+  // change in the axil_clk cycle before the bridge takes it, nor at that edge. The second check
+  // looks one edge later and skips a core reset, which clears the data through its own path. The
+  // copies serve only the assertions, and synthesis, which ignores assertions, removes them.
   reg [31:0] read_data_before;
+  reg        read_data_taken;
 
   always @(posedge clk) begin
     read_data_before <= reg_read_data;
+    read_data_taken  <= (state == STATE_REQUEST) && core_ready && reg_ack;
   end
 
   always @(posedge clk) begin
     if (state == STATE_REQUEST && core_ready && reg_ack) begin
       read_data_held: assert (reg_read_data == read_data_before);
+    end
+    if (read_data_taken && core_ready) begin
+      read_data_kept: assert (reg_read_data == read_data_before);
     end
   end
 

@@ -118,7 +118,8 @@ module rib_regs #(
   wire [31:0] count_late;
   wire [31:0] count_frames;
   reg  [31:0] read_word;
-  reg  [1:0]  access_wait;  // access taken one and two cycles ago
+  reg         request_seen;  // request high at the last edge
+  reg  [1:0]  access_wait;   // access taken one and two cycles ago
 
   assign all_ready = &slice_rx_ready;
   assign clearing  = ~all_ready & ~bist_run;
@@ -295,7 +296,7 @@ module rib_regs #(
   // is not a register.
   assign index       = reg_address[7:2];
   assign aligned     = (reg_address[1:0] == 2'b00);
-  assign access_take = reg_request & ~reg_ack & (access_wait == 2'b00);
+  assign access_take = request_seen & ~reg_ack & (access_wait == 2'b00);
   assign index_valid = aligned & ((index <= INDEX_BIST_RESULT) | ((index >= INDEX_ACCEPTED) & (index <= INDEX_FRAMES)));
   assign ctrl_write  = access_take & reg_write & aligned & (index == INDEX_CTRL);
 
@@ -351,17 +352,21 @@ module rib_regs #(
   end
 
   // ACCESS HANDSHAKE
-  // The acknowledge rises two cycles after the access is taken, so the read data is stable for a
-  // whole axil_clk cycle before the bridge samples it. The constraints time that path over two
-  // axil_clk cycles.
+  // An access is taken one cycle after the request is first seen, so the address, direction and
+  // write data from the bridge are stable for a whole axil_clk cycle. The request changes only on
+  // axil_clk edges and is still high at that edge, so the take uses the registered copy alone. The
+  // acknowledge rises two cycles after the access is taken, so the read data is stable for a whole
+  // axil_clk cycle before the bridge samples it. The constraints time both paths over two cycles.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      request_seen  <= 1'b0;
       access_wait   <= 2'b00;
       reg_ack       <= 1'b0;
       reg_error     <= 1'b0;
       reg_read_data <= 32'd0;
     end else begin
-      access_wait <= {access_wait[0], access_take};
+      request_seen <= reg_request;
+      access_wait  <= {access_wait[0], access_take};
       if (access_take) begin
         reg_error     <= ~index_valid;
         reg_read_data <= reg_write ? 32'd0 : read_word;
@@ -371,6 +376,31 @@ module rib_regs #(
       end else if (!reg_request) begin
         reg_ack <= 1'b0;
       end
+    end
+  end
+
+  // REQUEST CHECK
+  // The address, direction and write data are timed as a multicycle path from the bridge, so they
+  // must not change in the cycle before the access is taken, nor at that edge. An axil_rst_n at
+  // the taking edge clears them together with the request, so the second check needs the request
+  // still high. The copies serve only the assertions, and synthesis, which ignores assertions,
+  // removes them.
+  reg [7:0]  address_before;
+  reg        write_before;
+  reg [31:0] write_data_before;
+
+  always @(posedge clk) begin
+    address_before    <= reg_address;
+    write_before      <= reg_write;
+    write_data_before <= reg_write_data;
+  end
+
+  always @(posedge clk) begin
+    if (access_take) begin
+      request_held_before_take: assert (reg_address == address_before && reg_write == write_before && reg_write_data == write_data_before);
+    end
+    if (access_wait[0] && reg_request) begin
+      request_held_at_take: assert (reg_address == address_before && reg_write == write_before && reg_write_data == write_data_before);
     end
   end
 
