@@ -24,10 +24,11 @@ grid-stacks:
 	  || (tail -5 build/grid_stacks/rib_top.log; false)
 	@grep -E "crossings|missing at" build/grid_stacks/rib_top.log
 
-# The slice's database with one via stack taken out must fail.
-grid-stacks-selftest:
+# The slice's grid with one via stack taken out must fail. The grid stage's database serves, so
+# that CI, which builds the slice through placement, runs it.
+grid-stacks-selftest: $(SLICE_BUILD)/pdn.odb
 	@mkdir -p build/grid_stacks
-	GRID_DB=build/rib_slice/final.odb GRID_BROKEN=build/grid_stacks/broken.odb \
+	GRID_DB=$(SLICE_BUILD)/pdn.odb GRID_BROKEN=build/grid_stacks/broken.odb \
 	  openroad -exit -no_init -no_splash tests/cases/grid_stack_removed.tcl > build/grid_stacks/broken.log 2>&1
 	! GRID_DB=build/grid_stacks/broken.odb GRID_PAIRS="$(GRID_STACKS_SLICE)" $(GRID_STACKS) > build/grid_stacks/selftest.log 2>&1
 	grep -q "^grid stacks: [0-9]* crossings, 1 missing" build/grid_stacks/selftest.log

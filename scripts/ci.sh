@@ -18,6 +18,9 @@ step slice_early signoff run signoff/rib_slice.toml --early build/rib_slice/plac
 # TOP
 step top_early make ci-top
 
+# GRID VIA STACKS
+step grid_stacks_selftest make grid-stacks-selftest
+
 # STREAM-OUT LOG CHECK
 step stream_log_selftest make stream-log-selftest
 

@@ -53,7 +53,7 @@ rm -f "$step_dir"/*.out "$step_dir"/*.count
 # LAYOUT AND VIEWS
 step slice_build make slice-gds slice-views
 branch slice_checks slice_checks
-step top_build make top-gds top-views handoff
+step top_build make top-gds top-views
 
 # SIGNOFF AND OWN CHECKS
 branch top_signoff top_signoff
@@ -61,9 +61,14 @@ step top_scan_shift make top-scan-shift
 step flat_timing make -j4 flat-timing
 step top_channels make top-channels
 step ir_virus make slice-ir-virus top-ir-virus
+step grid_stacks make grid-stacks
 step reset_xcheck make xcheck
 wait
 gather slice_checks top_signoff
+
+# HAND-OFF
+# Last, since it collects the reports and simulation logs of the steps above.
+step handoff make handoff
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
