@@ -53,7 +53,7 @@ endef
 $(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth.v,,floorplan))
 $(eval $(call top_stage,scan,$(TOP_BUILD)/floorplan.odb,,scan))
 $(eval $(call top_stage,pdn,$(TOP_BUILD)/scan.odb,,pdn))
-$(eval $(call top_stage,place,$(TOP_BUILD)/pdn.odb,,placed))
+$(eval $(call top_stage,place,$(TOP_BUILD)/pdn.odb,flow/top/estimate_rc.tcl,placed))
 
 # TIMING
 # One session per mode and corner, after placement and on the routed SPEF.
@@ -114,7 +114,7 @@ ci-top: $(TOP_BUILD)/synth.v
 $(eval $(call top_stage,cts,$(TOP_BUILD)/placed.odb,flow/clock_leaves.tcl flow/top/corners.tcl,cts))
 
 # ROUTING
-$(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb,flow/top/corners.tcl flow/top/slices.tcl,grt))
+$(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb,flow/top/corners.tcl flow/top/slices.tcl flow/top/estimate_rc.tcl,grt))
 $(eval $(call top_stage,route,$(TOP_BUILD)/grt.odb,flow/top/corners.tcl flow/kit_rc.tcl,route))
 
 # TIMING ECO AND PARASITICS

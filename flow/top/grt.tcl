@@ -1,5 +1,8 @@
 set top_stage cts
 source flow/top/corners.tcl
+source flow/top/estimate_rc.tcl
+apply_estimate_rc slow
+apply_estimate_rc fast
 source flow/top/slices.tcl
 
 # TIE CELLS
@@ -85,11 +88,12 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # DESIGN REPAIR
+# The slew target of placement (1.0 ns), for the nets that the route takes round the store SRAMs.
 # repair_design legalizes its own buffers, and fails (DPL-0036) on the wire buffers that it puts
 # over a slice, where no row lies within reach. Those are moved off the slices below and legalized
 # again, so that failure alone is let pass.
 unset_case_analysis [get_ports scan_en]
-if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
+if {[catch {repair_design -slew_margin 60 -cap_margin 20} message]} {
   if {![string match "*DPL-0036*" $message]} {
     error $message
   }

@@ -11,6 +11,8 @@ read_liberty $sram_ref/lib/${store_sram}_slow_1p08V_125C.lib
 read_liberty $slice_views/rib_slice_slow.lib
 read_sdc constraints/rib_top.func.sdc
 source $platform/setRC.tcl
+source flow/top/estimate_rc.tcl
+apply_estimate_rc
 # The spine's control fanouts cross up to 2 mm, and chains of one-drive buffers on them missed
 # setup by 0.42 ns once the tree was in, so repair starts from buf_2.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
@@ -148,8 +150,12 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# Slews are held to 1.0 ns (60% under the kit's 2.5 ns). One-drive gates that took 0.13 to 0.20 pF
+# across the spine stayed under the 2.0 ns of a 20% margin in the estimates, and once routed spent
+# 1.5 to 2.7 ns each on the worst setup paths. The estimate also misses detours round the store
+# SRAMs (one such net routed 771 um between pins 367 um apart).
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 60 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 200
 
 # LEGALIZATION
