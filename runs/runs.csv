@@ -52,3 +52,7 @@ clean_top_finish_far_only,rib_top,eco_finish,0.012,,0.012,,0,,,
 clean_top_final_8a5650a,rib_top,eco_finish,0.017,0.000,0.036,,0,,,8a5650a
 clean_top_signoff_8a5650a,rib_top,final,0.017347,,0.036231,,0,445462,25021,8a5650a
 clean_top_signoff_7e5852d,rib_top,final,0.017347,,0.036231,,0,445462,25021,7e5852d
+top_place_estimate_rc,rib_top,place,0.06,0.00,,,,,21983,e417eb7
+top_cts_estimate_rc,rib_top,cts,-0.189,-0.986,-1.231,,,,23309,e417eb7
+top_grt_estimate_rc,rib_top,grt,-1.075,-24.137,-0.356,0,,,25926,e417eb7
+top_grt_estimate_rc_second_repair,rib_top,grt,-0.987,-10.388,-0.392,0,,,,

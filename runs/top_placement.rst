@@ -321,3 +321,122 @@ Not checked
 - TopMetal2 density (70% at most in a 200 um window) near the tap plates was not checked.
 - The slice views are pre-tree, and their clock pin has the unbuffered clock net's load.
 - Routing, the clock tree and hold repair were not run on the top.
+
+Estimates against extraction
+----------------------------
+
+The clean checkout's routed top (commit ac5354b) read -1.179 ns of setup at the slow corner on its
+extracted parasitics, where its global-route stage had read -0.098 ns. The worst routed stages were
+one-drive gates with a single load far away. Most belong to the register read multiplexer in the
+60 um channel between the store SRAMs of the south arm, each driving one wire buffer or gate 240 to
+580 um away along the channel. The others (a21oi_1) drive 540 to 600 um across the spine. We
+compared, on that build, the wire capacitance, wire resistance and driver slew of the 16 worst such
+nets on setup paths, as the estimates saw them on ``grt.odb`` and as extraction gave them on
+``route.odb`` with ``route_slow.spef``. Capacitance is in fF, resistance in ohm (the sum of the
+net's segments), slew in ns at the slow corner. Cp and Cg are the placement and global-route
+estimates with the platform's figures, "fit" the same with the fitted figures below, and Cx, Rx
+and Sx the extracted values. ``_06059_`` also runs 566 um on TopMetal1.
+
+===========  =======  =========  =============  ===  ======  ===  ======  ===  ===  ===  ====  ======  ====
+Net          Driver   Routed um  Metal4/Metal5  Cp   Cp fit  Cg   Cg fit  Cx   Rg   Rx   Sg    Sg fit  Sx
+===========  =======  =========  =============  ===  ======  ===  ======  ===  ===  ===  ====  ======  ====
+``_06176_``  nand4_1  771        400/365        64   83      100  164     174  537  621  1.93  3.04    3.22
+``_06073_``  nand4_1  619        237/382        42   54      73   133     141  440  513  1.46  2.50    2.65
+``_06188_``  o21ai_1  742        368/361        65   85      95   158     165  526  648  1.19  1.82    2.58
+``_06101_``  nand4_1  734        304/391        49   64      88   154     134  517  564  1.72  2.87    2.53
+``_06161_``  nand4_1  733        359/354        66   86      94   157     133  511  562  1.83  2.92    2.52
+``_03707_``  a21oi_1  714        108/597        124  161     74   157     194  545  475  1.01  2.05    2.52
+``_06087_``  nand4_1  662        250/404        44   58      78   142     133  475  492  1.55  2.66    2.50
+``_03846_``  a21oi_1  662        114/548        114  149     67   143     190  485  572  0.92  1.88    2.46
+``_03830_``  a21oi_1  689        110/571        119  155     69   148     189  503  464  0.95  1.94    2.45
+``_05929_``  nand4_1  690        349/157        71   92      102  144     133  595  586  1.88  2.60    2.42
+``_03782_``  a21oi_1  671        106/536        116  151     69   144     179  516  452  0.95  1.89    2.33
+``_06059_``  o21ai_1  908        0/312          101  132     94   150     145  304  325  0.94  2.28    2.21
+``_06123_``  nand4_1  604        298/304        52   68      76   127     114  436  466  1.51  2.40    2.18
+``_06565_``  nor4_2   818        473/158        83   108     127  175     154  726  561  1.78  2.41    2.13
+``_05920_``  nand4_1  648        311/162        65   85      98   139     115  581  493  1.81  2.54    2.12
+``_05910_``  nand4_1  681        297/176        58   76      104  146     115  639  510  1.90  2.64    2.11
+===========  =======  =========  =============  ===  ======  ===  ======  ===  ===  ===  ====  ======  ====
+
+The routed slack of these nets' worst paths was -1.18 to +0.10 ns. We read three causes in the data.
+
+- The platform's ``setRC.tcl`` gives Metal5 0.086 fF/um. A least-squares fit of the extracted slow
+  capacitance of the 6,247 routed nets over 100 um against their length on each layer gives
+  0.200, 0.215, 0.209, 0.215 and 0.137 fF/um on Metal2 to TopMetal1 (0.169, 0.183, 0.166, 0.086
+  and none in ``setRC.tcl``). Global route puts much of the long wiring on Metal5 (512 of the
+  1,829 mm routed on those nets), so the global-route estimate gave the nets above 35 to 90% of
+  their extracted capacitance. The slow SPEF also carries 1.12 times the typical capacitance,
+  which no estimate included. Over every net, the extracted capacitance was 1.24 to 1.43 times
+  the placement estimate (medians by length class) and 1.26 to 1.56 times the global-route
+  estimate on nets over 200 um.
+- ``repair_design`` repaired slews above 2.0 ns (20% under the kit's 2.5 ns), at placement and
+  again on global-route parasitics. The estimates put these stages at 0.92 to 1.93 ns, so none was
+  buffered. The placement's ``repair_timing`` went from -1.749 to -0.363 ns by sizing 40 cells and
+  adding 7 buffers.
+- Nets in the channel between the store SRAMs detour round an SRAM where the channel's vertical
+  tracks are full. ``_06176_`` has its pins 367 um apart in y and 1 um in x, and was routed over
+  771 um, down Metal4 west of SRAM 2. Global route sees such detours and placement cannot. On
+  the nets over 100 um the routed length was 1.01 to 1.04 times the Steiner length (medians by
+  length class), so such detours are few.
+
+Resistance was not a cause. The platform's sheet figures are higher than the kit's (2.5 ohm/um on
+Metal2 against 0.44 extracted) and its vias lower (2 ohm against 20), and on these nets the two
+offset each other. A few hundred ohms is small against a one-drive gate in any case.
+
+``flow/top/estimate_rc.tcl`` now sets the fitted per-layer capacitance, the kit's resistance as
+extraction uses it (0.44 ohm/um on Metal2 to Metal5, 0.011 on TopMetal1, 20 ohm a via, 4 on
+TopVia1) and 0.226 fF/um for placement, the figure that the Steiner length gives against the
+extracted capacitance. Placement takes the slow figures. The global-route stage takes them for the
+slow corner and 0.88/1.12 of them for the fast corner. ``repair_design`` holds slews to 1.0 ns
+(a margin of 60%) at placement and after global route. Checked against the old build's
+extraction, the placement estimate now gives 0.92 to 1.05 of the extracted capacitance (medians by
+length class), and the global-route estimate 0.96 to 1.12 on nets over 50 um. Global route still
+overstates nets under 50 um, by 1.56 times in the median, so its timing reads pessimistic. On the
+old ``grt.odb`` the fitted figures read -1.804 ns on global-route parasitics and -1.095 ns on
+placement parasitics, against -1.179 ns extracted.
+
+We reran placement, the clock tree and global route from ``pdn.odb`` with this change (commit
+e417eb7, ``make top-grt``). The tree stage still sets its parasitics from ``setRC.tcl``, so its
+own figure is given beside the fitted one, read on its database with placement parasitics and
+propagated clocks. The comments of the two scripts were reworded after the run.
+
+==================================================  ==================  =================
+Top, slow corner                                    ac5354b build       e417eb7
+==================================================  ==================  =================
+Placement, setup (stage's own figures)              -0.37 ns            +0.06 ns
+Placement, setup with fitted figures                -1.505 ns           +0.06 ns
+``repair_design`` buffers at placement              2,556               4,015
+Cells at placement                                  20,520              21,983
+Tree stage, setup and hold (its own figures)        -0.143, -1.244 ns   -0.189, -1.231 ns
+Tree, setup with fitted figures                     -1.089 ns           -0.412 ns
+Cells after the tree                                21,830              23,309
+Global route, setup (global-route parasitics)       -1.804 ns (fitted)  -1.075 ns
+Global route, setup (placement parasitics, fitted)  -1.095 ns           -0.091 ns
+Global route, hold (stage's own figures)            -0.146 ns           -0.356 ns
+Global-route overflow                               0                   0
+Cells at global route                               24,443              25,926
+Routed, extracted                                   -1.179 ns           not run
+==================================================  ==================  =================
+
+The old build's global-route stage itself read -0.098 ns with the platform's figures. The 16 nets
+of the table now read 0.25 to 0.95 ns of driver slew on the fitted global-route parasitics, against
+2.11 to 3.22 ns extracted before. The nand4_1, o21ai_1 and nor4_2 drivers now drive a wire buffer
+over 7 to 38 fF of wire, and the four a21oi_1 became a21oi_2, which drive 54 to 143 fF. The worst
+endpoint at global route is ``u_regs.reg_read_data[12]`` (-1.075 ns). On its path the nor2_1
+``_20901_`` drives a net in the channel that global route takes round an SRAM (57 fF against 22 fF
+on placement parasitics). ``repair_timing`` after global route
+reached -0.394 ns, and the routes made again once its cells were legalized read -1.067 ns. A
+second timing repair after that reroute (a trial, not kept) ended at -0.987 ns and -10.4 ns of TNS
+(-24.1 ns in the stage as kept), with 0 overflow. The hold miss is the scan input of
+``u_axil_bridge.reg_address[7]`` (RSZ-0064), as before.
+
+From the old build's calibration we expect the detailed route to read about -0.2 to -0.45 ns
+before the ECO passes, against -1.179 ns. The two ends are the old build's extraction against its
+placement-parasitic reading (0.08 ns worse) and against its global-route reading (0.63 ns better).
+The top grows by 1,483 cells at global route, nearly all of them slew buffers at placement.
+
+Not checked here: the detailed route, extraction and ECO passes of the new placement, the other
+modes and the fast corner's setup, and the clock tree stage with the fitted figures. The channel
+between the store SRAMs, where the detours and the worst paths lie, is a floorplan matter and was
+left alone. The slow BIST enable into the store SRAMs (3.98 to 4.00 ns on the fitted global-route
+parasitics, 2.39 ns before) is still not repaired at global route.
