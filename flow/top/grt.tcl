@@ -5,6 +5,108 @@ apply_estimate_rc slow
 apply_estimate_rc fast
 source flow/top/slices.tcl
 
+# PIN STUBS AT GLOBAL ROUTE
+# The global-route estimate joins each pin to the centre of its 7.2 um gcell by a wire of its own,
+# on top of the route between gcell centres. Against the extraction of the routed top at commit
+# ac5354b these stubs made nets under 10 um read 2.15 times their capacitance, where the route
+# alone gave 0.92 to 1.03 in every length class. A least-squares fit of the extraction against
+# route and stub capacitance keeps 0.69 of the stubs on nets with no route between gcells, 0.05 on
+# routes under 10 fF and 0.50 on longer routes, and these are applied as 0.7, none and half. The
+# estimate is written as SPEF, corrected and read back. The SPEF writer leaves out each stub's half
+# at its pin, which is the net's total less its node capacitances, and the correction is spread
+# over the gcell nodes at the stubs' far ends in proportion to each stub's wire resistance. Names
+# carry backslashes, so fields are split by pattern and never read as Tcl lists.
+proc correct_pin_stubs {input output} {
+  set via [lindex $::estimate_via_rc 1]
+  set source [open $input]
+  set target [open $output w]
+  set section ""
+  while {[gets $source line] >= 0} {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[string match {\*C_UNIT*} $line] && [lrange $fields 1 2] ne {1 PF}} {
+      error "capacitance unit in $input is not 1 PF"
+    }
+    if {[string match {\*R_UNIT*} $line] && [lrange $fields 1 2] ne {1 KOHM}} {
+      error "resistance unit in $input is not 1 KOHM"
+    }
+    if {[string match {\*D_NET *} $line]} {
+      lassign $fields keyword net total
+      set pins {}
+      set caps {}
+      set resistors {}
+      set section net
+      continue
+    }
+    if {$section eq ""} {
+      puts $target $line
+      continue
+    }
+    switch -glob -- $line {
+      {\*CONN} { set section conn }
+      {\*CAP} { set section cap }
+      {\*RES} { set section res }
+      {\*END} {
+        set node_total 0.0
+        foreach {node value} $caps { set node_total [expr {$node_total + $value}] }
+        set stub_half [expr {max(0.0, $total - $node_total)}]
+        set route [expr {$node_total - $stub_half}]
+        if {$route < 1e-6} {
+          set kept 0.7
+        } elseif {$route < 0.010} {
+          set kept 0.0
+        } else {
+          set kept 0.5
+        }
+        set change [expr {(2.0 * $kept - 1.0) * $stub_half}]
+        set stubs {}
+        set weight_total 0.0
+        foreach {id first second value} $resistors {
+          if {[dict exists $pins $first] == [dict exists $pins $second]} continue
+          set grid [expr {[dict exists $pins $first] ? $second : $first}]
+          set weight [expr {$value >= $via ? $value - $via : $value}]
+          lappend stubs $grid $weight
+          set weight_total [expr {$weight_total + $weight}]
+        }
+        if {$weight_total > 0} {
+          foreach {grid weight} $stubs {
+            set value [expr {[dict exists $caps $grid] ? [dict get $caps $grid] : 0.0}]
+            dict set caps $grid [expr {max(0.0, $value + $change * $weight / $weight_total)}]
+          }
+        }
+        set node_total 0.0
+        foreach {node value} $caps { set node_total [expr {$node_total + $value}] }
+        puts $target "*D_NET $net [format %.6g $node_total]"
+        puts $target "*CONN"
+        foreach {pin text} $pins { puts $target $text }
+        puts $target "*CAP"
+        set index 0
+        foreach {node value} $caps { puts $target "[incr index] $node [format %.6g $value]" }
+        puts $target "*RES"
+        foreach {id first second value} $resistors { puts $target "$id $first $second $value" }
+        puts $target "*END"
+        set section ""
+      }
+      default {
+        if {[string trim $line] eq ""} continue
+        switch -- $section {
+          conn { dict set pins [lindex $fields 1] $line }
+          cap {
+            if {[llength $fields] != 3} { error "unexpected capacitance in $input: $line" }
+            dict set caps [lindex $fields 1] [lindex $fields 2]
+          }
+          res {
+            if {[llength $fields] != 4} { error "unexpected resistor in $input: $line" }
+            lappend resistors {*}$fields
+          }
+          default { error "unexpected line in $input: $line" }
+        }
+      }
+    }
+  }
+  close $source
+  close $target
+}
+
 # TIE CELLS
 # One tiehi cell drove 527 pins, among them every mask pin of the four store SRAMs on both sides
 # of the hub, and the antenna repair then placed 19,261 diodes on that one net without clearing
@@ -129,6 +231,13 @@ global_connect
 
 # TIMING AT GLOBAL ROUTE
 estimate_parasitics -global_routing
+puts "setup with pin stubs"
+report_worst_slack -max -digits 3
+estimate_parasitics -global_routing -spef_file $build/grt_estimate.spef
+foreach corner {slow fast} {
+  correct_pin_stubs $build/grt_estimate_$corner.spef $build/grt_corrected_$corner.spef
+  read_spef -corner $corner $build/grt_corrected_$corner.spef
+}
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
