@@ -56,3 +56,4 @@ top_place_estimate_rc,rib_top,place,0.06,0.00,,,,,21983,e417eb7
 top_cts_estimate_rc,rib_top,cts,-0.189,-0.986,-1.231,,,,23309,e417eb7
 top_grt_estimate_rc,rib_top,grt,-1.075,-24.137,-0.356,0,,,25926,e417eb7
 top_grt_estimate_rc_second_repair,rib_top,grt,-0.987,-10.388,-0.392,0,,,,
+top_grt_pin_stubs,rib_top,grt,-0.867,-10.083,-0.374,0,,,,a37cf66

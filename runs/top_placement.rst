@@ -440,3 +440,116 @@ modes and the fast corner's setup, and the clock tree stage with the fitted figu
 between the store SRAMs, where the detours and the worst paths lie, is a floorplan matter and was
 left alone. The slow BIST enable into the store SRAMs (3.98 to 4.00 ns on the fitted global-route
 parasitics, 2.39 ns before) is still not repaired at global route.
+
+Pin stubs at global route
+-------------------------
+
+With the fitted figures the old build's ``grt.odb`` read -1.804 ns on global-route parasitics,
+against -1.179 ns extracted on its route. We compared that estimate net by net with the extraction
+of the same build's route (``route_slow.spef``, lengths from ``route.def``), binned by routed
+length, and split the estimate into its two parts as the estimator's debug output gives them: the
+route between gcell centres, and a stub from each pin to the centre of its gcell. Capacitance is at
+the slow corner, and every ratio is the median of the class. "Fitted on routed" applies the
+per-layer figures to the routed lengths, as a check of the figures themselves.
+
+==============  =====  ============  ========  ==========  =========  ==============  ==================
+Routed length   Nets   Extracted fF  Estimate  Route only  Corrected  Estimated um /  Fitted on routed /
+                                     / extr.   / extr.     / extr.    routed um       extr.
+==============  =====  ============  ========  ==========  =========  ==============  ==================
+under 10 um     5,821  1.3           2.15      1.03        1.26       2.20            0.98
+10 to 20 um     4,485  2.9           1.51      0.97        0.97       1.56            0.97
+20 to 50 um     4,498  6.4           1.30      0.95        0.95       1.32            0.98
+50 to 100 um    2,476  15.2          1.13      0.92        1.02       1.16            0.97
+100 to 200 um   2,995  29.2          1.06      0.92        0.99       1.08            0.97
+200 to 400 um   1,899  57.4          1.00      0.95        0.98       1.03            0.98
+400 to 800 um   1,119  114           0.96      0.94        0.95       1.01            0.95
+over 800 um     234    204           1.00      0.99        1.00       1.01            1.00
+==============  =====  ============  ========  ==========  =========  ==============  ==================
+
+The short nets are overstated in length, not per micron. Their extraction is 0.21 to 0.22 fF per
+routed micron in every class, and the fitted figures on the routed lengths give 0.95 to 1.00 of it,
+so neither the per-layer figures, the layers that short nets take nor the corner scaling depends on
+length. The estimator's length is 2.2 times the routed length under 10 um. It joins each pin to the
+centre of its 7.2 um gcell by a Manhattan stub on the layer above the pin (Metal2 for nearly all
+pins), 3.6 um per pin in the median and 291 mm in all, against 2,338 mm of route between centres.
+For a net in one or two gcells the route between centres already spans the pins, so the stubs count
+the same length twice. Vias carry no capacitance in the estimate, and the four to seven of a short
+net at 20 ohm each are small against a one-drive gate. A per-layer refit cannot take the stubs out.
+Fitted against the estimator's own lengths, stubs included, the figures left nets under 10 um at
+1.98 times their extraction, or at 1.48 where the fit also pulled the long nets down to 0.87 to 0.94.
+
+A least-squares fit of the extraction against the route and stub capacitance of each net gives the
+share of the stubs that the routed nets really carry:
+
+- nets without route between gcells (1,679, all pins in one gcell): 0.69
+- route under 10 fF (13,025 nets, about 50 um): 0.05
+- route of 10 fF and over (8,823 nets): 0.50
+
+``flow/top/grt.tcl`` now writes its final global-route estimate as SPEF for both corners, keeps 0.7,
+none and half of the stubs in these three classes, and reads the result back for the stage's
+timing reports. The SPEF writer leaves out each stub's half at its pin, which is the net's total less
+its node capacitances. The change is spread over the gcell nodes at the stubs' far ends in
+proportion to each stub's wire resistance. The stage's own repairs still run on the estimator's
+figures, and the log gives the worst slack with the stubs as well. The "Corrected" column above is
+read from the corrected SPEF.
+
+On the old ``grt.odb`` (slow corner, functional mode, global-route parasitics with the fitted
+figures):
+
+=========================================  ==============  ===========
+Old ``grt.odb``                            Worst setup     Setup TNS
+=========================================  ==============  ===========
+Platform figures (the stage's own run)     -0.098 ns       -0.280 ns
+Fitted figures, stubs as estimated         -1.804 ns       -163.4 ns
+Fitted figures, stubs removed              -1.549 ns       -58.9 ns
+Fitted figures, stubs corrected            -1.625 ns       -76.5 ns
+Extracted (``route.odb``, slow SPEF)       -1.179 ns       -68.9 ns
+=========================================  ==============  ===========
+
+Stage delays on the old ``grt.odb`` (slow corner, ns, with stubs / corrected / extracted on the
+old route) show the short-net stages coming into line. The long nets keep their own differences.
+
+=============  =======  =================  =================
+Stage          Cell     Load pF            Delay ns
+=============  =======  =================  =================
+``_15652_``    nand2_1  0.017/0.014/0.012  0.266/0.241/0.238
+``_15660_``    a21oi_1  0.010/0.008/0.010  0.195/0.167/0.189
+``_15661_``    inv_1    0.010/0.008/0.009  0.130/0.110/0.125
+``_16217_``    nand2_1  0.012/0.010/0.009  0.307/0.277/0.270
+``_19689_``    a21oi_1  0.007/0.005/0.006  0.265/0.241/0.270
+``_15664_``    inv_1    0.149/0.147/0.154  0.915/0.899/0.962
+``_19688_``    nor2_2   0.124/0.123/0.137  0.688/0.676/0.737
+``_20877_``    inv_4    0.237/0.236/0.179  0.322/0.312/0.248
+``_21276_``    nand4_1  0.164/0.164/0.141  2.432/2.414/2.099
+=============  =======  =================  =================
+
+The correction takes 0.18 ns off the worst endpoint of the old database and 87 ns off its TNS, which
+now lies close to the extracted figure. The worst endpoint still reads 0.45 ns worse than
+extracted, outside the 0.2 ns that we aim for. That gap is not in the short nets. The worst paths
+run through the register read multiplexer in the channel between the store SRAMs, and global route
+gives single long nets there other routes than the detailed router takes (``_20877_`` at 0.236 pF
+against 0.179, the nand4_1 ``_21276_`` at 0.164 pF and 2.41 ns against 0.141 pF and 2.10 ns).
+Elsewhere the long nets read low (``_15664_`` and ``_19688_``), so the path to
+``u_front.u_window.g_lane[0].head_data[34]`` reads -0.714 ns against -1.142 ns extracted. Over the
+32 worst core clock endpoints that both lists share, the corrected estimate less the extracted
+slack is -0.07 ns in the mean with a spread of 0.29 ns (0.00 and 0.31 ns with the stubs removed
+outright). No per-micron figure removes such a spread.
+
+We reran the global-route stage on the clock tree database of e417eb7 with this change
+(commit a37cf66, ``flow/top/grt.tcl`` at two threads, whose comment was reworded after the run). The routes and repairs are those
+of the earlier run, which read -1.075 ns with the stubs.
+
+===========================================  ============================  ============================
+Top at global route, slow corner             e417eb7                       This change
+===========================================  ============================  ============================
+Setup, estimate with stubs                   -1.075 ns                     -1.075 ns
+Setup, stubs corrected (stage's figure)      not run                       -0.867 ns
+Setup TNS (stage's figure)                   -24.137 ns                    -10.083 ns
+Hold (stage's figure)                        -0.356 ns                     -0.374 ns
+Worst endpoint                               ``u_regs.reg_read_data[12]``  ``u_regs.reg_read_data[12]``
+===========================================  ============================  ============================
+
+Not checked here: the detailed route and extraction of this database, so whether -0.867 ns lies
+within 0.2 ns of the routed figure is still open. The stage's repairs run on the uncorrected
+estimate. The class limit of 10 fF is read on each corner's own SPEF, so at the fast corner it
+falls at a slightly longer route. The ECO stages' global routes were left as they were.
