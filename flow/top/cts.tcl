@@ -34,7 +34,7 @@ set slices [lsort -command {apply {{a b} {string compare [$a getName] [$b getNam
 
 # SLICE AND SRAM CLOCK PINS OFF THE TREE
 # The slices get a branch of their own below, timed so that their registers land with the
-# top's registers.
+# top's registers, and each store SRAM a buffer of its own, timed ahead of its capture registers.
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 foreach slice $slices {
@@ -50,15 +50,232 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
-# The store's read data passes buffers and the read multiplexer before its registers, so up to
-# eight cells of any kind are followed. Those registers lie 840 to 1,020 um from the SRAMs, so
-# each SRAM takes the earliest leaf whose driver is within 300 um of its A_CLK pin: on the leaf
-# of its earliest capture register, store SRAM 2 had 0.3824 ns of slew at the fast corner after
-# routing (0.38 allowed).
-hang_sram_clocks $store_srams sg13g2_* 8 300
-estimate_parasitics -placement
-report_worst_slack -max -digits 3
-follow_sram_clocks $store_srams sg13g2_* 8
+
+# TREE HELPERS
+proc pin_distance {a b} {
+  lassign [$a getAvgXY] valid ax ay
+  lassign [$b getAvgXY] valid bx by
+  return [ord::dbu_to_microns [expr {abs($ax - $bx) + abs($ay - $by)}]]
+}
+
+proc settle {} {
+  estimate_parasitics -placement
+  return [sta::worst_slack -max]
+}
+
+proc is_tree_net {net} {
+  if {[$net getSigType] ne "CLOCK"} {
+    return 0
+  }
+  set driver [driver_of $net]
+  return [expr {$driver ne "" && [string match "clkbuf*" [[$driver getInst] getName]]}]
+}
+
+# FAR REGISTERS ON NEAR LEAVES
+# The builder leaves some registers of the small trees (axil_clk, tck) and one of core_clk 150
+# to 850 um from their leaf driver, with up to 0.20 ns of clock slew at the typical corner. Each
+# moves to the nearest leaf of its own tree with room within reach, or else to a new leaf buffer
+# beside it. A new leaf is fed by a repeater beside the tree buffer two levels above its old
+# driver, so that the tree nets take no long stub. Fed from one level above, the new axil_clk
+# leaves 700 um up the spine came 0.14 ns after the other axil_clk registers, because the
+# repeater's long wire costs about one buffer.
+set far_reach 150
+set tree_nets {}
+set leaves {}
+foreach net [by_name [$block getNets]] {
+  if {![is_tree_net $net]} continue
+  lappend tree_nets $net
+  set trunk 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match "clkbuf*" [[$iterm getInst] getName]]} {
+      set trunk 1
+    }
+  }
+  if {!$trunk} {
+    lappend leaves $net
+  }
+}
+set roots [dict create]
+foreach net $tree_nets {
+  dict set roots $net [tree_root $net]
+}
+set near_leaves 0
+set far_moved 0
+foreach net $tree_nets {
+  set driver [driver_of $net]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_register $inst] && ![[$inst getMaster] isBlock]} {
+      lappend sinks [list [$inst getName] $iterm]
+    }
+  }
+  foreach entry [lsort -index 0 $sinks] {
+    lassign $entry name iterm
+    set distance [pin_distance $driver $iterm]
+    if {$distance <= $far_reach} continue
+    set nearest ""
+    set best ""
+    foreach leaf $leaves {
+      if {$leaf eq $net || [sink_count $leaf] >= $::leaf_fanout} continue
+      if {[dict get $roots $leaf] ne [dict get $roots $net]} continue
+      set leaf_distance [pin_distance [driver_of $leaf] $iterm]
+      if {$leaf_distance <= $far_reach && ($best eq "" || $leaf_distance < $best)} {
+        set best $leaf_distance
+        set nearest $leaf
+      }
+    }
+    if {$nearest eq ""} {
+      set master [[$driver getInst] getMaster]
+      set feed_net [[[$driver getInst] findITerm A] getNet]
+      set beside ""
+      foreach level {1 2} {
+        set upper [driver_of $feed_net]
+        if {$upper eq "" || ![string match "clkbuf*" [[$upper getInst] getName]]} break
+        set upper_net [[[$upper getInst] findITerm A] getNet]
+        if {![is_tree_net $upper_net] || [sink_count $upper_net] >= $::leaf_fanout} break
+        set beside [$upper getInst]
+        set feed_net $upper_net
+      }
+      if {$beside ne ""} {
+        set repeater [odb::dbInst_create $block $master clkbuf_feed_$near_leaves]
+        $repeater setLocation {*}[$beside getLocation]
+        $repeater setPlacementStatus PLACED
+        [$repeater findITerm A] connect $feed_net
+        set feed_net [odb::dbNet_create $block clknet_feed_$near_leaves]
+        $feed_net setSigType CLOCK
+        [$repeater findITerm X] connect $feed_net
+      }
+      set buffer [odb::dbInst_create $block $master clkbuf_near_$near_leaves]
+      lassign [$iterm getAvgXY] valid x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set nearest [odb::dbNet_create $block clknet_near_$near_leaves]
+      $nearest setSigType CLOCK
+      [$buffer findITerm A] connect $feed_net
+      [$buffer findITerm X] connect $nearest
+      lappend leaves $nearest
+      dict set roots $nearest [dict get $roots $net]
+      set best [pin_distance [$buffer findITerm X] $iterm]
+      incr near_leaves
+    }
+    $iterm disconnect
+    $iterm connect $nearest
+    incr far_moved
+    puts [format "far register %s: %s at %.0f um to %s at %.0f um" $name [$net getName] $distance \
+      [$nearest getName] $best]
+  }
+}
+puts "far registers moved $far_moved, leaves added $near_leaves"
+settle
+
+# STORE SRAM CLOCKS
+# Design review item R12 wants no capture register clocked ahead of its SRAM, so that the read
+# path keeps its setup. The capture registers stay on their own leaves, 840 to 1,020 um from the
+# SRAMs behind the read multiplexer, and the leaves near the SRAMs come up to 0.1 ns after them.
+# Each SRAM therefore takes a buffer of its own, beside a tree net of the level above the leaves
+# within reach of its clock pins, which drives the wire to the pins. The SRAM leads its earliest
+# capture register by the margin at the slow corner and by any amount at the fast one. With the
+# buffer beside the SRAM instead, on a 280 um stub of the tree net, SRAM 0 led by 37 ps at the
+# slow corner but came 12 ps late at the fast one, where wire weighs more.
+proc arrival_of {iterm min_max} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $min_max]
+  if {$path eq "NULL"} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {[$path arrival] * 1e9}]
+}
+
+proc clock_store_sram {sram margin reach} {
+  set block [ord::get_db_block]
+  set late ""
+  set early ""
+  foreach register [capture_registers $sram sg13g2_* 8] {
+    set clock [clock_iterm $register]
+    set arrival [arrival_of $clock max]
+    if {$late eq "" || $arrival < $late} {
+      set late $arrival
+      set root [tree_root [$clock getNet]]
+    }
+    set arrival [arrival_of $clock min]
+    if {$early eq "" || $arrival < $early} {
+      set early $arrival
+    }
+  }
+  if {$late eq ""} {
+    error "no capture register found for [$sram getName]"
+  }
+
+  set pin [$sram findITerm A_CLK]
+  set name clock_store_[regsub -all {[^0-9]} [$sram getName] ""]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_pins]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  foreach pin_name $::sram_clock_pins {
+    [$sram findITerm $pin_name] connect $net
+  }
+  set input [$buffer findITerm A]
+
+  # Tree nets with room, at least one buffer (0.1 ns) ahead of the target, latest first. Each
+  # SRAM takes a net of its own, so that a later tap does not move an SRAM placed before.
+  set candidates {}
+  foreach candidate [by_name [$block getNets]] {
+    if {![is_tree_net $candidate] || [sink_count $candidate] >= $::leaf_fanout} continue
+    if {[tree_root $candidate] ne $root || $candidate in $::sram_taps} continue
+    set tap_arrival [arrival_of [driver_of $candidate] max]
+    if {$tap_arrival > $late - $margin - 0.1} continue
+    set nearest ""
+    foreach iterm [$candidate getITerms] {
+      set distance [pin_distance $iterm $pin]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set spot [$iterm getAvgXY]
+      }
+    }
+    if {$nearest <= $reach} {
+      lappend candidates [list $tap_arrival $nearest $candidate $spot]
+    }
+  }
+  set tap ""
+  foreach entry [lrange [lsort -real -decreasing -index 0 $candidates] 0 11] {
+    lassign $entry tap_arrival distance candidate spot
+    $buffer setLocation [lindex $spot 1] [lindex $spot 2]
+    $input connect $candidate
+    settle
+    if {[arrival_of $pin max] <= $late - $margin && [arrival_of $pin min] <= $early} {
+      set tap $candidate
+      lappend ::sram_taps $tap
+      break
+    }
+    $input disconnect
+  }
+  if {$tap eq ""} {
+    error "no tree net within $reach um clocks [$sram getName] [format %.3f $margin] ns ahead of its capture registers"
+  }
+
+  # Weaker drives bring the pins closer to the target
+  foreach weaker {sg13g2_buf_8 sg13g2_buf_4} {
+    set stronger [[$buffer getMaster] getName]
+    $buffer swapMaster [[ord::get_db] findMaster $weaker]
+    settle
+    if {[arrival_of $pin max] > $late - $margin || [arrival_of $pin min] > $early} {
+      $buffer swapMaster [[ord::get_db] findMaster $stronger]
+      settle
+      break
+    }
+  }
+  puts [format "%s: %s beside %s, %.0f um from A_CLK, %.3f ns (fast %.3f), capture registers from %.3f ns (fast %.3f)" \
+    [$sram getName] [[$buffer getMaster] getName] [$tap getName] $distance [arrival_of $pin max] \
+    [arrival_of $pin min] $late $early]
+}
+
+set sram_taps {}
+foreach sram $store_srams {
+  clock_store_sram $sram 0.04 350
+}
 
 # CLOCK ARRIVALS
 # The specification puts every register and SRAM between 4.4 and 5.1 ns from the clock pin at
@@ -315,5 +532,37 @@ foreach pin $slice_pins {
   puts [format "slice clock pin %s: %.3f ns" [get_full_name $pin] \
     [expr {[[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival] * 1e9}]]
 }
+
+# STORE SRAM ORDER AND LEAF DISTANCE
+foreach sram $store_srams {
+  set arrivals {}
+  foreach register [capture_registers $sram sg13g2_* 8] {
+    lappend arrivals [arrival_of [clock_iterm $register] max]
+  }
+  set arrivals [lsort -real $arrivals]
+  set path [lindex [find_timing_paths -from [get_pins [$sram getName]/A_CLK] -path_delay max] 0]
+  puts [format "store SRAM %s: clock %.3f ns, capture registers %.3f to %.3f ns, read setup slack %.3f ns" \
+    [$sram getName] [arrival_of [$sram findITerm A_CLK] max] [lindex $arrivals 0] [lindex $arrivals end] \
+    [get_property $path slack]]
+}
+set distances {}
+foreach net [$block getNets] {
+  if {![is_tree_net $net]} continue
+  set driver [driver_of $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+      lappend distances [list [pin_distance $driver $iterm] [[$iterm getInst] getName]]
+    }
+  }
+}
+set distances [lsort -real -index 0 $distances]
+set over 0
+foreach entry $distances {
+  if {[lindex $entry 0] > $far_reach} {
+    incr over
+  }
+}
+puts [format "clock pins to leaf driver: %d over %d um, farthest %.0f um at %s" $over $far_reach \
+  {*}[lindex $distances end]]
 
 write_db $build/cts.odb
