@@ -78,7 +78,9 @@ proc is_tree_net {net} {
 # beside it. A new leaf is fed by a repeater beside the tree buffer two levels above its old
 # driver, so that the tree nets take no long stub. Fed from one level above, the new axil_clk
 # leaves 700 um up the spine came 0.14 ns after the other axil_clk registers, because the
-# repeater's long wire costs about one buffer.
+# repeater's long wire costs about one buffer. The repeater is a buf_8: as a buf_16 its input
+# made the first level of axil_clk 27 ps later, and global route then left the AXI4-Lite read
+# crossing 0.59 ns short of hold.
 set far_reach 150
 set tree_nets {}
 set leaves {}
@@ -138,7 +140,7 @@ foreach net $tree_nets {
         set feed_net $upper_net
       }
       if {$beside ne ""} {
-        set repeater [odb::dbInst_create $block $master clkbuf_feed_$near_leaves]
+        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_feed_$near_leaves]
         $repeater setLocation {*}[$beside getLocation]
         $repeater setPlacementStatus PLACED
         [$repeater findITerm A] connect $feed_net
