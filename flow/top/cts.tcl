@@ -269,9 +269,47 @@ proc clock_store_sram {sram margin reach} {
       break
     }
   }
-  puts [format "%s: %s beside %s, %.0f um from A_CLK, %.3f ns (fast %.3f), capture registers from %.3f ns (fast %.3f)" \
-    [$sram getName] [[$buffer getMaster] getName] [$tap getName] $distance [arrival_of $pin max] \
-    [arrival_of $pin min] $late $early]
+  # DELAY AHEAD OF THE BUFFER
+  # Where the latest tap with room is still well ahead, delay cells go between it and the buffer.
+  # On the rebuilt placement of commit 1844df3 the taps left SRAMs 0 and 1 at 4.280 and 4.131 ns
+  # against capture registers from 4.614 ns, which spread the top's sinks over 0.83 ns (0.7
+  # allowed). Each cell is the longest of the ladder that keeps both leads.
+  set count 0
+  set added 0
+  while {[arrival_of $pin max] < $late - $margin - 0.05 && $count < 6} {
+    incr count
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] ${name}_delay_$count]
+    $delay setLocation {*}[lrange [$buffer getLocation] 0 1]
+    $delay setPlacementStatus PLACED
+    set feed [$input getNet]
+    set delayed [odb::dbNet_create $block ${name}_delayed_$count]
+    $delayed setSigType CLOCK
+    $input disconnect
+    [$delay findITerm A] connect $feed
+    [$delay findITerm X] connect $delayed
+    $input connect $delayed
+    set kept ""
+    foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+      $delay swapMaster [[ord::get_db] findMaster $master]
+      settle
+      if {[arrival_of $pin max] <= $late - $margin && [arrival_of $pin min] <= $early} {
+        set kept $master
+        incr added
+        break
+      }
+    }
+    if {$kept eq ""} {
+      $input disconnect
+      $input connect $feed
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delayed
+      settle
+      break
+    }
+  }
+  puts [format "%s: %s beside %s, %.0f um from A_CLK, %d delay cells, %.3f ns (fast %.3f), capture registers from %.3f ns (fast %.3f)" \
+    [$sram getName] [[$buffer getMaster] getName] [$tap getName] $distance $added \
+    [arrival_of $pin max] [arrival_of $pin min] $late $early]
 }
 
 set sram_taps {}
