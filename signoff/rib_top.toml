@@ -72,6 +72,14 @@ lef = "$slice_views/rib_slice.lef"
 gds = "$slice_views/rib_slice.gds"
 lib = { slow = "$slice_views/rib_slice_slow.lib", typical = "$slice_views/rib_slice_typ.lib", fast = "$slice_views/rib_slice_fast.lib" }
 
+# TAP, and March C- with a stuck read bit on chosen SRAMs, so that every BIST fail bit is seen set
+# and cleared through the TAP and AXI4-Lite
+[[extra_bench]]
+top = "rib_netlist_tb"
+files = ["tb/rib_sram_check.v", "tb/rib_sram_bind.sv", "tb/rib_netlist_tb.v"]
+timescale = "1ns/1ps"
+plusargs = ["+test=tap", "+test=faults"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
