@@ -25,6 +25,7 @@ include flow/scan_shift.mk
 include flow/channels.mk
 include flow/virus.mk
 include flow/flat_timing.mk
+include flow/netsim.mk
 
 # The checks of every landing, with one summary line at the end.
 ci:
