@@ -87,10 +87,11 @@ netsim: $(foreach test,$(NETSIM_TESTS),netsim-netlist-$(test))
 # SELF-TEST
 # Each bad input must fail its run with the error that names it:
 # a fault on slice 3 slot SRAM 2 and store SRAM 1 expected on slice 3 slot SRAM 2 and store SRAM 0,
-# the BIST enable dropped with the last read of the march, and a stuck TAP data register bit.
+# the BIST enable dropped with the last read of the march, a stuck TAP data register bit, and an
+# SDF instance name with escaped dots, which Icarus does not find.
 NETSIM_SELFTEST := $(NETSIM_DIR)/selftest
 
-netsim-selftest: $(NETSIM_DIR)/rtl.vvp $(NETSIM_DIR)/netlist.vvp
+netsim-selftest: $(NETSIM_DIR)/rtl.vvp $(NETSIM_DIR)/netlist.vvp $(NETSIM_DIR)/timed/netlists
 	@rm -rf $(NETSIM_SELFTEST)
 	@mkdir -p $(NETSIM_SELFTEST)/rtl $(NETSIM_SELFTEST)/netlist
 	@passed=0; failed=0; \
@@ -130,5 +131,85 @@ netsim-selftest: $(NETSIM_DIR)/rtl.vvp $(NETSIM_DIR)/netlist.vvp
 	else \
 	  echo "selftest netsim_tap_dr_bit_stuck: no IDCODE failure"; failed=$$((failed + 1)); \
 	fi; \
+	iverilog -g2012 -gspecify -DRIB_SDF=\"tests/cases/netsim_sdf_escaped_instance.sdf\" -s rib_netlist_tb \
+	    -o $(NETSIM_SELFTEST)/timed.vvp tb/rib_netlist_tb.v $(NETSIM_DIR)/timed/rib_top.v $(NETSIM_DIR)/timed/rib_slice.v \
+	    $(NETSIM_KIT) > $(NETSIM_SELFTEST)/timed_compile.log 2>&1 \
+	  && timeout -s KILL $(NETSIM_TIMEOUT) vvp -n $(NETSIM_SELFTEST)/timed.vvp +test=tap +drive_ns=$(NETSIM_DRIVE_NS) \
+	    > $(NETSIM_SELFTEST)/sdf_escaped_instance.log 2>&1; \
+	if ! ($(call netsim_check,$(NETSIM_SELFTEST)/sdf_escaped_instance.log) && ! grep -q '^SDF' $(NETSIM_SELFTEST)/sdf_escaped_instance.log) > /dev/null \
+	    && grep -q '^SDF ERROR.*Cannot find u_tap in scope' $(NETSIM_SELFTEST)/sdf_escaped_instance.log; then \
+	  echo "selftest netsim_sdf_escaped_instance: failed as expected"; passed=$$((passed + 1)); \
+	else \
+	  echo "selftest netsim_sdf_escaped_instance: no failure on the SDF message"; failed=$$((failed + 1)); \
+	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# TIMED RUNS
+# The final netlists with cell and SRAM delays from an SDF of each corner, written by
+# flow/netsim_sdf.tcl from the routed parasitics, and the kit's SRAM models with their specify
+# paths. The SRAM macros stay themselves, so these runs have no SRAM checks. Escaped names lose
+# their dots, slashes, brackets and dollars, as in the SDF, because Icarus splits an SDF path at
+# each of them. Each SRAM clock pin but A_CLK gets a net of its own, because Icarus placed the SDF
+# path of only one of a model's clock pins that share a net.
+NETSIM_SLICE_SPEF ?= build/rib_slice/final_CORNER.spef
+NETSIM_TOP_SPEF ?= build/rib_top/final_CORNER.spef
+NETSIM_CORNERS := slow fast
+NETSIM_TIMED_TESTS := tap bist
+NETSIM_DRIVE_NS := 7.7
+NETSIM_TIMED_NAMES := { rest = $$0; out = ""; \
+  while (match(rest, /\\[^ ]+ /)) { \
+    name = substr(rest, RSTART + 1, RLENGTH - 1); gsub(/[.\/\[\]$$]/, "_", name); \
+    out = out substr(rest, 1, RSTART) name; rest = substr(rest, RSTART + RLENGTH) } \
+  print out rest }
+NETSIM_TIMED_SED := /^ sg13g2_fill_[0-9]+ [^ ]+ \(\);$$/d; \
+  /^ RM_IHPSG13_/,/;$$/ s/\.(A_BIST|B|B_BIST)_CLK\(([A-Za-z0-9_]+)\)/.\1_CLK(\2_\1_clock)/
+
+.PHONY: netsim-timed $(foreach corner,$(NETSIM_CORNERS),netsim-timed-$(corner))
+
+$(NETSIM_DIR)/timed/netlists: $(NETSIM_TOP_NETLIST) $(NETSIM_SLICE_NETLIST) flow/netsim.mk
+	@mkdir -p $(NETSIM_DIR)/timed
+	@for level in top slice; do \
+	  if [ $$level = top ]; then netlist=$(NETSIM_TOP_NETLIST); else netlist=$(NETSIM_SLICE_NETLIST); fi; \
+	  copy=$(NETSIM_DIR)/timed/rib_$$level.v; \
+	  sed -E '$(NETSIM_TIMED_SED)' $$netlist | awk '$(NETSIM_TIMED_NAMES)' > $$copy.body; \
+	  grep -oE '[A-Za-z0-9_]+_(A_BIST|B|B_BIST)_clock\)' $$copy.body | sort -u \
+	    | sed -E 's/^(.*)_(A_BIST|B|B_BIST)_clock\)$$/ assign \1_\2_clock = \1;/' > $$copy.assigns; \
+	  test $$(grep -cE '_(A_BIST|B|B_BIST)_clock\)' $$copy.body) -eq 12 || { echo "SRAM clock pins not found in $$netlist"; exit 1; }; \
+	  awk 'FNR == NR { extra = extra $$0 "\n"; next } /^endmodule/ { printf "%s", extra } { print }' \
+	    $$copy.assigns $$copy.body > $$copy; \
+	  rm $$copy.body $$copy.assigns; \
+	done
+	@touch $@
+
+define netsim_timed
+$(NETSIM_DIR)/sdf/$(1).sdf: $(NETSIM_TOP_NETLIST) $(NETSIM_SLICE_NETLIST) $(subst CORNER,$(1),$(NETSIM_TOP_SPEF) $(NETSIM_SLICE_SPEF)) flow/netsim_sdf.tcl
+	@mkdir -p $(NETSIM_DIR)/sdf
+	@NETSIM_CORNER=$(1) NETSIM_SDF=$$@ NETSIM_TOP_NETLIST=$(NETSIM_TOP_NETLIST) NETSIM_SLICE_NETLIST=$(NETSIM_SLICE_NETLIST) \
+	  NETSIM_TOP_SPEF=$(NETSIM_TOP_SPEF) NETSIM_SLICE_SPEF=$(NETSIM_SLICE_SPEF) \
+	  sta -no_init -no_splash -threads 1 -exit flow/netsim_sdf.tcl > $(NETSIM_DIR)/sdf_$(1).log 2>&1; \
+	  status=$$$$?; \
+	  grep -E '^(NETSIM|Found)' $(NETSIM_DIR)/sdf_$(1).log; \
+	  test $$$$status -eq 0 && grep -q '^NETSIM SDF cells' $(NETSIM_DIR)/sdf_$(1).log
+
+$(NETSIM_DIR)/timed_$(1).vvp: $(NETSIM_DIR)/sdf/$(1).sdf $(NETSIM_DIR)/timed/netlists tb/rib_netlist_tb.v
+	@iverilog -g2012 -gspecify -DRIB_SDF=\"$(NETSIM_DIR)/sdf/$(1).sdf\" -s rib_netlist_tb -o $$@ tb/rib_netlist_tb.v \
+	  $(NETSIM_DIR)/timed/rib_top.v $(NETSIM_DIR)/timed/rib_slice.v $(NETSIM_KIT) > $(NETSIM_DIR)/timed_$(1)_compile.log 2>&1; \
+	  status=$$$$?; \
+	  grep -v 'sorry: ifnone\|Timing checks are not supported\|multi-bit module path\|using the LSB delay' \
+	    $(NETSIM_DIR)/timed_$(1)_compile.log | tail -n 20; \
+	  test $$$$status -eq 0
+
+# A timed run also fails on any SDF message, since Icarus goes on without the delays it could
+# not place.
+netsim-timed-$(1): $(NETSIM_DIR)/timed_$(1).vvp
+	@for test in $(NETSIM_TIMED_TESTS); do \
+	  echo "NETSIM timed $(1) $$$$test"; \
+	  log=$(NETSIM_DIR)/timed_$(1)_$$$$test.log; \
+	  timeout -s KILL $(NETSIM_TIMEOUT) vvp -n $(NETSIM_DIR)/timed_$(1).vvp +test=$$$$test +drive_ns=$(NETSIM_DRIVE_NS) > $$$$log 2>&1; \
+	  $$(call netsim_check,$$$$log) && ! grep -q '^SDF' $$$$log || exit 1; \
+	done
+endef
+$(foreach corner,$(NETSIM_CORNERS),$(eval $(call netsim_timed,$(corner))))
+
+netsim-timed: $(foreach corner,$(NETSIM_CORNERS),netsim-timed-$(corner))

@@ -218,9 +218,9 @@ module rib_netlist_tb;
   end
 
   always @(negedge trst_n) begin
-    #1;
+    #5;
     if (monitor_on && tdo !== 1'b0)
-      report_error($sformatf("tdo %b 1 ns into trst_n", tdo));
+      report_error($sformatf("tdo %b 5 ns into trst_n", tdo));
   end
 
   // JTAG MASTER
@@ -355,12 +355,25 @@ module rib_netlist_tb;
   endtask
 
   // AXI4-LITE MASTER
+  // Inputs change drive_ns after the axil_clk edge at which the outputs are sampled, 0 in the
+  // zero-delay runs and the port budget of 7.7 ns in the timed runs.
+  real drive_ns;
+
+  task axil_settle();
+    begin
+      if (drive_ns > 0.0)
+        #(drive_ns);
+    end
+  endtask
+
   task axil_read(input [7:0] address, output [31:0] data);
     integer waited;
     reg     address_done;
+    reg     address_taken;
     reg     finished;
     begin
       @(posedge axil_clk);
+      axil_settle();
       s_axil_araddr  <= address;
       s_axil_arvalid <= 1'b1;
       s_axil_rready  <= 1'b1;
@@ -370,20 +383,22 @@ module rib_netlist_tb;
       waited       = 0;
       while (!finished) begin
         @(posedge axil_clk);
+        address_taken = s_axil_arvalid && s_axil_arready;
         if (address_done && s_axil_rvalid) begin
           data     = s_axil_rdata;
           finished = 1'b1;
           if (s_axil_rresp !== 2'b00)
             report_error($sformatf("read of %h: response %b", address, s_axil_rresp));
         end
-        if (s_axil_arvalid && s_axil_arready) begin
-          address_done = 1'b1;
-          s_axil_arvalid <= 1'b0;
-        end
         waited = waited + 1;
         if (!finished && waited > 400) begin
           report_error($sformatf("read of %h timed out", address));
           finished = 1'b1;
+        end
+        axil_settle();
+        if (address_taken) begin
+          address_done = 1'b1;
+          s_axil_arvalid <= 1'b0;
         end
       end
       s_axil_arvalid <= 1'b0;
@@ -394,10 +409,13 @@ module rib_netlist_tb;
   task axil_write(input [7:0] address, input [31:0] data);
     integer waited;
     reg     address_done;
+    reg     address_taken;
     reg     data_done;
+    reg     data_taken;
     reg     finished;
     begin
       @(posedge axil_clk);
+      axil_settle();
       s_axil_awaddr  <= address;
       s_axil_awvalid <= 1'b1;
       s_axil_wdata   <= data;
@@ -410,23 +428,26 @@ module rib_netlist_tb;
       waited       = 0;
       while (!finished) begin
         @(posedge axil_clk);
+        address_taken = s_axil_awvalid && s_axil_awready;
+        data_taken    = s_axil_wvalid && s_axil_wready;
         if (address_done && data_done && s_axil_bvalid) begin
           finished = 1'b1;
           if (s_axil_bresp !== 2'b00)
             report_error($sformatf("write of %h to %h: response %b", data, address, s_axil_bresp));
         end
-        if (s_axil_awvalid && s_axil_awready) begin
-          address_done = 1'b1;
-          s_axil_awvalid <= 1'b0;
-        end
-        if (s_axil_wvalid && s_axil_wready) begin
-          data_done = 1'b1;
-          s_axil_wvalid <= 1'b0;
-        end
         waited = waited + 1;
         if (!finished && waited > 400) begin
           report_error($sformatf("write to %h timed out", address));
           finished = 1'b1;
+        end
+        axil_settle();
+        if (address_taken) begin
+          address_done = 1'b1;
+          s_axil_awvalid <= 1'b0;
+        end
+        if (data_taken) begin
+          data_done = 1'b1;
+          s_axil_wvalid <= 1'b0;
         end
       end
       s_axil_awvalid <= 1'b0;
@@ -667,9 +688,13 @@ module rib_netlist_tb;
     end
   endtask
 
-  // SDF of the timed netlist runs
+  // SDF of the timed netlist runs, which keep the kit's SRAM macros and so have no SRAM checks
 `ifdef RIB_SDF
+  localparam integer SRAM_CHECKS = 0;
+
   initial $sdf_annotate(`RIB_SDF, dut);
+`else
+  localparam integer SRAM_CHECKS = 20;
 `endif
 
   // WATCHDOG
@@ -689,6 +714,9 @@ module rib_netlist_tb;
     fault_mask     = 20'd0;
     test_name      = "bist";
     if ($value$plusargs("test=%s", test_name)) begin
+    end
+    drive_ns       = 0.0;
+    if ($value$plusargs("drive_ns=%f", drive_ns)) begin
     end
     in_valid       = 4'b0000;
     in_data        = 192'd0;
@@ -718,8 +746,8 @@ module rib_netlist_tb;
       default:  report_error($sformatf("unknown test %0s", test_name));
     endcase
 
-    if (sram_checks != 20)
-      report_error($sformatf("%0d SRAM checks in place, expected 20", sram_checks));
+    if (sram_checks != SRAM_CHECKS)
+      report_error($sformatf("%0d SRAM checks in place, expected %0d", sram_checks, SRAM_CHECKS));
     $display("run %0s: %0d BIST runs, %0d cycles", test_name, bist_runs, cycle);
     if (errors == 0)
       $display("BENCH PASS");
