@@ -1,8 +1,9 @@
 `timescale 1ns/1ps
 
-// Kit flip-flops whose outputs change 0.1 ns after the clock edge. With zero-delay cells a
-// flop deep in the clock tree can be clocked after the flop ahead of it has changed, so the
-// netlist simulation puts these in place of the kit's flip-flops.
+// DELAYED FLIP-FLOPS
+// With zero-delay cells a flop deep in the clock tree can be clocked after the flop ahead of it
+// has changed, so the zero-delay netlist runs take these copies, whose outputs change 0.1 ns
+// after the clock edge.
 
 module sg13g2_dfrbpq_1_delayed (Q, CLK, D, RESET_B);
   output Q;

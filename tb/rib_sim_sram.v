@@ -1,7 +1,5 @@
 `timescale 1ns/1ps
 
-// Kit SRAM model with the checks of rib_sram_check, put in place of the macro by the netlist
-// simulation. Its ports are the macro's.
 module rib_sim_sram #(
   parameter integer ADDR_BITS = 9
 ) (
@@ -44,6 +42,7 @@ module rib_sim_sram #(
   localparam integer WORDS     = 1 << ADDR_BITS;
   localparam integer FAULT_BIT = 13;
 
+  // KIT MODEL
   generate
     if (ADDR_BITS == 9) begin : g_slot
       RM_IHPSG13_2P_512x32_c2_bm_bist u_kit (
@@ -70,6 +69,7 @@ module rib_sim_sram #(
     end
   endgenerate
 
+  // PIN CHECKS AND STUCK BIT
   rib_sram_check #(
     .WORDS     (WORDS),
     .FAULT_BIT (FAULT_BIT)

@@ -1,7 +1,5 @@
 `timescale 1ns/1ps
 
-// rib_sram_check bound into the kit SRAM models, for runs that build the RTL unchanged. The
-// stuck bit is forced on the model's port A read register.
 module rib_sram_bound #(
   parameter integer WORDS = 512
 ) (
@@ -38,6 +36,7 @@ module rib_sram_bound #(
     .fault_value (fault_value)
   );
 
+  // Stuck bit on the kit model's port A read register
   always @(fault_on or fault_value) begin
     if (fault_on)
       force i_SRAM_2P_behavioral_bm_bist.dr_a_r[FAULT_BIT] = fault_value;
@@ -47,6 +46,7 @@ module rib_sram_bound #(
 
 endmodule
 
+// The RTL is built unchanged where this file is used, so the checks go into the kit models.
 bind RM_IHPSG13_2P_512x32_c2_bm_bist rib_sram_bound #(.WORDS(512)) u_bench_check (
   .A_CLK(A_CLK), .A_BIST_EN(A_BIST_EN), .B_BIST_EN(B_BIST_EN), .A_MEN(A_MEN), .B_MEN(B_MEN),
   .A_BIST_MEN(A_BIST_MEN), .B_BIST_MEN(B_BIST_MEN), .A_BIST_REN(A_BIST_REN), .B_BIST_WEN(B_BIST_WEN)

@@ -1,8 +1,5 @@
 `timescale 1ns/1ps
 
-// Pin checks and a stuck read data bit for one SRAM macro under rib_netlist_tb. The SRAM's
-// number comes from the instance path: 4 s + k for slot SRAM k of slice s, 16 + k for store
-// SRAM k, the bit order of BIST_RESULT.
 module rib_sram_check #(
   parameter integer WORDS     = 512,
   parameter integer FAULT_BIT = 13
@@ -46,6 +43,7 @@ module rib_sram_check #(
     end
   endfunction
 
+  // SRAM number in BIST_RESULT order from the instance path
   initial begin
     $sformat(path, "%m");
     slice  = digit_after(path, "u_slice", 7);
