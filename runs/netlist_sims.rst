@@ -69,14 +69,14 @@ Run                Design       Result  Cycles    Wall time
 ``+test=bist``     RTL          pass    7,899     2 s
 ``+test=fault``    RTL          pass    12,061    4 s
 ``+test=faults``   RTL          pass    35,041    10 s
-``+test=tap``      final        pass    5,657     1.2 min
-``+test=bist``     final        pass    7,899     1.3 min
-``+test=fault``    final        pass    12,061    1.8 min
-``+test=faults``   final        pass    35,041    4.2 min
+``+test=tap``      final        pass    5,657     0.5 min
+``+test=bist``     final        pass    7,899     1.0 min
+``+test=fault``    final        pass    12,061    1.0 min
+``+test=faults``   final        pass    35,041    2.4 min
 =================  ===========  ======  ========  ==========
 
-Cycles are ``clk`` cycles from power-on to the end of the run. ``make netsim`` builds the
-netlist simulation in about 10 s (0.9 GB). Each march reached every SRAM with the expected
+Cycles are ``clk`` cycles from power-on to the end of the run, and the wall times are those of
+``make -j 2 netsim`` at commit 747f123. The netlist simulation builds in about 10 s (0.9 GB). Each march reached every SRAM with the expected
 accesses, for example in ``build/netsim/netlist_bist.log``::
 
    SRAM 0: march 1 with BIST_EN high for 5123 cycles, 2560 reads and 2560 writes so far
@@ -190,6 +190,10 @@ the TAP or BIST. ``signoff`` counts an extra bench only outside a release, and n
 ``all: 90.0% by the design's own bench alone, which is what binds at a release``. The design's
 bench may not reach inside the design, so at a release mutants 30 and 107 stand again, within
 the bars.
+
+``signoff run signoff/rib_top.toml --only design,bench,coverage -j 2`` at commit 747f123
+(``build/so_cov``) passes with the extra bench in place. Coverage reaches 99.0% of lines and 96.8%
+of branches, against 98.8% and 95.4% by the design's bench alone.
 
 Not run
 -------

@@ -599,7 +599,7 @@ module rib_netlist_tb;
       jtag_five_high();
       jtag_check_idcode("after tms reset from Run-Test/Idle");
 
-      // trst_n at its minimum of 4 tck cycles in the middle of Shift-DR, and at power-on length
+      // trst_n at its minimum of 4 tck cycles in the middle of Shift-DR, then for 10 cycles
       jtag_instruction(IR_BYPASS);
       jtag_step(1'b1, 1'b0, unused);
       jtag_step(1'b0, 1'b0, unused);
