@@ -8,7 +8,8 @@ models. The top's sign-off simulates its final netlist with the slices as RTL, w
 like the scan shift simulation, put the slice netlist under the top. ``make netsim-rtl`` and ``make netsim`` run the
 bench without delays, and ``make netsim-timed`` with the delays of an SDF of each corner. The logs
 are in ``build/netsim/``. The runs below read the slice's final netlist and SPEF of 2026-12-25
-09:18 and the top's of 2026-12-26 06:44, with the flow files of commit 7a425bd.
+09:18 and the top's of 2026-12-26 06:44. The zero-delay runs are of commit 747f123 and the timed
+runs of commit 7a425bd, which differ in comments only.
 
 Verilator, the simulator of the design's bench and of ``signoff``, cannot run the kit's cell
 models. Their flip-flops clock the delayed copies of ``CLK`` and ``D`` that the specify block's
