@@ -129,6 +129,8 @@ foreach name $grid_layers {
 }
 puts "grid resistances: [join [lmap name $grid_layers {format {%s %s} $name [dict get $kit_resistance $name]}] {, }] (ohm per square or cut)"
 
+source flow/ir_map.tcl
+
 # POWER AND DROP OF EACH SLICE
 # Every slice of the top is taken with its own activity, since the drain and the crossbar do
 # not load the four alike. The drop is solved at the virus power and scaled to 1.25 times it
@@ -146,6 +148,7 @@ foreach slice $slices {
   if {$coverage < 95.0} {
     fail "activity of $slice covers only [format %.1f $coverage]% of the pins"
   }
+  puts $results "$slice pins_annotated $annotated $signal_pins"
 
   tee -variable power_log -quiet {report_power -digits 4}
   if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power_log - internal switching leakage total]} {
@@ -154,6 +157,8 @@ foreach slice $slices {
   puts [format "power %s: %.1f mW (internal %.1f, switching %.2f, leakage %.4f)" $slice \
     [expr {$total * 1e3}] [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}]]
   puts $results "$slice power_w $total"
+  set slice_power($slice) $total
+  ir_powers $block powers_$slice
   if {$slice eq [lindex $slices 0]} {
     puts $power_log
   }
@@ -168,6 +173,7 @@ foreach slice $slices {
     set drop_mv [expr {1e3 * $drop_v}]
     puts [format "grid %s %s: %.3g mV at %.3g mW" $slice $net $drop_mv [expr {$grid_power * 1e3}]]
     puts $results "$slice ${net}_drop_v $drop_v"
+    set slice_drop($slice,$net) $drop_v
     if {$drop_mv > [lindex $worst($net) 0]} {
       set worst($net) [list $drop_mv $slice]
     }
@@ -175,9 +181,16 @@ foreach slice $slices {
 }
 close $results
 
-# HOT SPOTS
-# The worst loaded cell of each 100 um square of the slice with the worst drop, largest first,
-# and the slot SRAM nearest to it.
+# HOT SPOTS AND REPORTS
+# The three worst separate peaks of each rail's drop in the slice with the worst drop, with the
+# loads within 50 um of each and the grid around it, go to a report per rail with a picture of
+# the drop map. The slice is fed at its TopMetal1 supply pins, so the nearest TopMetal1 strap of
+# the rail is its nearest source.
+set reports [setting VIRUS_REPORTS $work]
+file mkdir $reports
+set area [$block getDieArea]
+set die [lmap value [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]] {ord::dbu_to_microns $value}]
+set reach 50.0
 set unloaded {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP}
 set srams {}
 foreach inst [$block getInsts] {
@@ -185,47 +198,31 @@ foreach inst [$block getInsts] {
     lappend srams $inst
   }
 }
-proc nearest_sram {x y} {
-  set best {}
-  foreach sram $::srams {
-    set box [$sram getBBox]
-    set dx [expr {max(0.0, max([ord::dbu_to_microns [$box xMin]] - $x, $x - [ord::dbu_to_microns [$box xMax]]))}]
-    set dy [expr {max(0.0, max([ord::dbu_to_microns [$box yMin]] - $y, $y - [ord::dbu_to_microns [$box yMax]]))}]
-    set distance [expr {hypot($dx, $dy)}]
-    if {![llength $best] || $distance < [lindex $best 0]} {
-      set best [list $distance [string map {\\ {}} [$sram getName]]]
-    }
-  }
-  return [format "%.0f um from %s" {*}$best]
-}
 
 set status 0
 foreach net {VDD VSS} {
   lassign $worst($net) drop_mv slice
   set file [open $work/${slice}_$net.csv r]
   gets $file
-  set squares [dict create]
+  set cells {}
+  set points {}
+  array unset macro_drop
   while {[gets $file line] >= 0} {
     lassign [split $line ,] instance - - x y voltage
-    if {[[[$block findInst $instance] getMaster] getType] in $unloaded} {
-      continue
-    }
-    set drop [expr {1e3 * ($net eq "VDD" ? $supply - $voltage : $voltage)}]
-    set square "[expr {int($x / 100)}] [expr {int($y / 100)}]"
-    if {![dict exists $squares $square] || $drop > [lindex [dict get $squares $square] 0]} {
-      dict set squares $square [list $drop $instance $x $y]
+    set drop [expr {1e3 * $scale * ($net eq "VDD" ? $supply - $voltage : $voltage)}]
+    set type [[[$block findInst $instance] getMaster] getType]
+    lappend points [list $drop $x $y]
+    if {$type eq "BLOCK"} {
+      if {![info exists macro_drop($instance)] || $drop > $macro_drop($instance)} {
+        set macro_drop($instance) $drop
+      }
+    } elseif {$type ni $unloaded} {
+      lappend cells [list $drop $instance $x $y]
     }
   }
   close $file
-  set ranked [lsort -real -decreasing -index 0 [dict values $squares]]
-  if {![llength $ranked]} {
+  if {![llength $cells]} {
     fail "no cell voltages in $work/${slice}_$net.csv"
-  }
-  foreach spot [lrange $ranked 0 2] {
-    lassign $spot drop instance x y
-    set master [[[$block findInst $instance] getMaster] getName]
-    puts [format "hot spot %s %s: %.2f mV at 1.25x, (%.0f, %.0f) um, %s (%s), %s" $net $slice \
-      [expr {$scale * $drop}] $x $y [string map {\\ {}} $instance] $master [nearest_sram $x $y]]
   }
 
   set scaled_mv [expr {$scale * $drop_mv}]
@@ -234,6 +231,49 @@ foreach net {VDD VSS} {
   if {$verdict eq "FAIL"} {
     set status 1
   }
-  puts [format "IR VIRUS rib_slice %s drop %.2f %.3f%% limit 2%% %s" $net $scaled_mv $pct $verdict]
+  set spots [ir_hot_spots $cells 100.0 3]
+  set lines {}
+  lappend lines [format "rib_slice %s at 1.25 times the virus power, worst of the four slices: %s (%.1f mW at 1.0x)" \
+    $net $slice [expr {1e3 * $slice_power($slice)}]]
+  lappend lines [format "worst drop %.2f mV, %.3f%% of %.2f V (grid solver, any node, from the slice's supply pins)" \
+    $scaled_mv $pct $supply]
+  lassign [lindex $spots 0] worst_mv worst_cell worst_x worst_y
+  lappend lines [format "worst cell %.2f mV at (%.1f, %.1f) um, %s" $worst_mv $worst_x $worst_y [string map {\\ {}} $worst_cell]]
+  lappend lines "limit 2% per rail through both levels, of which the slice's share is 0.75% (0.6% at the virus power)"
+  foreach other $slices {
+    lappend lines [format "  %s: %.2f mV at 1.25x, %.1f mW at 1.0x" $other \
+      [expr {$scale * 1e3 * $slice_drop($other,$net)}] [expr {1e3 * $slice_power($other)}]]
+  }
+  lappend lines ""
+
+  set shapes [ir_grid_shapes $block $net]
+  set index 0
+  foreach spot $spots {
+    lassign $spot drop instance x y
+    set grid_lines [ir_grid_near $shapes $spot {TopMetal1 Metal5 Metal5-TopMetal1 Metal4-Metal5 Metal1-Metal2} $reach]
+    set loads [ir_loads $block $spot $reach powers_$slice]
+    lappend lines {*}[ir_spot_lines [incr index] $spot $supply $scale $loads $grid_lines] ""
+    set master [[[$block findInst $instance] getMaster] getName]
+    puts [format "hot spot %s %s: %.2f mV at 1.25x, (%.0f, %.0f) um, %s (%s), %d loads within 50 um" $net $slice \
+      $drop $x $y [string map {\\ {}} $instance] $master [llength $loads]]
+  }
+
+  set boxes {}
+  foreach inst $srams {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    lappend boxes [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]] \
+      [expr {[info exists macro_drop($name)] ? $macro_drop($name) : ""}]]
+  }
+  ir_picture $reports/rib_slice_$net.png $points $boxes {} $spots $die $scaled_mv "rib_slice $net"
+  lappend lines "picture $reports/rib_slice_$net.png: $slice, worst drop of the cells in each pixel, SRAMs in the colour of their supply pins, hot spots numbered, scale 0 to [format %.2f $scaled_mv] mV"
+
+  set line [format "IR VIRUS rib_slice %s drop %.2f %.3f%% limit 2%% %s" $net $scaled_mv $pct $verdict]
+  puts $line
+  lappend lines "" $line
+  set file [open $reports/rib_slice_$net.txt w]
+  puts $file [join $lines \n]
+  close $file
 }
 exit $status

@@ -235,59 +235,56 @@ foreach net {VDD VSS} {
   puts [format "grid %s: %.3g mV at %.4g mW" $net $drop_mv($net) [expr {$grid_power * 1e3}]]
 }
 
-# HOT SPOTS
-# The worst loaded cell of each 250 um square, largest first, with the macro that it lies in or
-# nearest to.
+# HOT SPOTS AND REPORTS
+# The three worst separate peaks of each rail's drop, with the loads within 50 um of each and the
+# grid around it, go to a report per rail with a picture of the drop map.
+source flow/ir_map.tcl
+set reports [setting VIRUS_REPORTS $work]
+file mkdir $reports
+set area [$block getDieArea]
+set die [lmap value [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]] {ord::dbu_to_microns $value}]
+set reach 50.0
 set unloaded {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP}
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    lappend macros $inst
-  }
+ir_powers $block powers
+foreach slice $slices {
+  set powers($slice) $slice_figure($slice,power_w)
 }
-proc place_of {x y} {
-  set best {}
-  foreach macro $::macros {
-    set box [$macro getBBox]
-    set dx [expr {max(0.0, max([ord::dbu_to_microns [$box xMin]] - $x, $x - [ord::dbu_to_microns [$box xMax]]))}]
-    set dy [expr {max(0.0, max([ord::dbu_to_microns [$box yMin]] - $y, $y - [ord::dbu_to_microns [$box yMax]]))}]
-    set distance [expr {hypot($dx, $dy)}]
-    if {![llength $best] || $distance < [lindex $best 0]} {
-      set best [list $distance [string map {\\ {}} [$macro getName]]]
-    }
-  }
-  if {[lindex $best 0] == 0.0} {
-    return "over [lindex $best 1]"
-  }
-  return [format "%.0f um from %s" {*}$best]
-}
+set top_w [expr {$total + $slices_w}]
 
 set status 0
+set stacked_rows {}
+set share_rows {}
 foreach net {VDD VSS} {
   set file [open $work/$net.csv r]
   gets $file
-  set squares [dict create]
+  set cells {}
+  set points {}
+  array unset macro_drop
   while {[gets $file line] >= 0} {
     lassign [split $line ,] instance - - x y voltage
-    set drop [expr {1e3 * ($net eq "VDD" ? $supply - $voltage : $voltage)}]
-    if {$instance in $slices} {
-      set pin_drop($instance,$net) $drop
+    set drop [expr {1e3 * $scale * ($net eq "VDD" ? $supply - $voltage : $voltage)}]
+    set inst [$block findInst $instance]
+    set type [[$inst getMaster] getType]
+    if {$type eq "BLOCK"} {
+      if {![info exists macro_drop($instance)] || $drop > $macro_drop($instance)} {
+        set macro_drop($instance) $drop
+      }
       continue
     }
-    if {[[[$block findInst $instance] getMaster] getType] in $unloaded} {
-      continue
-    }
-    set square "[expr {int($x / 250)}] [expr {int($y / 250)}]"
-    if {![dict exists $squares $square] || $drop > [lindex [dict get $squares $square] 0]} {
-      dict set squares $square [list $drop $instance $x $y]
+    lappend points [list $drop $x $y]
+    if {$type ni $unloaded} {
+      lappend cells [list $drop $instance $x $y]
     }
   }
   close $file
-  foreach spot [lrange [lsort -real -decreasing -index 0 [dict values $squares]] 0 2] {
-    lassign $spot drop instance x y
-    set master [[[$block findInst $instance] getMaster] getName]
-    puts [format "hot spot %s: %.2f mV at 1.25x, (%.0f, %.0f) um, %s (%s), %s" $net \
-      [expr {$scale * $drop}] $x $y [string map {\\ {}} $instance] $master [place_of $x $y]]
+  if {![llength $cells]} {
+    fail "no cell voltages in $work/$net.csv"
+  }
+  foreach slice $slices {
+    if {![info exists macro_drop($slice)]} {
+      fail "no voltage at the $net pin of $slice"
+    }
+    set pin_drop($slice,$net) [expr {$macro_drop($slice) / $scale}]
   }
 
   set scaled_mv [expr {$scale * $drop_mv($net)}]
@@ -296,26 +293,104 @@ foreach net {VDD VSS} {
   if {$verdict eq "FAIL"} {
     set status 1
   }
-  puts [format "IR VIRUS rib_top %s drop %.2f %.3f%% limit 2%% %s" $net $scaled_mv $pct $verdict]
+  set spots [ir_hot_spots $cells 200.0 3]
+  set lines {}
+  lappend lines [format "rib_top %s at 1.25 times the virus power (%.1f mW at 1.0x, %.1f mW at 1.25x)" $net \
+    [expr {1e3 * $top_w}] [expr {1e3 * $scale * $top_w}]]
+  lappend lines [format "worst drop %.2f mV, %.3f%% of %.2f V (grid solver, any node)" $scaled_mv $pct $supply]
+  lassign [lindex $spots 0] worst_mv worst_cell worst_x worst_y
+  lappend lines [format "worst cell %.2f mV at (%.1f, %.1f) um, %s" $worst_mv $worst_x $worst_y [string map {\\ {}} $worst_cell]]
+  lappend lines "limit 2% per rail through both levels, of which the top's share is 1.25% (1.0% at the virus power)"
+  lappend lines "taps: [join [lmap tap $taps($net) {format (%.1f,%.1f) {*}$tap}] { }] um on TopMetal2"
+  lappend lines ""
 
-  # The drops of the two levels add for the cells inside a slice.
-  set stacked {}
-  foreach slice $slices {
-    if {![info exists pin_drop($slice,$net)]} {
-      fail "no voltage at the $net pin of $slice"
+  set shapes [ir_grid_shapes $block $net]
+  set index 0
+  foreach spot $spots {
+    lassign $spot drop instance x y
+    set nearest {}
+    foreach tap $taps($net) {
+      set distance [expr {hypot([lindex $tap 0] - $x, [lindex $tap 1] - $y)}]
+      if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance {*}$tap]
+      }
     }
-    set sum [expr {$scale * ($pin_drop($slice,$net) + 1e3 * $slice_figure($slice,${net}_drop_v))}]
-    puts [format "stacked %s %s: %.2f mV at its pins and %.2f mV inside, %.2f mV at 1.25x" $net $slice \
-      [expr {$scale * $pin_drop($slice,$net)}] [expr {$scale * 1e3 * $slice_figure($slice,${net}_drop_v)}] $sum]
-    if {![llength $stacked] || $sum > [lindex $stacked 0]} {
-      set stacked [list $sum $slice]
+    set grid_lines [ir_grid_near $shapes $spot {TopMetal1 TopMetal2 TopMetal1-TopMetal2 Metal5-TopMetal1} $reach]
+    lappend grid_lines [format "nearest tap (%.1f, %.1f) um, %.0f um away" {*}[lrange $nearest 1 2] [lindex $nearest 0]]
+    set loads [ir_loads $block $spot $reach powers]
+    set spot_lines [ir_spot_lines [incr index] $spot $supply $scale $loads $grid_lines]
+    lappend lines {*}$spot_lines ""
+    set master [[[$block findInst $instance] getMaster] getName]
+    puts [format "hot spot %s: %.2f mV at 1.25x, (%.0f, %.0f) um, %s (%s), %d loads within 50 um, %.0f um from the nearest tap" \
+      $net $drop $x $y [string map {\\ {}} $instance] $master [llength $loads] [lindex $nearest 0]]
+  }
+
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      set name [$inst getName]
+      lappend boxes [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]] \
+        [expr {[info exists macro_drop($name)] ? $macro_drop($name) : ""}]]
     }
   }
-  set pct [expr {[lindex $stacked 0] / ($supply * 10)}]
+  ir_picture $reports/rib_top_$net.png $points $boxes $taps($net) $spots $die $scaled_mv "rib_top $net"
+  lappend lines "picture $reports/rib_top_$net.png: worst drop of the cells in each pixel, slices and SRAMs in the colour of their supply pins, taps as white squares, hot spots numbered, scale 0 to [format %.2f $scaled_mv] mV"
+
+  puts [format "IR VIRUS rib_top %s drop %.2f %.3f%% limit 2%% %s" $net $scaled_mv $pct $verdict]
+  lappend lines "" [format "IR VIRUS rib_top %s drop %.2f %.3f%% limit 2%% %s" $net $scaled_mv $pct $verdict]
+
+  # STACKED
+  # The drops of the two levels add for the cells inside a slice. The solver joins all supply pin
+  # shapes of a slice to one node through 1 mOhm each, so the top's figure for a slice is that
+  # node's drop, an average over its pins. The check therefore takes the top's worst node with
+  # the worst slice's own drop, which bounds every slice cell.
+  set inside 0.0
+  foreach slice $slices {
+    set sum [expr {$scale * ($pin_drop($slice,$net) + 1e3 * $slice_figure($slice,${net}_drop_v))}]
+    set line [format "stacked %s %s: %.2f mV at its pins and %.2f mV inside, %.2f mV at 1.25x" $net $slice \
+      [expr {$scale * $pin_drop($slice,$net)}] [expr {$scale * 1e3 * $slice_figure($slice,${net}_drop_v)}] $sum]
+    puts $line
+    lappend lines $line
+    lappend stacked_rows [format "%-4s %-9s %8.2f %8.2f %8.2f %7.3f%%" $net $slice [expr {$scale * $pin_drop($slice,$net)}] \
+      [expr {$scale * 1e3 * $slice_figure($slice,${net}_drop_v)}] $sum [expr {$sum / ($supply * 10)}]]
+    set inside [expr {max($inside, $scale * 1e3 * $slice_figure($slice,${net}_drop_v))}]
+  }
+  set bound [expr {$scaled_mv + $inside}]
+  set pct [expr {$bound / ($supply * 10)}]
   set verdict [expr {$pct <= $limit_pct ? "PASS" : "FAIL"}]
   if {$verdict eq "FAIL"} {
     set status 1
   }
-  puts [format "IR VIRUS rib_top+rib_slice %s drop %.2f %.3f%% limit 2%% %s" $net [lindex $stacked 0] $pct $verdict]
+  set line [format "IR VIRUS rib_top+rib_slice %s drop %.2f %.3f%% limit 2%% %s" $net $bound $pct $verdict]
+  puts $line
+  lappend lines [format "stacked %s bound: %.2f mV at the top's worst node and %.2f mV in the worst slice, %.2f mV at 1.25x" \
+    $net $scaled_mv $inside $bound] $line
+  lappend share_rows [format "%-4s %-10s %8.2f %7.3f%% %6.2f%% %5.0f%%" $net rib_top $scaled_mv [expr {$scaled_mv / ($supply * 10)}] 1.25 \
+    [expr {100.0 * $scaled_mv / ($supply * 10) / 1.25}]]
+  lappend share_rows [format "%-4s %-10s %8.2f %7.3f%% %6.2f%% %5.0f%%" $net rib_slice $inside [expr {$inside / ($supply * 10)}] 0.75 \
+    [expr {100.0 * $inside / ($supply * 10) / 0.75}]]
+  lappend share_rows [format "%-4s %-10s %8.2f %7.3f%% %6.2f%% %5.0f%%  %s" $net stacked $bound $pct 2.00 \
+    [expr {100.0 * $pct / 2.0}] $verdict]
+  set file [open $reports/rib_top_$net.txt w]
+  puts $file [join $lines \n]
+  close $file
 }
+
+# STACKED REPORT
+set file [open $reports/stacked.txt w]
+puts $file "Stacked static drop at 1.25 times the virus power ([format %.1f [expr {1e3 * $scale * $top_w}]] mW), against 2% of $supply V per rail"
+puts $file "The 2% is shared as 1.25% for the top, from the taps to the slices' supply pins, and 0.75% for the"
+puts $file "slice, from its pins to its cells (1.0% and 0.6% at the virus power). Each level's worst drop is"
+puts $file "taken, wherever it lies, so the stacked figure bounds every cell inside a slice."
+puts $file ""
+puts $file [format "%-4s %-10s %8s %8s %7s %6s" rail level mV % share used]
+puts $file [join $share_rows \n]
+puts $file ""
+puts $file "Per slice: the top's drop at the slice's supply pin node (the solver's one node for all its pin"
+puts $file "shapes) and the slice's own worst drop"
+puts $file [format "%-4s %-9s %8s %8s %8s %8s" rail slice "pins mV" "in mV" "sum mV" "sum %"]
+puts $file [join $stacked_rows \n]
+close $file
 exit $status
