@@ -225,17 +225,19 @@ foreach net {VDD VSS} {
     fail "no cell voltages in $work/${slice}_$net.csv"
   }
 
-  set scaled_mv [expr {$scale * $drop_mv}]
+  # The solver prints its worst drop to three figures, so the worst cell of the voltage file can
+  # lie just above it, and the larger of the two is taken.
+  set spots [ir_hot_spots $cells 100.0 3]
+  set scaled_mv [expr {max($scale * $drop_mv, [lindex $spots 0 0])}]
   set pct [expr {$scaled_mv / ($supply * 10)}]
   set verdict [expr {$pct <= $limit_pct ? "PASS" : "FAIL"}]
   if {$verdict eq "FAIL"} {
     set status 1
   }
-  set spots [ir_hot_spots $cells 100.0 3]
   set lines {}
   lappend lines [format "rib_slice %s at 1.25 times the virus power, worst of the four slices: %s (%.1f mW at 1.0x)" \
     $net $slice [expr {1e3 * $slice_power($slice)}]]
-  lappend lines [format "worst drop %.2f mV, %.3f%% of %.2f V (grid solver, any node, from the slice's supply pins)" \
+  lappend lines [format "worst drop %.2f mV, %.3f%% of %.2f V (solver and voltage file, from the slice's supply pins)" \
     $scaled_mv $pct $supply]
   lassign [lindex $spots 0] worst_mv worst_cell worst_x worst_y
   lappend lines [format "worst cell %.2f mV at (%.1f, %.1f) um, %s" $worst_mv $worst_x $worst_y [string map {\\ {}} $worst_cell]]

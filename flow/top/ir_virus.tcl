@@ -287,17 +287,19 @@ foreach net {VDD VSS} {
     set pin_drop($slice,$net) [expr {$macro_drop($slice) / $scale}]
   }
 
-  set scaled_mv [expr {$scale * $drop_mv($net)}]
+  # The solver prints its worst drop to three figures, so the worst cell of the voltage file can
+  # lie just above it, and the larger of the two is taken.
+  set spots [ir_hot_spots $cells 200.0 3]
+  set scaled_mv [expr {max($scale * $drop_mv($net), [lindex $spots 0 0])}]
   set pct [expr {$scaled_mv / ($supply * 10)}]
   set verdict [expr {$pct <= $limit_pct ? "PASS" : "FAIL"}]
   if {$verdict eq "FAIL"} {
     set status 1
   }
-  set spots [ir_hot_spots $cells 200.0 3]
   set lines {}
   lappend lines [format "rib_top %s at 1.25 times the virus power (%.1f mW at 1.0x, %.1f mW at 1.25x)" $net \
     [expr {1e3 * $top_w}] [expr {1e3 * $scale * $top_w}]]
-  lappend lines [format "worst drop %.2f mV, %.3f%% of %.2f V (grid solver, any node)" $scaled_mv $pct $supply]
+  lappend lines [format "worst drop %.2f mV, %.3f%% of %.2f V (solver and voltage file)" $scaled_mv $pct $supply]
   lassign [lindex $spots 0] worst_mv worst_cell worst_x worst_y
   lappend lines [format "worst cell %.2f mV at (%.1f, %.1f) um, %s" $worst_mv $worst_x $worst_y [string map {\\ {}} $worst_cell]]
   lappend lines "limit 2% per rail through both levels, of which the top's share is 1.25% (1.0% at the virus power)"
@@ -344,8 +346,8 @@ foreach net {VDD VSS} {
   # STACKED
   # The drops of the two levels add for the cells inside a slice. The solver joins all supply pin
   # shapes of a slice to one node through 1 mOhm each, so the top's figure for a slice is that
-  # node's drop, an average over its pins. The check therefore takes the top's worst node with
-  # the worst slice's own drop, which bounds every slice cell.
+  # node's drop, an average over its pins. The check therefore adds the top's worst node and the
+  # worst slice's own drop.
   set inside 0.0
   foreach slice $slices {
     set sum [expr {$scale * ($pin_drop($slice,$net) + 1e3 * $slice_figure($slice,${net}_drop_v))}]
@@ -383,7 +385,7 @@ set file [open $reports/stacked.txt w]
 puts $file "Stacked static drop at 1.25 times the virus power ([format %.1f [expr {1e3 * $scale * $top_w}]] mW), against 2% of $supply V per rail"
 puts $file "The 2% is shared as 1.25% for the top, from the taps to the slices' supply pins, and 0.75% for the"
 puts $file "slice, from its pins to its cells (1.0% and 0.6% at the virus power). Each level's worst drop is"
-puts $file "taken, wherever it lies, so the stacked figure bounds every cell inside a slice."
+puts $file "taken, wherever it lies, and the two are added."
 puts $file ""
 puts $file [format "%-4s %-10s %8s %8s %7s %6s" rail level mV % share used]
 puts $file [join $share_rows \n]

@@ -1,0 +1,143 @@
+Power virus and static IR drop
+==============================
+
+We took the virus window of the workload run on the final netlists of both levels and solved the
+static drop of each rail at 1.25 times its power. The databases are the final ones of the flow at
+commit ac5354b (the slice's final database and the top's after its finishing pass). The commands
+were ``make virus-activity``, then ``make virus-report ir-reports``, which write
+``build/virus/virus_report.txt`` and, under ``build/ir/``, one report and one drop map per level
+and rail with ``stacked.txt``. The pictures below are those maps, copied from ``build/ir/``, and
+are made by ``flow/ir_map.tcl``.
+
+Window
+------
+
+The window opens at the last accepted return of column 0 and closes at that of column 6, so it
+holds six whole columns of 1,024 returns with all four lanes valid, rows spread over the slices
+and the drain running. The workload run on the netlists ended in ``BENCH PASS``::
+
+   FIGURE virus_start_ns 11706
+   FIGURE virus_end_ns 26530
+   FIGURE returns_per_kcycle 3526
+   FIGURE list_update_pct 100
+   window: 11706 ns to 26530 ns of the run, 14824 ns, 1741.8 periods of 8.5106 ns
+   clock edges at the SRAMs in the dump: 1742, from 8.015 to 14823.925 ns after the window's start
+
+SRAM enables
+------------
+
+The duty is the share of the 1,742 clock edges at which the pin was high before the edge. The
+kit's model takes ``A_MEN``, ``B_MEN`` and ``B_WEN`` active high, and the wrappers tie ``A_REN`` to
+``A_MEN`` and ``B_MEN`` to ``B_WEN``. ``A_BIST_EN`` was low throughout.
+
+=========================  ========  ========  ========  ==============
+SRAMs                      A_MEN     B_MEN     B_WEN     Missed cycles
+=========================  ========  ========  ========  ==============
+``u_slice0`` slots 0 to 3  0.9862    0.9862    0.9862    37
+``u_slice1`` slots 0 to 3  0.9834    0.9834    0.9834    45
+``u_slice2`` slots 0 to 3  0.9805    0.9805    0.9805    58
+``u_slice3`` slots 0 to 3  0.9776    0.9776    0.9776    66
+Store SRAMs 0 and 3        0.4001    0.4409    0.4409    not counted
+Store SRAMs 1 and 2        0.4007    0.4409    0.4409    not counted
+=========================  ========  ========  ========  ==============
+
+No slot SRAM reads and writes in every cycle of the window. The four slots of a slice miss the
+same cycles. The report reads the slice's queue head in each missed cycle:
+
+- Every column brings four close markers per slice, one per lane. Each takes the insertion
+  pipeline for one cycle without a read, so the six columns cost 24 reads per slice (in
+  ``u_slice0`` cycles 6-9, 296, 299, 301-302, 588 and so on).
+- In ``u_slice1`` to ``u_slice3`` the queue ran empty for 5, 10 and 15 cycles (cycles 49-55,
+  87-92 and 125-129, each once), all in the window's first column.
+- Every missed read leaves the write slot three cycles later empty, which gives the missed
+  writes (24 to 39 per slice).
+
+The statement that every slot SRAM reads and writes each cycle therefore holds for 97.8% to 98.6%
+of the window's cycles, and the power below is taken with these duties.
+
+Power
+-----
+
+At the typical corner with the final netlists' extracted parasitics, 1.0 times the virus. Every
+slice is taken with its own activity in the slice's run, and the top's run adds them to its own.
+The activity annotates 53,486 of 53,488 pins of the slice (the same for each slice) and 82,020 of
+82,020 pins of the top.
+
+=========================================  ==========
+Level                                      Power
+=========================================  ==========
+``rib_slice`` as ``u_slice0`` to ``3``     55.1, 55.4, 54.9, 54.8 mW
+``rib_top`` cells and store SRAMs          51.1 mW
+``rib_top`` with its slices                271.3 mW
+=========================================  ==========
+
+In a slice the four slot SRAMs take 36.9 mW of 55.1 mW (``u_slice0``), and at the top the clock
+tree 20.5 mW, the registers 18.5 mW and the four store SRAMs 6.2 mW.
+
+Static drop
+-----------
+
+Each level's worst drop, at 1.25 times the virus power, against the share of the 2% that the
+Specification's power plan gives it (1.0% for the top and 0.6% for the slice at the virus power,
+so 1.25% and 0.75% at 1.25 times):
+
+====  ==========  =========  =======  =======  ==================================================
+Rail  Level       Drop (mV)  Drop     Share    Worst place
+====  ==========  =========  =======  =======  ==================================================
+VDD   rib_top     10.79      0.899%   1.25%    (27, 1255) um, west end of the arm, ``input4839``
+VDD   rib_slice   0.68       0.057%   0.75%    (1384, 193) um beside slot SRAM 1, ``u_slice0``
+VDD   stacked     11.47      0.956%   2%       PASS
+VSS   rib_top     8.12       0.676%   1.25%    (32, 1184) um, west end of the arm, ``input4927``
+VSS   rib_slice   0.69       0.057%   0.75%    (1384, 196) um beside slot SRAM 1, ``u_slice1``
+VSS   stacked     8.81       0.734%   2%       PASS
+====  ==========  =========  =======  =======  ==================================================
+
+The stacked figure adds the top's worst node and the worst slice's own worst drop. The solver
+joins every supply pin shape of a slice to one node through 1 mOhm, so the top's drop "at a
+slice's pins" is that node's, an average over the slice's straps. Taken per slice, at that node,
+the stacked drops are 10.00, 9.47, 10.18 and 9.69 mV on VDD (worst 0.848%, ``u_slice2``) and
+8.21, 7.83, 7.76 and 7.37 mV on VSS (worst 0.684%, ``u_slice0``). The check uses the larger
+bound.
+
+Hot spots
+---------
+
+The reports give the three worst peaks of each map (no larger drop within 200 um at the top and
+100 um in the slice), the instances within 50 um of each ranked by power, and the nearest straps,
+vias and tap.
+
+- Top: all six spots lie on the horizontal arm, 1,090 to 1,300 um from the nearest tap, since the
+  taps stand on the north and south edges only. Little current is drawn there. At the west end
+  the 120 ``in_data`` input buffers take 0.32 mW together (0.30 mW on VSS), and the other spots
+  draw 0.3 to 3.3 mW within 50 um, mostly in ``buf_16`` clock buffers of 20 to 43 uW each and,
+  at VDD spot 3, store SRAM 3 (3.07 mW). The drop there is the die's current coming in from the
+  edges. The west end is also where the grid is thinnest: one TopMetal1 strap within 50 um, 16 to
+  31 um away, and the core ring, which has no tap on the west side, as the only TopMetal2.
+- Slice: the worst spot lies beside slot SRAM 1 (9.2 mW, 97% of the power within 50 um), 12 um
+  from a TopMetal1 strap. The next two of each rail lie among the clock tree's upper buffers
+  (``clkbuf_0_clk`` and the ``clk_regs`` branches) and the insertion pipeline's list registers,
+  at 0.47 to 0.52 mV. Spot 2 of each rail lies under a TopMetal1 corridor kept for the top's
+  straps, 61 and 87 um from the slice's own nearest strap, where the slice's run has no source
+  and the top's straps feed it on the die.
+
+.. image:: virus_ir_top_VDD.png
+
+.. image:: virus_ir_top_VSS.png
+
+.. image:: virus_ir_slice_VDD.png
+
+.. image:: virus_ir_slice_VSS.png
+
+The maps show the worst drop of the cells in each square of about 8 um, fillers included, blue at
+no drop and red at the level's worst. Slices and SRAMs are filled in the colour of their supply
+pins, taps are white squares and the hot spots are numbered.
+
+Not checked
+-----------
+
+- The top takes each slice as one node tied to all its pin straps. How much lower the top's drop
+  is with that tie than with the slice's own grid between its straps was not measured.
+- The slice's run feeds the slice at all its TopMetal1 pins as ideal sources, so its figure is
+  pin to cell only, and it has no source in the corridors.
+- Power and drop are at the typical corner. The simulation is zero-delay, so glitches are not
+  counted. Dynamic drop and current density were not analysed.
