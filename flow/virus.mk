@@ -11,7 +11,7 @@ VIRUS_TOP_SPEF ?= build/rib_top/final_typ.spef
 VIRUS_SLICE_SPEF ?= build/rib_slice/final_typ.spef
 VIRUS_VCD = $(VIRUS_DIR)/activity/virus.vcd
 VIRUS_OPENROAD = openroad -exit -no_init -no_splash -threads 4
-VIRUS_LINES = ^(activity|power|parasitics|dump names|taps|grid|hot spot|stacked|applying|removing|IR VIRUS)
+VIRUS_LINES = ^(activity|power|parasitics|dump names|taps|grid|hot spot|stacked|flat|applying|removing|IR VIRUS)
 
 .PHONY: virus-activity slice-ir-virus top-ir-virus ir-virus-selftest virus-report ir-reports virus-report-selftest
 
@@ -40,7 +40,7 @@ slice-ir-virus: $(VIRUS_VCD)
 
 # The top takes each slice's power and internal drop from the slice's run.
 top-ir-virus: slice-ir-virus
-	@rm -f $(IR_DIR)/rib_top_* $(IR_DIR)/stacked.txt
+	@rm -f $(IR_DIR)/rib_top_* $(IR_DIR)/stacked*
 	$(call virus_check,rib_top,VIRUS_TOP_ODB=$(VIRUS_TOP_ODB) VIRUS_TOP_SPEF=$(VIRUS_TOP_SPEF) \
 	  VIRUS_SLICE_RESULTS=$(VIRUS_DIR)/rib_slice/slices.txt,top)
 
@@ -55,10 +55,10 @@ virus-report: top-ir-virus
 	  tail -1 $(VIRUS_DIR)/virus_report.log; \
 	  test $$status -eq 0 || { echo "log in $(VIRUS_DIR)/virus_report.log"; exit 1; }
 
-# Worst drop, hot spots and picture per level and rail, and the stacked figure, as the two
-# levels' checks write them.
+# Worst drop, hot spots and picture per level and rail, and the stacked figure with the flat
+# solve's pictures, as the two levels' checks write them.
 IR_REPORTS = $(foreach level,rib_slice rib_top,$(foreach net,VDD VSS,$(IR_DIR)/$(level)_$(net).txt $(IR_DIR)/$(level)_$(net).png)) \
-  $(IR_DIR)/stacked.txt
+  $(IR_DIR)/stacked.txt $(IR_DIR)/stacked_VDD.png $(IR_DIR)/stacked_VSS.png
 
 ir-reports: top-ir-virus
 	@for file in $(IR_REPORTS); do \

@@ -86,18 +86,34 @@ Rail  Level       Drop (mV)  Drop     Share    Worst place
 ====  ==========  =========  =======  =======  ==================================================
 VDD   rib_top     10.79      0.899%   1.25%    (27, 1255) um, west end of the arm, ``input4839``
 VDD   rib_slice   0.68       0.057%   0.75%    (1384, 193) um beside slot SRAM 1, ``u_slice0``
-VDD   stacked     11.47      0.956%   2%       PASS
 VSS   rib_top     8.12       0.676%   1.25%    (32, 1184) um, west end of the arm, ``input4927``
 VSS   rib_slice   0.69       0.057%   0.75%    (1384, 196) um beside slot SRAM 1, ``u_slice1``
-VSS   stacked     8.81       0.734%   2%       PASS
 ====  ==========  =========  =======  =======  ==================================================
 
-The stacked figure adds the top's worst node and the worst slice's own worst drop. The solver
-joins every supply pin shape of a slice to one node through 1 mOhm, so the top's drop "at a
-slice's pins" is that node's, an average over the slice's straps. Taken per slice, at that node,
-the stacked drops are 10.00, 9.47, 10.18 and 9.69 mV on VDD (worst 0.848%, ``u_slice2``) and
-8.21, 7.83, 7.76 and 7.37 mV on VSS (worst 0.684%, ``u_slice0``). The check uses the larger
-bound.
+The top's run takes each slice as a block. The solver joins every supply pin shape of a block to
+one node through 1 mOhm, so a slice's straps meet at that node, and the top's drop "at a slice's
+pins" is the drop of that node. To stack the two levels without that tie, the top's run then
+places every slice's own grid (its Metal1 rails, Metal5 and TopMetal1 straps and all vias) and
+its 15,546 to 15,586 loaded cells, each with its power from the slice's run, in place of the
+slice's pins, and solves both levels at once (the flat solve, 271.6 mW).
+
+====  ==================================  =========  =======  ============================
+Rail  Stacked figure                      Drop (mV)  Drop     Against 2%
+====  ==================================  =========  =======  ============================
+VDD   flat solve, worst slice cell        9.74       0.812%   PASS, ``u_slice2``
+VDD   top's slice node plus slice's own   10.18      0.848%   ``u_slice2``
+VDD   top's worst plus slice's worst      11.47      0.956%
+VSS   flat solve, worst slice cell        7.88       0.656%   PASS, ``u_slice0``
+VSS   top's slice node plus slice's own   8.21       0.684%   ``u_slice0``
+VSS   top's worst plus slice's worst      8.81       0.734%
+====  ==================================  =========  =======  ============================
+
+The check takes the flat solve. Its worst slice cells lie at the slices' inner corners, where
+they face the arm and the spine (VDD ``clkbuf_6_42_0_clk_regs`` at (1491, 923) um in
+``u_slice2``, VSS ``wire1363`` beside slot SRAM 1 at (1410, 1500) um in ``u_slice0``). The single
+node was pessimistic by 0.3 to 0.6 mV per slice, and the top's cells keep the same worst drop in
+the flat solve (10.80 and 8.15 mV). The die's worst drop on each rail is therefore the top's own,
+at the arm's west end, 1.06 mV above the worst slice cell on VDD and 0.27 mV on VSS.
 
 Hot spots
 ---------
@@ -117,8 +133,9 @@ vias and tap.
   from a TopMetal1 strap. The next two of each rail lie among the clock tree's upper buffers
   (``clkbuf_0_clk`` and the ``clk_regs`` branches) and the insertion pipeline's list registers,
   at 0.47 to 0.52 mV. Spot 2 of each rail lies under a TopMetal1 corridor kept for the top's
-  straps, 61 and 87 um from the slice's own nearest strap, where the slice's run has no source
-  and the top's straps feed it on the die.
+  straps, 61 and 87 um from the slice's own nearest strap. The top's straps there have no via
+  into the slice, so these cells are fed sideways on Metal5 as planned, and the slice's run
+  holds that path.
 
 .. image:: virus_ir_top_VDD.png
 
@@ -128,16 +145,21 @@ vias and tap.
 
 .. image:: virus_ir_slice_VSS.png
 
+.. image:: virus_ir_stacked_VDD.png
+
+.. image:: virus_ir_stacked_VSS.png
+
 The maps show the worst drop of the cells in each square of about 8 um, fillers included, blue at
-no drop and red at the level's worst. Slices and SRAMs are filled in the colour of their supply
-pins, taps are white squares and the hot spots are numbered.
+no drop and red at the level's worst. SRAMs are filled in the colour of their supply pins, and so
+are the slices in the top's maps. Taps are white squares and the hot spots are numbered. The last
+two maps are the flat solve, numbered at the worst three peaks inside the slices.
 
 Not checked
 -----------
 
-- The top takes each slice as one node tied to all its pin straps. How much lower the top's drop
-  is with that tie than with the slice's own grid between its straps was not measured.
+- The flat solve places the slices' grid and cells from the slice's database. It does not
+  compare the placed shapes with the slices in the top's GDS.
 - The slice's run feeds the slice at all its TopMetal1 pins as ideal sources, so its figure is
-  pin to cell only, and it has no source in the corridors.
+  pin to cell only.
 - Power and drop are at the typical corner. The simulation is zero-delay, so glitches are not
   counted. Dynamic drop and current density were not analysed.

@@ -60,7 +60,7 @@ branch top_signoff top_signoff
 step top_scan_shift make top-scan-shift
 step flat_timing make -j4 flat-timing
 step top_channels make top-channels
-step ir_virus make slice-ir-virus top-ir-virus
+step ir_virus make virus-report ir-reports
 step reset_xcheck make xcheck
 wait
 gather slice_checks top_signoff

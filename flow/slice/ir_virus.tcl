@@ -181,6 +181,52 @@ foreach slice $slices {
 }
 close $results
 
+# SLICES FOR THE FLAT SOLVE
+# The top solves the two levels together once with every slice's grid and loaded cells in place
+# of its supply pins. It takes the grid's vias, wires and via placements from here, and each
+# slice's cells with their power, in the slice's own coordinates.
+set file [open $work/flat_grid.txt w]
+foreach via [$block getVias] {
+  set params [$via getViaParams]
+  puts $file [list via_rule [$via getName] [[$params getBottomLayer] getName] [[$params getCutLayer] getName] \
+    [[$params getTopLayer] getName] [$params getXCutSize] [$params getYCutSize] [$params getXCutSpacing] \
+    [$params getYCutSpacing] [$params getNumCutRows] [$params getNumCutCols] [$params getXBottomEnclosure] \
+    [$params getYBottomEnclosure] [$params getXTopEnclosure] [$params getYTopEnclosure] [$params getXOrigin] \
+    [$params getYOrigin] [$params getXTopOffset] [$params getYTopOffset] [$params getXBottomOffset] \
+    [$params getYBottomOffset]]
+}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        if {[$sbox getBlockVia] eq "NULL"} {
+          fail "grid via of $net without a block via"
+        }
+        puts $file [list via $net [[$sbox getBlockVia] getName] {*}[$sbox getViaXY]]
+      } else {
+        puts $file [list wire $net [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] \
+          [$sbox getWireShapeType]]
+      }
+    }
+  }
+}
+close $file
+set area [$block getDieArea]
+if {[$area xMin] != 0 || [$area yMin] != 0} {
+  fail "the slice's die does not start at the origin"
+}
+foreach slice $slices {
+  set file [open $work/${slice}_cells.txt w]
+  foreach inst [$block getInsts] {
+    set power [set powers_${slice}([$inst getName])]
+    if {$power > 0} {
+      set box [$inst getBBox]
+      puts $file [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] [$box xMin] [$box yMin] $power]
+    }
+  }
+  close $file
+}
+
 # HOT SPOTS AND REPORTS
 # The three worst separate peaks of each rail's drop in the slice with the worst drop, with the
 # loads within 50 um of each and the grid around it, go to a report per rail with a picture of

@@ -252,8 +252,6 @@ foreach slice $slices {
 set top_w [expr {$total + $slices_w}]
 
 set status 0
-set stacked_rows {}
-set share_rows {}
 foreach net {VDD VSS} {
   set file [open $work/$net.csv r]
   gets $file
@@ -343,11 +341,11 @@ foreach net {VDD VSS} {
   puts [format "IR VIRUS rib_top %s drop %.2f %.3f%% limit 2%% %s" $net $scaled_mv $pct $verdict]
   lappend lines "" [format "IR VIRUS rib_top %s drop %.2f %.3f%% limit 2%% %s" $net $scaled_mv $pct $verdict]
 
-  # STACKED
-  # The drops of the two levels add for the cells inside a slice. The solver joins all supply pin
-  # shapes of a slice to one node through 1 mOhm each, so the top's figure for a slice is that
-  # node's drop, an average over its pins. The check therefore adds the top's worst node and the
-  # worst slice's own drop.
+  # STACKED, SLICES AS BLOCKS
+  # The drops of the two levels add for the cells inside a slice. With the slices as blocks, the
+  # solver joins all supply pin shapes of a slice to one node through 1 mOhm each, so the top's
+  # figure for a slice is that node's drop. These sums, and the top's worst node with the worst
+  # slice's own drop, are kept beside the flat solve below.
   set inside 0.0
   foreach slice $slices {
     set sum [expr {$scale * ($pin_drop($slice,$net) + 1e3 * $slice_figure($slice,${net}_drop_v))}]
@@ -355,26 +353,216 @@ foreach net {VDD VSS} {
       [expr {$scale * $pin_drop($slice,$net)}] [expr {$scale * 1e3 * $slice_figure($slice,${net}_drop_v)}] $sum]
     puts $line
     lappend lines $line
-    lappend stacked_rows [format "%-4s %-9s %8.2f %8.2f %8.2f %7.3f%%" $net $slice [expr {$scale * $pin_drop($slice,$net)}] \
-      [expr {$scale * 1e3 * $slice_figure($slice,${net}_drop_v)}] $sum [expr {$sum / ($supply * 10)}]]
+    set pin_sum($slice,$net) $sum
     set inside [expr {max($inside, $scale * 1e3 * $slice_figure($slice,${net}_drop_v))}]
   }
-  set bound [expr {$scaled_mv + $inside}]
-  set pct [expr {$bound / ($supply * 10)}]
-  set verdict [expr {$pct <= $limit_pct ? "PASS" : "FAIL"}]
-  if {$verdict eq "FAIL"} {
+  set top_mv($net) $scaled_mv
+  set inside_mv($net) $inside
+  set bound_mv($net) [expr {$scaled_mv + $inside}]
+  lappend lines [format "stacked %s bound: %.2f mV at the top's worst node and %.2f mV in the worst slice, %.2f mV at 1.25x" \
+    $net $scaled_mv $inside $bound_mv($net)]
+  set report_lines($net) $lines
+}
+
+# FLAT SOLVE
+# Each slice's grid and loaded cells, as the slice's run wrote them, take the place of its supply
+# pins, and both rails are solved again through both levels at once. The slice's shapes follow
+# its orientation. Its vias are centred on their origin, so a mirrored via is the same via.
+set flat_dir [file dirname $slice_results]
+set sram_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+foreach input [list $flat_dir/flat_grid.txt $sram_lef] {
+  if {![file exists $input]} {
+    fail "$input not found"
+  }
+}
+read_lef $sram_lef
+set tech [ord::get_db_tech]
+set file [open $flat_dir/flat_grid.txt r]
+set grid [split [string trim [read $file]] \n]
+close $file
+foreach line $grid {
+  if {[lindex $line 0] ne "via_rule"} {
+    continue
+  }
+  lassign $line - name bottom cut top x_cut y_cut x_spacing y_spacing rows columns \
+    x_bottom y_bottom x_top y_top x_origin y_origin x_top_offset y_top_offset x_bottom_offset y_bottom_offset
+  if {$x_origin || $y_origin || $x_top_offset || $y_top_offset || $x_bottom_offset || $y_bottom_offset} {
+    fail "slice via $name is not centred on its origin"
+  }
+  set params [odb::dbViaParams]
+  $params setBottomLayer [$tech findLayer $bottom]
+  $params setCutLayer [$tech findLayer $cut]
+  $params setTopLayer [$tech findLayer $top]
+  $params setXCutSize $x_cut
+  $params setYCutSize $y_cut
+  $params setXCutSpacing $x_spacing
+  $params setYCutSpacing $y_spacing
+  $params setNumCutRows $rows
+  $params setNumCutCols $columns
+  $params setXBottomEnclosure $x_bottom
+  $params setYBottomEnclosure $y_bottom
+  $params setXTopEnclosure $x_top
+  $params setYTopEnclosure $y_top
+  $params setXOrigin $x_origin
+  $params setYOrigin $y_origin
+  $params setXTopOffset $x_top_offset
+  $params setYTopOffset $y_top_offset
+  $params setXBottomOffset $x_bottom_offset
+  $params setYBottomOffset $y_bottom_offset
+  set flat_via($name) [odb::dbVia_create $block flat_$name]
+  $flat_via($name) setViaParams $params
+}
+
+# Orientations as mirror flags in x and y
+array set flips {R0 {0 0} MY {1 0} MX {0 1} R180 {1 1}}
+array set orientation {{0 0} R0 {1 0} MY {0 1} MX {1 1} R180}
+proc slice_box {frame x0 y0 x1 y1} {
+  lassign $frame left bottom width height flip_x flip_y
+  set xs [lmap x [list $x0 $x1] {expr {$flip_x ? $left + $width - $x : $left + $x}}]
+  set ys [lmap y [list $y0 $y1] {expr {$flip_y ? $bottom + $height - $y : $bottom + $y}}]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+set vdd [$block findNet VDD]
+set vss [$block findNet VSS]
+set flat_w 0.0
+foreach slice $slices {
+  set inst [$block findInst $slice]
+  set box [$inst getBBox]
+  if {![info exists flips([$inst getOrient])]} {
+    fail "$slice in orientation [$inst getOrient]"
+  }
+  set frame [list [$box xMin] [$box yMin] [expr {[$box xMax] - [$box xMin]}] [expr {[$box yMax] - [$box yMin]}] \
+    {*}$flips([$inst getOrient])]
+  foreach net {VDD VSS} {
+    [$inst findITerm $net] disconnect
+    set swire($net) [odb::dbSWire_create [$block findNet $net] ROUTED]
+  }
+  set_pdnsim_inst_power -inst $slice -power 0.0
+
+  foreach line $grid {
+    switch [lindex $line 0] {
+      wire {
+        lassign $line - net layer x0 y0 x1 y1 shape
+        odb::dbSBox_create $swire($net) [$tech findLayer $layer] {*}[slice_box $frame $x0 $y0 $x1 $y1] $shape
+      }
+      via {
+        lassign $line - net name x y
+        odb::dbSBox_create $swire($net) $flat_via($name) {*}[lrange [slice_box $frame $x $y $x $y] 0 1] STRIPE
+      }
+    }
+  }
+
+  set file [open $flat_dir/${slice}_cells.txt r]
+  set count 0
+  foreach line [split [string trim [read $file]] \n] {
+    lassign $line name master_name orient x y power
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL" || ![info exists flips($orient)]} {
+      fail "$name of $slice: no master $master_name or orientation $orient"
+    }
+    set cell [odb::dbInst_create $block $master flat_${slice}_[incr count]]
+    lassign $flips($orient) flip_x flip_y
+    $cell setOrient $orientation([list [expr {$flip_x ^ [lindex $frame 4]}] [expr {$flip_y ^ [lindex $frame 5]}]])
+    $cell setLocation {*}[lrange [slice_box $frame $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]] 0 1]
+    $cell setPlacementStatus PLACED
+    foreach iterm [$cell getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin in {VDD VDD! VDDARRAY!}} {
+        $iterm connect $vdd
+      } elseif {$pin in {VSS VSS!}} {
+        $iterm connect $vss
+      }
+    }
+    set_pdnsim_inst_power -inst [$cell getName] -power $power
+    set flat_cell([$cell getName]) [list $slice $name]
+    set flat_w [expr {$flat_w + $power}]
+  }
+  close $file
+  puts [format "flat %s: %d cells" $slice $count]
+}
+puts [format "power flat: %.1f mW in the slices' cells, %.1f mW in all" [expr {1e3 * $flat_w}] [expr {1e3 * ($total + $flat_w)}]]
+
+foreach net {VDD VSS} {
+  tee -variable grid_log -quiet [list analyze_power_grid -net $net -vsrc $work/$net.vsrc -voltage_file $work/flat_$net.csv]
+  if {![regexp {Worstcase IR drop:\s+(\S+) V} $grid_log - drop_v]} {
+    fail "no worst drop for $net in the flat grid report"
+  }
+  set file [open $work/flat_$net.csv r]
+  gets $file
+  set points {}
+  set slice_cells {}
+  array unset flat_worst
+  array unset flat_macro
+  array unset seen
+  while {[gets $file line] >= 0} {
+    lassign [split $line ,] instance - - x y voltage
+    set drop [expr {1e3 * $scale * ($net eq "VDD" ? $supply - $voltage : $voltage)}]
+    lappend points [list $drop $x $y]
+    if {[[[$block findInst $instance] getMaster] getType] eq "BLOCK"} {
+      if {![info exists flat_macro($instance)] || $drop > $flat_macro($instance)} {
+        set flat_macro($instance) $drop
+      }
+    }
+    if {[info exists flat_cell($instance)]} {
+      lassign $flat_cell($instance) slice name
+      set seen($instance) 1
+      lappend slice_cells [list $drop $name $x $y]
+      if {![info exists flat_worst($slice)] || $drop > [lindex $flat_worst($slice) 0]} {
+        set flat_worst($slice) [list $drop $name $x $y]
+      }
+    } elseif {![info exists flat_worst(top)] || $drop > [lindex $flat_worst(top) 0]} {
+      set flat_worst(top) [list $drop [string map {\\ {}} $instance] $x $y]
+    }
+  }
+  close $file
+  if {[array size seen] != [array size flat_cell]} {
+    fail "[expr {[array size flat_cell] - [array size seen]}] placed slice cells without a $net voltage in the flat solve"
+  }
+
+  set lines $report_lines($net)
+  set worst {0.0}
+  foreach place [concat $slices top] {
+    if {![info exists flat_worst($place)]} {
+      fail "no cell of $place in $work/flat_$net.csv"
+    }
+    lassign $flat_worst($place) drop name x y
+    set line [format "flat %s %s: %.2f mV, %.3f%% at (%.1f, %.1f) um, %s" $net $place $drop [expr {$drop / ($supply * 10)}] \
+      $x $y [string map {\\ {}} $name]]
+    puts $line
+    lappend lines $line
+    if {$place ne "top" && $drop > [lindex $worst 0]} {
+      set worst [list $drop $place]
+    }
+  }
+  foreach slice $slices {
+    set flat_worst_of($net,$slice) $flat_worst($slice)
+  }
+  set flat_mv($net) [lindex $worst 0]
+  set flat_slice($net) [lindex $worst 1]
+  set pct [expr {$flat_mv($net) / ($supply * 10)}]
+  set flat_verdict($net) [expr {$pct <= $limit_pct ? "PASS" : "FAIL"}]
+  if {$flat_verdict($net) eq "FAIL"} {
     set status 1
   }
-  set line [format "IR VIRUS rib_top+rib_slice %s drop %.2f %.3f%% limit 2%% %s" $net $bound $pct $verdict]
+  set line [format "IR VIRUS rib_top+rib_slice %s drop %.2f %.3f%% limit 2%% %s" $net $flat_mv($net) $pct $flat_verdict($net)]
   puts $line
-  lappend lines [format "stacked %s bound: %.2f mV at the top's worst node and %.2f mV in the worst slice, %.2f mV at 1.25x" \
-    $net $scaled_mv $inside $bound] $line
-  lappend share_rows [format "%-4s %-10s %8.2f %7.3f%% %6.2f%% %5.0f%%" $net rib_top $scaled_mv [expr {$scaled_mv / ($supply * 10)}] 1.25 \
-    [expr {100.0 * $scaled_mv / ($supply * 10) / 1.25}]]
-  lappend share_rows [format "%-4s %-10s %8.2f %7.3f%% %6.2f%% %5.0f%%" $net rib_slice $inside [expr {$inside / ($supply * 10)}] 0.75 \
-    [expr {100.0 * $inside / ($supply * 10) / 0.75}]]
-  lappend share_rows [format "%-4s %-10s %8.2f %7.3f%% %6.2f%% %5.0f%%  %s" $net stacked $bound $pct 2.00 \
-    [expr {100.0 * $pct / 2.0}] $verdict]
+  lappend lines $line
+
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      set name [$inst getName]
+      lappend boxes [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]] \
+        [expr {[info exists flat_macro($name)] ? $flat_macro($name) : ""}]]
+    }
+  }
+  set spots [ir_hot_spots $slice_cells 200.0 3]
+  set scale_mv [expr {max($flat_mv($net), [lindex $flat_worst(top) 0])}]
+  ir_picture $reports/stacked_$net.png $points $boxes $taps($net) $spots $die $scale_mv "stacked $net"
+  lappend lines "picture $reports/stacked_$net.png: the flat solve, every cell of both levels, SRAMs in the colour of their supply pins, taps as white squares, the worst three peaks inside the slices numbered, scale 0 to [format %.2f $scale_mv] mV"
   set file [open $reports/rib_top_$net.txt w]
   puts $file [join $lines \n]
   close $file
@@ -384,15 +572,26 @@ foreach net {VDD VSS} {
 set file [open $reports/stacked.txt w]
 puts $file "Stacked static drop at 1.25 times the virus power ([format %.1f [expr {1e3 * $scale * $top_w}]] mW), against 2% of $supply V per rail"
 puts $file "The 2% is shared as 1.25% for the top, from the taps to the slices' supply pins, and 0.75% for the"
-puts $file "slice, from its pins to its cells (1.0% and 0.6% at the virus power). Each level's worst drop is"
-puts $file "taken, wherever it lies, and the two are added."
+puts $file "slice, from its pins to its cells (1.0% and 0.6% at the virus power). The stacked figure is the"
+puts $file "worst slice cell of the flat solve, in which every slice's grid and cells stand in the top."
 puts $file ""
-puts $file [format "%-4s %-10s %8s %8s %7s %6s" rail level mV % share used]
-puts $file [join $share_rows \n]
+puts $file [format "%-4s %-28s %8s %8s %7s %6s" rail figure mV % share used]
+foreach net {VDD VSS} {
+  foreach {figure mv share} [list "rib_top, worst node" $top_mv($net) 1.25 "rib_slice, worst of four" $inside_mv($net) 0.75 \
+      "stacked, flat solve" $flat_mv($net) 2.0 "stacked, sum of the two" $bound_mv($net) 2.0] {
+    set pct [expr {$mv / ($supply * 10)}]
+    puts $file [format "%-4s %-28s %8.2f %7.3f%% %6.2f%% %5.0f%%%s" $net $figure $mv $pct $share [expr {100.0 * $pct / $share}] \
+      [expr {$figure eq "stacked, flat solve" ? "  $flat_verdict($net) ($flat_slice($net))" : ""}]]
+  }
+}
 puts $file ""
-puts $file "Per slice: the top's drop at the slice's supply pin node (the solver's one node for all its pin"
-puts $file "shapes) and the slice's own worst drop"
-puts $file [format "%-4s %-9s %8s %8s %8s %8s" rail slice "pins mV" "in mV" "sum mV" "sum %"]
-puts $file [join $stacked_rows \n]
+puts $file "Per slice at 1.25x: the top's drop at the slice's one supply node with the slice's own worst"
+puts $file "drop added, against the worst cell of the slice in the flat solve (mV)"
+puts $file [format "%-4s %-9s %10s %10s" rail slice "pin + own" flat]
+foreach net {VDD VSS} {
+  foreach slice $slices {
+    puts $file [format "%-4s %-9s %10.2f %10.2f" $net $slice $pin_sum($slice,$net) [lindex $flat_worst_of($net,$slice) 0]]
+  }
+}
 close $file
 exit $status
