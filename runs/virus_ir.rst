@@ -7,7 +7,9 @@ commit ac5354b (the slice's final database and the top's after its finishing pas
 were ``make virus-activity``, then ``make virus-report ir-reports``, which write
 ``build/virus/virus_report.txt`` and, under ``build/ir/``, one report and one drop map per level
 and rail with ``stacked.txt``. The pictures below are those maps, copied from ``build/ir/``, and
-are made by ``flow/ir_map.tcl``.
+are made by ``flow/ir_map.tcl``. On the same build ``make ir-virus-selftest virus-report-selftest``
+passed: without the north taps both the top's check and the stacked check fail on the drop
+(2.58% and 2.54% on VDD), and a dump with one slot SRAM stops the report.
 
 Window
 ------
