@@ -159,8 +159,9 @@ two maps are the flat solve, numbered at the worst three peaks inside the slices
 Not checked
 -----------
 
-- The flat solve places the slices' grid and cells from the slice's database. It does not
-  compare the placed shapes with the slices in the top's GDS.
+- The flat solve places the slices' grid and cells from the slice's database. Every supply pin
+  shape of each slice, as the top's database places it, lies on a placed wire of its net, which
+  shows the orientation right, but the placed shapes are not compared with the top's GDS.
 - The slice's run feeds the slice at all its TopMetal1 pins as ideal sources, so its figure is
   pin to cell only.
 - Power and drop are at the typical corner. The simulation is zero-delay, so glitches are not

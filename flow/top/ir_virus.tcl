@@ -435,8 +435,14 @@ foreach slice $slices {
   set frame [list [$box xMin] [$box yMin] [expr {[$box xMax] - [$box xMin]}] [expr {[$box yMax] - [$box yMin]}] \
     {*}$flips([$inst getOrient])]
   foreach net {VDD VSS} {
+    set pins($net) {}
+    foreach geometry [[$inst findITerm $net] getGeometries] {
+      lassign $geometry layer rect
+      lappend pins($net) [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
     [$inst findITerm $net] disconnect
     set swire($net) [odb::dbSWire_create [$block findNet $net] ROUTED]
+    set placed($net) {}
   }
   set_pdnsim_inst_power -inst $slice -power 0.0
 
@@ -444,11 +450,35 @@ foreach slice $slices {
     switch [lindex $line 0] {
       wire {
         lassign $line - net layer x0 y0 x1 y1 shape
-        odb::dbSBox_create $swire($net) [$tech findLayer $layer] {*}[slice_box $frame $x0 $y0 $x1 $y1] $shape
+        set rect [slice_box $frame $x0 $y0 $x1 $y1]
+        odb::dbSBox_create $swire($net) [$tech findLayer $layer] {*}$rect $shape
+        lappend placed($net) [list $layer {*}$rect]
       }
       via {
         lassign $line - net name x y
         odb::dbSBox_create $swire($net) $flat_via($name) {*}[lrange [slice_box $frame $x $y $x $y] 0 1] STRIPE
+      }
+    }
+  }
+
+  # Every supply pin shape of the slice, as the top's database places it, must lie on a placed
+  # wire of its own net and layer, which proves the orientation.
+  foreach net {VDD VSS} {
+    if {![llength $pins($net)]} {
+      fail "no $net pin shapes on $slice"
+    }
+    foreach pin $pins($net) {
+      lassign $pin layer x0 y0 x1 y1
+      set covered 0
+      foreach wire $placed($net) {
+        lassign $wire wire_layer a0 b0 a1 b1
+        if {$wire_layer eq $layer && $a0 <= $x0 && $b0 <= $y0 && $a1 >= $x1 && $b1 >= $y1} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        fail "$net pin shape $pin of $slice is on no placed wire of the slice's grid"
       }
     }
   }
