@@ -129,6 +129,8 @@ foreach name $grid_layers {
 }
 puts "grid resistances: [join [lmap name $grid_layers {format {%s %s} $name [dict get $kit_resistance $name]}] {, }] (ohm per square or cut)"
 
+source flow/ir_map.tcl
+
 # POWER AND DROP OF EACH SLICE
 # Every slice of the top is taken with its own activity, since the drain and the crossbar do
 # not load the four alike. The drop is solved at the virus power and scaled to 1.25 times it
@@ -146,6 +148,7 @@ foreach slice $slices {
   if {$coverage < 95.0} {
     fail "activity of $slice covers only [format %.1f $coverage]% of the pins"
   }
+  puts $results "$slice pins_annotated $annotated $signal_pins"
 
   tee -variable power_log -quiet {report_power -digits 4}
   if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power_log - internal switching leakage total]} {
@@ -154,6 +157,8 @@ foreach slice $slices {
   puts [format "power %s: %.1f mW (internal %.1f, switching %.2f, leakage %.4f)" $slice \
     [expr {$total * 1e3}] [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}]]
   puts $results "$slice power_w $total"
+  set slice_power($slice) $total
+  ir_powers $block powers_$slice
   if {$slice eq [lindex $slices 0]} {
     puts $power_log
   }
@@ -168,6 +173,7 @@ foreach slice $slices {
     set drop_mv [expr {1e3 * $drop_v}]
     puts [format "grid %s %s: %.3g mV at %.3g mW" $slice $net $drop_mv [expr {$grid_power * 1e3}]]
     puts $results "$slice ${net}_drop_v $drop_v"
+    set slice_drop($slice,$net) $drop_v
     if {$drop_mv > [lindex $worst($net) 0]} {
       set worst($net) [list $drop_mv $slice]
     }
@@ -175,9 +181,62 @@ foreach slice $slices {
 }
 close $results
 
-# HOT SPOTS
-# The worst loaded cell of each 100 um square of the slice with the worst drop, largest first,
-# and the slot SRAM nearest to it.
+# SLICES FOR THE FLAT SOLVE
+# The top solves the two levels together once with every slice's grid and loaded cells in place
+# of its supply pins. It takes the grid's vias, wires and via placements from here, and each
+# slice's cells with their power, in the slice's own coordinates.
+set file [open $work/flat_grid.txt w]
+foreach via [$block getVias] {
+  set params [$via getViaParams]
+  puts $file [list via_rule [$via getName] [[$params getBottomLayer] getName] [[$params getCutLayer] getName] \
+    [[$params getTopLayer] getName] [$params getXCutSize] [$params getYCutSize] [$params getXCutSpacing] \
+    [$params getYCutSpacing] [$params getNumCutRows] [$params getNumCutCols] [$params getXBottomEnclosure] \
+    [$params getYBottomEnclosure] [$params getXTopEnclosure] [$params getYTopEnclosure] [$params getXOrigin] \
+    [$params getYOrigin] [$params getXTopOffset] [$params getYTopOffset] [$params getXBottomOffset] \
+    [$params getYBottomOffset]]
+}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        if {[$sbox getBlockVia] eq "NULL"} {
+          fail "grid via of $net without a block via"
+        }
+        puts $file [list via $net [[$sbox getBlockVia] getName] {*}[$sbox getViaXY]]
+      } else {
+        puts $file [list wire $net [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] \
+          [$sbox getWireShapeType]]
+      }
+    }
+  }
+}
+close $file
+set area [$block getDieArea]
+if {[$area xMin] != 0 || [$area yMin] != 0} {
+  fail "the slice's die does not start at the origin"
+}
+foreach slice $slices {
+  set file [open $work/${slice}_cells.txt w]
+  foreach inst [$block getInsts] {
+    set power [set powers_${slice}([$inst getName])]
+    if {$power > 0} {
+      set box [$inst getBBox]
+      puts $file [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] [$box xMin] [$box yMin] $power]
+    }
+  }
+  close $file
+}
+
+# HOT SPOTS AND REPORTS
+# The three worst separate peaks of each rail's drop in the slice with the worst drop, with the
+# loads within 50 um of each and the grid around it, go to a report per rail with a picture of
+# the drop map. The slice is fed at its TopMetal1 supply pins, so the nearest TopMetal1 strap of
+# the rail is its nearest source.
+set reports [setting VIRUS_REPORTS $work]
+file mkdir $reports
+set area [$block getDieArea]
+set die [lmap value [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]] {ord::dbu_to_microns $value}]
+set reach 50.0
 set unloaded {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP}
 set srams {}
 foreach inst [$block getInsts] {
@@ -185,55 +244,84 @@ foreach inst [$block getInsts] {
     lappend srams $inst
   }
 }
-proc nearest_sram {x y} {
-  set best {}
-  foreach sram $::srams {
-    set box [$sram getBBox]
-    set dx [expr {max(0.0, max([ord::dbu_to_microns [$box xMin]] - $x, $x - [ord::dbu_to_microns [$box xMax]]))}]
-    set dy [expr {max(0.0, max([ord::dbu_to_microns [$box yMin]] - $y, $y - [ord::dbu_to_microns [$box yMax]]))}]
-    set distance [expr {hypot($dx, $dy)}]
-    if {![llength $best] || $distance < [lindex $best 0]} {
-      set best [list $distance [string map {\\ {}} [$sram getName]]]
-    }
-  }
-  return [format "%.0f um from %s" {*}$best]
-}
 
 set status 0
 foreach net {VDD VSS} {
   lassign $worst($net) drop_mv slice
   set file [open $work/${slice}_$net.csv r]
   gets $file
-  set squares [dict create]
+  set cells {}
+  set points {}
+  array unset macro_drop
   while {[gets $file line] >= 0} {
     lassign [split $line ,] instance - - x y voltage
-    if {[[[$block findInst $instance] getMaster] getType] in $unloaded} {
-      continue
-    }
-    set drop [expr {1e3 * ($net eq "VDD" ? $supply - $voltage : $voltage)}]
-    set square "[expr {int($x / 100)}] [expr {int($y / 100)}]"
-    if {![dict exists $squares $square] || $drop > [lindex [dict get $squares $square] 0]} {
-      dict set squares $square [list $drop $instance $x $y]
+    set drop [expr {1e3 * $scale * ($net eq "VDD" ? $supply - $voltage : $voltage)}]
+    set type [[[$block findInst $instance] getMaster] getType]
+    lappend points [list $drop $x $y]
+    if {$type eq "BLOCK"} {
+      if {![info exists macro_drop($instance)] || $drop > $macro_drop($instance)} {
+        set macro_drop($instance) $drop
+      }
+    } elseif {$type ni $unloaded} {
+      lappend cells [list $drop $instance $x $y]
     }
   }
   close $file
-  set ranked [lsort -real -decreasing -index 0 [dict values $squares]]
-  if {![llength $ranked]} {
+  if {![llength $cells]} {
     fail "no cell voltages in $work/${slice}_$net.csv"
   }
-  foreach spot [lrange $ranked 0 2] {
-    lassign $spot drop instance x y
-    set master [[[$block findInst $instance] getMaster] getName]
-    puts [format "hot spot %s %s: %.2f mV at 1.25x, (%.0f, %.0f) um, %s (%s), %s" $net $slice \
-      [expr {$scale * $drop}] $x $y [string map {\\ {}} $instance] $master [nearest_sram $x $y]]
-  }
 
-  set scaled_mv [expr {$scale * $drop_mv}]
+  # The solver prints its worst drop to three figures, so the worst cell of the voltage file can
+  # lie just above it, and the larger of the two is taken.
+  set spots [ir_hot_spots $cells 100.0 3]
+  set scaled_mv [expr {max($scale * $drop_mv, [lindex $spots 0 0])}]
   set pct [expr {$scaled_mv / ($supply * 10)}]
   set verdict [expr {$pct <= $limit_pct ? "PASS" : "FAIL"}]
   if {$verdict eq "FAIL"} {
     set status 1
   }
-  puts [format "IR VIRUS rib_slice %s drop %.2f %.3f%% limit 2%% %s" $net $scaled_mv $pct $verdict]
+  set lines {}
+  lappend lines [format "rib_slice %s at 1.25 times the virus power, worst of the four slices: %s (%.1f mW at 1.0x)" \
+    $net $slice [expr {1e3 * $slice_power($slice)}]]
+  lappend lines [format "worst drop %.2f mV, %.3f%% of %.2f V (solver and voltage file, from the slice's supply pins)" \
+    $scaled_mv $pct $supply]
+  lassign [lindex $spots 0] worst_mv worst_cell worst_x worst_y
+  lappend lines [format "worst cell %.2f mV at (%.1f, %.1f) um, %s" $worst_mv $worst_x $worst_y [string map {\\ {}} $worst_cell]]
+  lappend lines "limit 2% per rail through both levels, of which the slice's share is 0.75% (0.6% at the virus power)"
+  foreach other $slices {
+    lappend lines [format "  %s: %.2f mV at 1.25x, %.1f mW at 1.0x" $other \
+      [expr {$scale * 1e3 * $slice_drop($other,$net)}] [expr {1e3 * $slice_power($other)}]]
+  }
+  lappend lines ""
+
+  set shapes [ir_grid_shapes $block $net]
+  set index 0
+  foreach spot $spots {
+    lassign $spot drop instance x y
+    set grid_lines [ir_grid_near $shapes $spot {TopMetal1 Metal5 Metal5-TopMetal1 Metal4-Metal5 Metal1-Metal2} $reach]
+    set loads [ir_loads $block $spot $reach powers_$slice]
+    lappend lines {*}[ir_spot_lines [incr index] $spot $supply $scale $loads $grid_lines] ""
+    set master [[[$block findInst $instance] getMaster] getName]
+    puts [format "hot spot %s %s: %.2f mV at 1.25x, (%.0f, %.0f) um, %s (%s), %d loads within 50 um" $net $slice \
+      $drop $x $y [string map {\\ {}} $instance] $master [llength $loads]]
+  }
+
+  set boxes {}
+  foreach inst $srams {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    lappend boxes [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]] \
+      [expr {[info exists macro_drop($name)] ? $macro_drop($name) : ""}]]
+  }
+  ir_picture $reports/rib_slice_$net.png $points $boxes {} $spots $die $scaled_mv "rib_slice $net"
+  lappend lines "picture $reports/rib_slice_$net.png: $slice, worst drop of the cells in each pixel, SRAMs in the colour of their supply pins, hot spots numbered, scale 0 to [format %.2f $scaled_mv] mV"
+
+  set line [format "IR VIRUS rib_slice %s drop %.2f %.3f%% limit 2%% %s" $net $scaled_mv $pct $verdict]
+  puts $line
+  lappend lines "" $line
+  set file [open $reports/rib_slice_$net.txt w]
+  puts $file [join $lines \n]
+  close $file
 }
 exit $status
