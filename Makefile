@@ -42,8 +42,8 @@ signoff:
 # names each file's make target and the commit. A file that its target did not make fails the
 # hand-off. HANDOFF_SIMS names the targets of the BIST and TAP simulations on the final netlists.
 HANDOFF := build/handoff
-HANDOFF_SIMS ?= netsim
-HANDOFF_VIRUS_REPORTS ?= build/virus/report*
+HANDOFF_SIMS ?= netsim netsim-timed
+HANDOFF_VIRUS_REPORTS ?= build/virus/virus_report.txt
 HANDOFF_IR ?= build/ir
 HANDOFF_SIM_LOGS ?= build/netsim/*.log
 
