@@ -194,6 +194,11 @@ report_worst_slack -min -digits 3
 # repair_design legalizes its own buffers, and fails (DPL-0036) on the wire buffers that it puts
 # over a slice, where no row lies within reach. Those are moved off the slices below and legalized
 # again, so that failure alone is let pass.
+# It runs on the placement estimate: on global-route parasitics its incremental reroute stopped
+# the rebuilt top with GRT-0228 (an edge usage of 65,533 against 3,400) at its first iteration,
+# and the fitted placement figures gave 0.92 to 1.05 of the extracted capacitance
+# (runs/top_placement.rst).
+estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 if {[catch {repair_design -slew_margin 60 -cap_margin 20} message]} {
   if {![string match "*DPL-0036*" $message]} {
