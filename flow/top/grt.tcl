@@ -197,8 +197,10 @@ report_worst_slack -min -digits 3
 # It runs on the placement estimate: on global-route parasitics its incremental reroute stopped
 # the rebuilt top with GRT-0228 (an edge usage of 65,533 against 3,400) at its first iteration,
 # and the fitted placement figures gave 0.92 to 1.05 of the extracted capacitance
-# (runs/top_placement.rst).
+# (runs/top_placement.rst). The incremental route is opened first, so that it takes the new
+# buffers' nets: opened after them, it crashed in detailed_placement (addDirtyNet).
 estimate_parasitics -placement
+global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 if {[catch {repair_design -slew_margin 60 -cap_margin 20} message]} {
   if {![string match "*DPL-0036*" $message]} {
@@ -208,7 +210,6 @@ if {[catch {repair_design -slew_margin 60 -cap_margin 20} message]} {
 }
 set_case_analysis 0 [get_ports scan_en]
 move_off_slices
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion_drv.rpt
 
