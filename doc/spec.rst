@@ -224,7 +224,9 @@ Columns shorter than about 900 returns are therefore limited by the stream, at o
 The same run is our power virus.
 With rows cycling every 32 cycles a cell gets eight returns a column.
 Their ranges differ from each other by more than the range gate and their reflectivity rises, so every return inserts and rewrites all four slots while the low bits alternate.
-Every slot SRAM then reads and writes each cycle with the drain running.
+Every slot SRAM then reads and writes in each cycle of the window with the drain running, except where no return reaches its list.
+Those cycles are the column-close markers, which pass the pipeline without a read (four a column), and cycles in which a slice's queue is empty, which the run shows only in its first column.
+On the final netlists the window (1,742 cycles, six columns) reads and writes each slot SRAM in 97.8% to 98.6% of its cycles, and each missed read leaves its write three cycles later empty (``make virus-report``, ``runs/virus_ir.rst``).
 The bench reports the accepted rate as ``FIGURE returns_per_kcycle`` and the share of returns that changed their list as ``FIGURE list_update_pct``, which must be at least 99 in this run.
 
 Configuration and control
@@ -524,6 +526,10 @@ The top's TopMetal2 straps run east to west, so current from the taps must trave
 - Each tap lands where a group of top straps meets the ring, on a local widening of the ring.
   A 5 um ring drops about 10 mV in its first 100 um at a tap's 36 mA each way (estimate), and the 25 um margins give the ring that room.
 - The virus current peaks in the slice band between the SRAM strips, on the Metal5 and TopMetal1 tracks that the straps use, so we design the band grid together with its routing.
+- The corridors carry most of the top's current from the taps to the spine, so the top fills each with six pairs of 11.5 um straps (82% of its width).
+  On the routed top of the earlier grid, five pairs of 10 um gave 0.899% (VDD) at 1.25 times the virus power, and the wider straps took the same database to 0.680% (``runs/top_grid.rst``).
+- No top strap stands within 12 um of a slice's port gap, because its via stacks from Metal1 to TopMetal1 close Metal2 to Metal5 in front of the slice pins at every rail.
+  The rails there are fed from the straps beside the gap.
 
 On the real die the north taps at W/6 and 5W/6 fall about 194 um from the centre lines of the slices below them, and the south taps at W/4 and 3W/4 about 102 um from theirs.
 Each slice therefore keeps two corridors from 86 to 210 um either side of its centre line (124 um, 8.2% of its width), which covers both offsets in every orientation.
@@ -576,8 +582,8 @@ Every frame is compared beat by beat, and every counter at each checkpoint. The 
      - ``+test=queues +seed=4``
      - passes
    * - BIST and TAP on the final netlist
-     - the bench on the final netlist (``signoff`` gatesim)
-     - passes on the final netlists of both levels (top sign-off run on the finishing ECO pass's database)
+     - TAP, BIST through the TAP and AXI4-Lite with the quiet cycle around each ``*_BIST_EN`` change, and a stuck bit on one slot and one store SRAM (``make netsim-rtl netsim netsim-timed``, bench ``rib_netlist_tb``)
+     - passes on the RTL and on the final netlists of both levels, zero-delay and with the slow and fast SDF (``runs/netlist_sims.rst``)
 
 .. list-table:: Checks outside the bench
    :header-rows: 1
@@ -612,3 +618,8 @@ The RTL is frozen at commit 3300137, the last commit that changed ``rtl/``.
 Both levels were taken from it to layout: the slice to GDS and sign-off, the top through its routing runs in ``runs/``.
 Coverage of all bench runs together on it is 98.8% of lines and 95.4% of branches (CI, ``signoff run --only coverage``).
 From here on an RTL change needs a reason from a report, a review finding or a failing test, and its commit message names that reason.
+
+One change followed, in the register access handshake (commits aaf1729 and 4aae912).
+The routed top's worst setup endpoint was ``u_regs.reg_read_data``, on the read multiplexer from ``u_axil_bridge``'s address, and its read data needed up to 1.93 ns of hold delay at the fast corner, because both crossings between ``axil_clk`` and ``core_clk`` were sampled in one clk cycle (``runs/top_route.rst``, ``runs/signoff.rst``).
+The register file now takes an access one clk cycle after it sees the request and acknowledges two clk cycles after that, so the address, write data and read data are each stable for a whole ``axil_clk`` cycle before they are used, and the SDC bounds those paths as multicycle paths with RTL assertions behind them.
+Coverage of all bench runs together with the change is 98.8% of lines and 95.7% of branches.
