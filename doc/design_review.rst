@@ -73,7 +73,7 @@ First review
      - Rows recur every 32 beats, so with data alternating every other cycle a cell gets eight identical returns a column and seven are dropped without a write, which signs off IR at about 80% of the virus power.
      - medium-high
      - A cell's returns differ in range by more than the gate and rise in reflectivity, and the bench reports the list update share, at least 99%.
-     - ``+test=workload`` prints ``FIGURE list_update_pct 100``; in the slice's sign-off power run on that workload, on the final netlist, each slot SRAM's write enable (``B_WEN``) and read enable (``A_REN``) are high 98.6% of the time (``runs/signoff.rst``, Finishing pass with the far capture registers)
+     - ``+test=workload`` prints ``FIGURE list_update_pct 100``; on the final netlists of both levels the virus window (1,742 cycles) holds ``A_MEN``, ``B_MEN`` and ``B_WEN`` of each slot SRAM high in 97.8% to 98.6% of its cycles, the misses being close markers and cycles with an empty queue (``make virus-report``, ``runs/virus_ir.rst``)
    * - R11
      - Two store SRAMs side by side in a 380 um arm must be turned and leave about 264 usable tracks for about 275 nets, and their turned Metal4 supply pins run parallel to Metal5.
      - medium
