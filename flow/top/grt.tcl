@@ -118,10 +118,7 @@ detailed_placement
 # SLICE EDGE ANTENNAS
 # The slice abstract carries no antenna figures, so a top net into a slice input, or from a
 # slice output to a top gate, can break the ratio in the GDS while check_antennas passes. Each
-# such pin gets a diode. A slice input's diode stands 40 um out from the slice edge on its net:
-# beside the pins, 194 of them filled the first rows in front of u_slice1's port gap, where the
-# route's last markers gathered, with the band's cells at 63% of its area.
-set diode_offset 40.0
+# such pin gets a diode beside it.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 foreach inst [$block getInsts] {
@@ -141,11 +138,6 @@ foreach inst [$block getInsts] {
     }
     foreach target $targets {
       lassign [$target getAvgXY] valid x y
-      if {$target eq $iterm} {
-        set box [$inst getBBox]
-        set offset [ord::microns_to_dbu $diode_offset]
-        set y [expr {abs($y - [$box yMin]) < abs($y - [$box yMax]) ? [$box yMin] - $offset : [$box yMax] + $offset}]
-      }
       set cell [odb::dbInst_create $block $diode antenna_slice_$diodes]
       $cell setLocation $x $y
       $cell setPlacementStatus PLACED
