@@ -4,7 +4,8 @@ Top clock tree runs
 The top's trees are built by ``flow/top/cts.tcl`` (``make build/rib_top/cts.odb``) on the placed top
 with the routed slice's views. The slice ``clk`` pins and the store SRAM clock pins are taken off
 the clock net, and the tree builder makes the register trees of ``core_clk``, ``axil_clk`` and ``tck``.
-The SRAM pins are then hung on register leaves as in the slice (``flow/clock_leaves.tcl``). A trunk
+Each store SRAM then takes a buffer of its own from a tree net one level above the leaves (first
+runs hung them on register leaves as in the slice, ``flow/clock_leaves.tcl``). A trunk
 of six ``sg13g2_buf_8`` cells, one every 250 um, carries ``clk`` 1,403 um from its south pin to the
 die centre, where the slice branch and the register tree part. Delay cells at each root bring the
 mean arrivals to their targets, one cell at a time, each stepped down while it overshoots.
@@ -220,3 +221,28 @@ Not checked in this run
   which is not checked. Its root delay tuning was made on the old tree, with the same cell counts.
 - The typical corner is not loaded in the stage, so its figures come from the separate sessions.
 - The fast-corner leads of 3 to 9 ps rest on placement parasitics.
+
+Rebuilt top (commit 9d01bf8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the fitted estimates of ``flow/top/estimate_rc.tcl``, the 1.0 ns slew target of placement and
+the register handshake change, the rebuilt placement gave the taps other arrivals. The latest tap
+with room left SRAMs 0 and 1 0.33 and 0.48 ns ahead of their capture registers, and the top's sinks
+spread over 0.83 ns (0.7 allowed)::
+
+   insertion core_clk: 4.131 to 4.960 ns over 3011 sinks
+   store SRAM u_back.u_store.g_memory\[1\].u_sram.u_macro: clock 4.131 ns, capture registers 4.614 to 4.650 ns, read setup slack 1.512 ns
+
+The stage now puts delay cells between such a tap and the SRAM's buffer, each the longest of the
+ladder that keeps the SRAM ahead of its registers at both corners (``DELAY AHEAD OF THE BUFFER``)::
+
+   u_back.u_store.g_memory\[0\].u_sram.u_macro: sg13g2_buf_4 beside clknet_3_5_1_clk, 341 um from A_CLK, 1 delay cells, 2.380 ns (fast 1.157), capture registers from 2.445 ns (fast 1.183)
+   u_back.u_store.g_memory\[1\].u_sram.u_macro: sg13g2_buf_4 beside clknet_3_5_0_clk, 261 um from A_CLK, 2 delay cells, 2.339 ns (fast 1.142), capture registers from 2.444 ns (fast 1.183)
+   insertion core_clk: 4.489 to 4.960 ns over 3011 sinks
+   insertion axil_clk: 5.569 to 5.745 ns over 70 sinks
+   store SRAM u_back.u_store.g_memory\[0\].u_sram.u_macro: clock 4.582 ns, capture registers 4.615 to 4.641 ns, read setup slack 0.857 ns
+   store SRAM u_back.u_store.g_memory\[3\].u_sram.u_macro: clock 4.527 ns, capture registers 4.619 to 4.650 ns, read setup slack 0.965 ns
+   clock pins to leaf driver: 2 over 150 um, farthest 152 um at u_tap.g_status\[13\].u_sync_status.first_stage$_DFF_PN0_
+
+The post-route step that moved far register clock pins to near leaves (``rehang_far_clock_sinks``
+in ``flow/top/eco_finish.tcl``) is gone.
