@@ -150,10 +150,10 @@ module rib_axil_bridge (
 
   always @(posedge clk) begin
     if (state == STATE_REQUEST && core_ready && reg_ack) begin
-      read_data_held: assert (reg_read_data == read_data_before);
+      read_data_held: assert (!rst_n || reg_read_data == read_data_before);
     end
     if (read_data_taken && core_ready) begin
-      read_data_kept: assert (reg_read_data == read_data_before);
+      read_data_kept: assert (!rst_n || reg_read_data == read_data_before);
     end
   end
 

@@ -383,8 +383,9 @@ module rib_regs #(
   // The address, direction and write data are timed as a multicycle path from the bridge, so they
   // must not change in the cycle before the access is taken, nor at that edge. An axil_rst_n at
   // the taking edge clears them together with the request, so the second check needs the request
-  // still high. The copies serve only the assertions, and synthesis, which ignores assertions,
-  // removes them.
+  // still high. Both pass while the core is in reset, since a netlist run from a random
+  // start state meets its first edges with random state. The copies serve only the assertions,
+  // and synthesis, which ignores assertions, removes them.
   reg [7:0]  address_before;
   reg        write_before;
   reg [31:0] write_data_before;
@@ -397,10 +398,10 @@ module rib_regs #(
 
   always @(posedge clk) begin
     if (access_take) begin
-      request_held_before_take: assert (reg_address == address_before && reg_write == write_before && reg_write_data == write_data_before);
+      request_held_before_take: assert (!rst_n || (reg_address == address_before && reg_write == write_before && reg_write_data == write_data_before));
     end
     if (access_wait[0] && reg_request) begin
-      request_held_at_take: assert (reg_address == address_before && reg_write == write_before && reg_write_data == write_data_before);
+      request_held_at_take: assert (!rst_n || (reg_address == address_before && reg_write == write_before && reg_write_data == write_data_before));
     end
   end
 
