@@ -83,12 +83,12 @@ First review
      - A 512x32 read leaves 0.96 to 1.06 ns, and an SRAM clock 0.7 ns later than its capture flops leaves about 0.3 ns.
      - medium
      - Capture flops on their SRAM's leaf clock buffer, never clocked earlier than it.
-     - slice clock tree: each SRAM is clocked 13 to 110 ps ahead of its capture flops and every SRAM-to-capture path has at least +0.941 ns (``runs/slice_cts.rst``, placement parasitics); the slice's sign-off meets setup by +0.169 ns in every mode and corner, these paths included (``runs/signoff.rst``). At the top, whose 256x32 store SRAMs are read through a multiplexer into registers 840 to 1,020 um away, the finishing ECO pass clocks eight of those registers about 0.3 ns ahead of their SRAM to meet the clock slew limit; they keep 1.00 to 1.49 ns of setup slack at sign-off (``runs/top_route.rst``)
+     - slice clock tree: each SRAM is clocked 13 to 110 ps ahead of its capture flops and every SRAM-to-capture path has at least +0.941 ns (``runs/slice_cts.rst``, placement parasitics); the slice's sign-off meets setup by +0.169 ns in every mode and corner, these paths included (``runs/signoff.rst``). At the top, whose 256x32 store SRAMs are read through a multiplexer into registers 840 to 1,020 um away, the capture registers stay on their own leaves and each SRAM takes a buffer of its own from the tree level above them, with delay cells where needed, so that it leads its earliest capture register at the slow and fast corners (rebuilt tree: SRAM clocks 4.527 to 4.582 ns against registers from 4.600 ns, read setup slack 0.857 to 1.135 ns at placement parasitics, ``runs/top_cts.rst``)
    * - R13
      - Slice ports at the middle of the port edge put about 690 signals along about 1,000 um of the spine, 58% of its Metal3 and Metal5 tracks.
      - low
      - Port gap and clock pin at the inner end of the strip, cutting the runs to about 200 um.
-     - slice floorplan with the port gap at the inner end, held by the floorplan check; the top's global route has no overflow (``runs/signoff.rst``)
+     - slice floorplan with the port gap at the inner end, held by the floorplan check; the top's global route has no overflow. With 235 pins over 137 um, the gap's pin access is the tightest place of the top's route: the route of the clean checkout ended its 30 iterations with five shorts on a strap pair's via stacks in front of ``u_slice1``'s gap. The top grid keeps its straps 12 um clear of each gap, and the rebuilt top's route ended with none there (2 shorts left, in the store channel, 1 h 28 min against 1 h 55 min; ``runs/top_grid.rst``, ``runs/top_route.rst``)
 
 Second review
 =============
