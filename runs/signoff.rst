@@ -400,3 +400,22 @@ changed, and the finishing pass, extraction, GDS, views and hand-off were made a
 The pass was run twice from the commit's flow (the second time in another copy of the build, from
 a file that differed from the first only in comments), and wrote bit-identical ``final.odb``,
 ``final.def`` and ``final.v``; the SPEF files differ only in their date line.
+
+Slice after the register handshake change (commit f11e8f8)
+----------------------------------------------------------
+
+The slice's stages are unchanged, but its sign-off simulates the top's RTL around its netlists, and
+the top's RTL changed (``doc/spec.rst``, RTL freeze). The first run, at commit ec027be
+(``signoff run -j 4 --record``), failed ``gatesim`` in all 22 runs at the first clock edge from a
+random start state::
+
+   fail synth/test=access: fails from seed1: %Error: rib_regs.v:403: Assertion failed in rib_top_tb.dut.u_regs.request_held_at_take
+
+The handshake's assertions now pass while their reset is asserted; the synthesized top netlist is
+the same byte for byte. ``--only gatesim`` then passed 22 of 22, and the full run at commit
+f11e8f8 (``signoff run -j 4 --record``, 13:46 to 14:31 UTC) gave **SIGNOFF PASS**: 29 checks
+passed, ``lock`` and ``goals`` among them (die area 1,575,450 um2 against the goal of at most
+1,575,460); not applicable: frozen, rebuilt, levels, faults, record (written). Setup +0.169407 ns,
+hold +0.056486 ns, 53.74 mW as before; mutants 29 of 30 and 19 of 20 with the new bench checks
+(``runs/mutants.rst``). The run renewed the slice's rows of ``runs/signoff.csv`` (virus window
+11,765 to 26,589 ns, since each register access now takes one ``axil_clk`` cycle more).
