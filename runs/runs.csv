@@ -57,3 +57,9 @@ top_cts_estimate_rc,rib_top,cts,-0.189,-0.986,-1.231,,,,23309,e417eb7
 top_grt_estimate_rc,rib_top,grt,-1.075,-24.137,-0.356,0,,,25926,e417eb7
 top_grt_estimate_rc_second_repair,rib_top,grt,-0.987,-10.388,-0.392,0,,,,
 top_grt_pin_stubs,rib_top,grt,-0.867,-10.083,-0.374,0,,,,a37cf66
+rebuild_top_place,rib_top,place,0.07,0.00,,,,,21488,f11e8f8
+rebuild_top_cts,rib_top,cts,0.023,0.000,-0.124,,,,,f11e8f8
+rebuild_top_grt,rib_top,grt,0.127,0.000,-0.329,0,,,,f11e8f8
+trial_top_route_port_gaps_only,rib_top,route,,,,,73,,,fa378d2
+rebuild_top_route,rib_top,route,-0.014,,0.023,,2,,,f11e8f8
+rebuild_top_eco_setup,rib_top,eco_setup,,,,,0,,,f11e8f8
