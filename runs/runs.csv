@@ -61,5 +61,5 @@ rebuild_top_place,rib_top,place,0.07,0.00,,,,,21488,f11e8f8
 rebuild_top_cts,rib_top,cts,0.023,0.000,-0.124,,,,,f11e8f8
 rebuild_top_grt,rib_top,grt,0.127,0.000,-0.329,0,,,,f11e8f8
 trial_top_route_port_gaps_only,rib_top,route,,,,,73,,,fa378d2
-rebuild_top_route,rib_top,route,-0.014,,0.023,,2,,,f11e8f8
+rebuild_top_route,rib_top,route,-0.014,,,,2,,,f11e8f8
 rebuild_top_eco_setup,rib_top,eco_setup,,,,,0,,,f11e8f8
