@@ -83,11 +83,18 @@ proc free_find {x y width reach} {
 }
 
 # Puts the instance into the free stretch nearest to the point, in microns, and marks it used.
+# The search widens from 80 to 320 um: on the rebuilt top the both-corner pass put a buffer at
+# the arm's east edge beside u_slice1, between a store SRAM and the slice, with no free site
+# within 80 um.
 proc free_place {inst x y} {
   set width [[$inst getMaster] getWidth]
-  set spot [free_find [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] $width [ord::microns_to_dbu 80]]
+  set spot ""
+  foreach reach {80 160 320} {
+    set spot [free_find [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] $width [ord::microns_to_dbu $reach]]
+    if {$spot ne ""} break
+  }
   if {$spot eq ""} {
-    error "free sites: no room within 80 um of ($x, $y) for [$inst getName]"
+    error "free sites: no room within 320 um of ($x, $y) for [$inst getName]"
   }
   lassign $spot cx cy orient
   $inst setOrient $orient
