@@ -88,7 +88,7 @@ First review
      - Slice ports at the middle of the port edge put about 690 signals along about 1,000 um of the spine, 58% of its Metal3 and Metal5 tracks.
      - low
      - Port gap and clock pin at the inner end of the strip, cutting the runs to about 200 um.
-     - slice floorplan with the port gap at the inner end, held by the floorplan check; the top's global route has no overflow. With 235 pins over 137 um, the gap's pin access is the tightest place of the top's route: the route of the clean checkout ended its 30 iterations with five shorts on a strap pair's via stacks in front of ``u_slice1``'s gap. The top grid keeps its straps 12 um clear of each gap, and the rebuilt top's route ended with none there (2 shorts left, on the store channel's strap stacks, 1 h 28 min against 1 h 55 min). With the stacks narrowed to 8 cuts, the second rebuild's route (commit 444eed2) had 1 violation from its 14th iteration on, a short between two signal nets at a ``nor2_1`` in front of ``u_slice1``'s gap (2,045, 1,268 um), and ended its 30 iterations with it; the first ECO pass routed it away. Spreading the slice's ports over a longer stretch of its edge, which would change the slice's floorplan and views, has not been tried (``runs/top_grid.rst``, ``runs/top_route.rst``, Second rebuild)
+     - slice floorplan with the port gap at the inner end, held by the floorplan check; the top's global route has no overflow. With 235 pins over 137 um, the gap's pin access is the tightest place of the top's route: the route of the clean checkout ended its 30 iterations with five shorts on a strap pair's via stacks in front of ``u_slice1``'s gap. The top grid keeps its straps 12 um clear of each gap, and the rebuilt top's route ended with none there (2 shorts left, on the store channel's strap stacks, 1 h 28 min against 1 h 55 min). With the stacks narrowed to 8 cuts, the second rebuild's route (commit 444eed2) had 1 violation from its 14th iteration on, a short between two signal nets at a ``nor2_1`` in front of ``u_slice1``'s gap (2,045, 1,268 um), and ended its 30 iterations with it; the first ECO pass routed it away. The release run of commit 041f7dc repeated that route marker for marker (``runs/signoff.rst``, Release run). A trial that deals the slice's signal pins alternately to the gap and to the first 200 um of its east edge, beside the gap at the same inner corner (commit bb5cfbb, kept as ``runs/port_corner_trial.patch``), routed the top to 0 violations after its 22nd iteration in 43 min (1 h 48 min and 1 violation left after 30 iterations without it), for 4.7% more global-route wire; its slice then failed sign-off's clock slew, which commit 6e6675c of the trial fixes (slice SIGNOFF PASS in the trial's working build). With that slice the top routed clean again after 22 iterations in 41 min, but flat timing failed on the top's clock insertion (5.272 ns, 5.1 allowed) and a shift-mode hold of -0.060 ns, so the trial is not in the released flow (``runs/top_grid.rst``, ``runs/top_route.rst``, Second rebuild and Trial: ports over the port corner)
 
 Second review
 =============

@@ -6,7 +6,7 @@ The engine is delivered as ``rib_top``, a hard block of 3,552.24 x 2,368.16 um w
 The chip has one instance, between the detector's front end and the point-cloud DMA.
 
 Every figure below names the run that made it.
-Unless a line says otherwise, the runs are those of the top built with the flow of commit e0e8ba4 on the slice of commit 8a5650a (Sign-off runs, Second rebuild). Its sign-off reads SIGNOFF OPEN, with every check passing but the locked aspect goal, whose formula names figures that ``signoff`` does not measure; the slice gave SIGNOFF PASS.
+Unless a line says otherwise, the runs are those of the top built with the flow of commit e0e8ba4 on the slice of commit 8a5650a (Sign-off runs, Second rebuild), which the release run of commit 041f7dc (release 1.0, Sign-off runs, Release run) built again from a clean checkout with the same figures. Its sign-off reads SIGNOFF OPEN, with every check passing but the locked aspect goal, whose formula names figures that ``signoff`` does not measure; the slice gave SIGNOFF PASS.
 Figures are at the slow corner (1.08 V, 125 C) on the routed parasitics of both levels unless a line says otherwise.
 
 Hand-off views

@@ -138,6 +138,27 @@ Run              Corner  Result  Cycles  Wall time
 ``+test=bist``   fast    pass    7,895   9 min
 ===============  ======  ======  ======  =========
 
+These runs were made on the build of commit 8a5650a. ``make netsim-timed`` on the second rebuild
+(flow of commit e0e8ba4, ``runs/top_route.rst``; 2026-12-26 22:05 to 22:32 UTC, one thread, beside
+other runs) placed 145,142 paths on 82,539 cells in the SDF of each corner (80 of them to a whole
+bus), and passed. The SDF session's parasitic annotation report counted 1,529 drivers without
+parasitics (``build/netsim/sdf_slow.log``); which nets they drive was not looked into.
+
+===============  ======  ======  ======  =========
+Run              Corner  Result  Cycles  Wall time
+===============  ======  ======  ======  =========
+``+test=tap``    slow    pass    5,674   6 min
+``+test=bist``   slow    pass    7,955   7 min
+``+test=tap``    fast    pass    5,674   6 min
+``+test=bist``   fast    pass    7,955   7 min
+===============  ======  ======  ======  =========
+
+``build/netsim/timed_slow_bist.log`` of that run::
+
+   BIST 1: faults 00000, done through the TAP 5395 cycles after the request, 21 polls (busy seen 20 times on the TAP, 20 on AXI4-Lite)
+   run bist: 1 BIST runs, 7955 cycles
+   BENCH PASS
+
 The cycle counts differ from the zero-delay runs by the later AXI4-Lite inputs. Icarus runs no
 timing check (``Timing checks are not supported``), so these runs show that the netlist works
 with its cell delays and clock insertion, and a setup or hold miss would show only where it

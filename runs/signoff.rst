@@ -517,5 +517,33 @@ Own checks on the same build (``make`` in the worktree), all passing:
 - ``virus_report`` and ``ir_reports``: top 0.673% VDD and 0.572% VSS, flat solve of both levels
   0.626% and 0.522%, slice 0.056% (``runs/virus_ir.rst``, Second rebuild).
 
-Not run on this build: ``netsim-timed`` (SDF), ``reset_xcheck`` (RTL only, unchanged), and the
-slice's sign-off, whose build is that of commit 8a5650a (signed off again at f11e8f8).
+Not run on this build: ``reset_xcheck`` (RTL only, unchanged), and the slice's sign-off, whose
+build is that of commit 8a5650a (signed off again at f11e8f8). ``netsim-timed`` ran on it later
+and passed at both corners (``runs/netlist_sims.rst``).
+
+Port corner trial
+-----------------
+
+``make signoff`` in a clean clone of commit bb5cfbb (the slice's signal pins over its port
+corner; ``runs/slice_route.rst`` and ``runs/top_route.rst``, Trial: ports over the port corner),
+with an empty build folder, started 2026-12-26 22:04 UTC beside the release run. The slice
+reached GDS and views in 12 minutes (``slice_build``), with the same netlist and LEF as the
+trial's working build. Its sign-off (``-j 4``, 2,537 s) failed::
+
+   FAIL  clocks       12 of 15 items passed, 1216 s
+   FAIL  record       18 of 19 items passed, 0 s
+   SIGNOFF FAIL rib_slice (not signed off): 28 passed; failed: clocks, record; not applicable: frozen, rebuilt, levels, faults
+
+on the clock slew at three capture registers (225.49 ps, 150 ps allowed) and on the power figure
+(52.454 mW against the recorded 53.74 mW, 1.07 mW allowed). Every other check passed: setup
++0.089 ns, hold +0.059 ns, 0 DRC markers. Its scan shift (2 chains of 1,300 and 1,299 flops) and
+channel checks passed. The top's route ended clean at 23:11; the run was stopped at 23:43 during
+the top's finishing pass, so it has no top GDS or top sign-off.
+
+The slice of commit 6e6675c (the tree's 150 um reach; ``runs/slice_route.rst``) was signed off
+in the trial's working build with ``signoff run signoff/rib_slice.toml -j 4 --record``
+(2026-12-26 23:38 to 2026-12-27 00:35 UTC): **SIGNOFF PASS**, 29 passed, not applicable frozen, rebuilt,
+levels, faults and record (written, not compared). Setup +0.099 ns, hold +0.067 ns, clock slew
+81.9 ps, 316,330 um2 of cells, 1.365 m of wire, 52.38 mW. Those figures stay in the trial's own
+branch; ``runs/signoff.csv`` here keeps the released slice's. The top built on it is in
+``runs/top_route.rst`` (Second build of the port corner); its flat timing failed.

@@ -110,3 +110,88 @@ buffered ``_5236_/Y`` (0.748 ns slew), ``rebuffer3748/X`` (0.674 ns) and ``_7895
 (1.600 ns), and own timing on the extracted result read +0.169 ns at the slow corner, the merge
 list endpoint at +0.845 ns. The hold pass and sign-off were not run on that copy; the slice of
 the third clean-checkout attempt (``runs/signoff.rst``) is the first made with this pass.
+
+Trial: ports over the port corner (commits bb5cfbb and 6e6675c, not on this branch)
+-----------------------------------------------------------------------------------
+
+This trial's flow is kept as ``runs/port_corner_trial.patch`` (``git format-patch`` of its two
+commits onto commit 041f7dc); the flow of this commit does not contain it.
+
+Every routed top kept its last detailed-route violations in front of an east slice's port gap,
+where the 234 signal nets of the gap (1.7 pins a micron) turn towards the hub
+(``runs/top_placement.rst``, ``runs/top_route.rst``). ``flow/slice/pdn.tcl`` now deals the signal
+ports alternately, in name order, to the gap on the south edge and to the first 200 um of the east
+edge beside the south strip, which faces the arm in the top; the clock pin stays in the gap::
+
+   port gap 1380.53 to 1518.7199999999998 um, 28 supply spans excluded
+   east stretch 2.4 to 200.0 um, 0 supply spans excluded
+   signal pins: 117 in the gap, 117 on the east edge
+
+The floorplan check (``make slice-check``) takes the gap and the east edge beside the south strip
+as the port corner. It passes on the new placement (utilization 0.556) and fails on the placed
+slice with ``cfg_clear`` moved up the east edge (``tests/cases/floorplan_pin_off_corner.tcl``)::
+
+   MISS pin side: cfg_clear at (1520.12, 519.86) is not in the port corner
+
+The slice was built in a working build of this commit, and again inside ``make signoff`` in a
+clean clone; both wrote the same netlist and LEF (``md5sum``). Stage figures at the slow corner,
+against the slice of commit 041f7dc (the same flow with every pin in the gap):
+
+=====================================  ======================  ======================
+Figure                                 Pins in the gap         Pins over the corner
+=====================================  ======================  ======================
+Placement, worst setup                 -0.116 ns               -0.036 ns
+Tree stage, setup before/after repair  -0.322 / -0.103 ns      -1.033 / -0.908 ns
+Tree stage, hold                       +0.030 ns               +0.031 ns
+Global route overflow                  0                       0 (4 extra iterations)
+Global route, setup before/after       -0.579 / +0.274 ns      -0.483 / +0.145 ns
+Global route, hold before/after        -0.058 / +0.120 ns      -0.102 / +0.116 ns
+Global route wire length               1,743,400 um            1,717,884 um
+Detailed route, iterations to 0        12                      9
+Routed setup, before the setup pass    -0.063 ns               -0.086 ns
+=====================================  ======================  ======================
+
+The tree stage's worst path is a queue entry's clock-gate enable
+(``u_queue/g_entry[29].u_gate.u_cell/GATE``), as at the global route and at the routed slice's
+setup pass; the global route's repair takes it back to +0.145 ns.
+
+The setup pass's ``repair_timing`` stopped on the new placement with::
+
+   [WARNING RSZ-0075] makeBufferedNet failed for driver wire1260/X
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'fanout1039/X' and net 'net1038' at grid (586800, 356400): found route to 1 pins, expected 4
+
+This is the failure that made the top's setup pass size only (``flow/top/eco.tcl``). The slice's
+pass now sizes and swaps pins only, and then buffers slow stages as before. On this slice it sized
+7 cells and swapped pins on 9 and took the routed -0.086 ns to +0.209 ns in its session; no slow
+stage needed a buffer.
+
+Sign-off of this slice, inside ``make signoff`` in a clean clone of commit bb5cfbb
+(``runs/signoff.rst``, Port corner trial), failed two checks::
+
+   FAIL  clocks       12 of 15 items passed
+         slew/func/typ_1p20V_25C: 225.49 ps (at most 150), g_slot[2].u_slot.capture_data[2]$_DFF_PN0_/CLK; 3 of 2599 pins over
+   FAIL  record       18 of 19 items passed
+         fail power_mw: 52.454, recorded as 53.74 (within 1.07)
+
+Setup read +0.089 ns and hold +0.059 ns there. The record check fails because the figures of
+``runs/signoff.csv`` belong to the slice with every pin in the gap; a changed slice needs a run
+with ``--record`` before a clean-checkout sign-off can pass it. The slew is that of the tree
+stage: ``follow_sram_clocks`` moves a capture register that is clocked ahead of its SRAM to the
+nearest leaf with room that is no earlier, at any distance, and on this placement it moved
+``g_slot[2].u_slot.capture_data[2]`` to a leaf whose driver stood 1,335 um away (measured on the
+final database from each clock sink to its net's driver; the slice of commit 041f7dc had its
+farthest at 754 um, and sign-off read 86.7 ps of clock slew there, at that register, in the release run). Commit 6e6675c lets ``move_sink`` take only leaves
+whose driver lies within 150 um of the sink (else, as before, the latest of the ten nearest
+leaves with room). The slice built again from its tree stage with it:
+
+==================================  ======================  ======================
+Figure                              bb5cfbb                 6e6675c
+==================================  ======================  ======================
+Farthest moved capture register     1,335 um                506 um
+Global route, setup before/after    -0.483 / +0.145 ns      -0.737 / +0.112 ns
+Routed setup, before/after pass     -0.086 / +0.209 ns      -0.056 / +0.201 ns
+Clock slew, typical corner          225.49 ps (sign-off)    81.85 ps (``--only clocks``)
+Clock skew, slow corner             0.340 ns (sign-off)     0.269 ns (``--only clocks``)
+==================================  ======================  ======================
+
+The full sign-off of that slice with ``--record`` is in ``runs/signoff.rst``.

@@ -213,6 +213,17 @@ The next spots: VDD 7.92 mV at (1,461, 1,164) um in the lane 0 window and 7.47 m
 lower on VDD and 0.002 points higher on VSS, at a virus power 9.4 mW lower (262.4 against
 271.8 mW). The worst spots stay at the west end of the arm; why the power fell was not read.
 
+The release run (``make signoff`` from a clean checkout of commit 041f7dc, ``runs/signoff.rst``)
+built the same top and its ``ir_virus`` step printed the same figures::
+
+   IR VIRUS rib_slice VDD drop 0.67 0.056% limit 2% PASS
+   IR VIRUS rib_slice VSS drop 0.67 0.056% limit 2% PASS
+   IR VIRUS rib_top VDD drop 8.08 0.673% limit 2% PASS
+   IR VIRUS rib_top VSS drop 6.86 0.572% limit 2% PASS
+   IR VIRUS rib_top+rib_slice VDD drop 7.51 0.626% limit 2% PASS
+   IR VIRUS rib_top+rib_slice VSS drop 6.26 0.522% limit 2% PASS
+   power rib_top: 49.1 mW in the top's cells and store SRAMs, 213.3 mW in the slices, 262.4 mW in all
+
 Not checked
 -----------
 

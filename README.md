@@ -13,31 +13,39 @@ register block, memory BIST and a JTAG TAP.
 
 ## Targets and results
 
-Each figure names the run that made it. "Second rebuild" is the top built with the flow of commit
-e0e8ba4 (RTL of f11e8f8) on the slice of commit 8a5650a, whose flow and RTL are unchanged since;
-"rebuild" is the build of the flow of commit 3c8b5d7; "8a5650a" is the last build whose top gave
-SIGNOFF PASS, on the flow before both.
+**Release 1.0 is commit 041f7dc, and the design is not signed off.** Its release run, `make
+signoff` from a clean clone with an empty build folder (`runs/signoff.rst`, Release run), gave
+SIGNOFF PASS for the slice and SIGNOFF OPEN for the top: every check of the top passes but the
+locked goal `die_aspect`, which stays pending (below), and the top's detailed route does not end
+clean by itself. Every own check passed and `make handoff` collected the hand-off views.
+
+Each figure names the run that made it. The release run built both levels again and repeated,
+figure for figure, the "second rebuild": the top built in a working build with the flow of
+commit e0e8ba4 (unchanged since) on the slice of commit 8a5650a, whose flow and RTL are unchanged
+since. "Rebuild" is the build of the flow of commit 3c8b5d7; "8a5650a" is the last build whose top
+gave SIGNOFF PASS, on the flow before both. "Port corner" is a trial not in the released flow
+(`runs/port_corner_trial.patch`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, lock compared, record written | `signoff run -j 4 --record` at commit f11e8f8 (`runs/signoff.rst`) |
-| sign-off, top | SIGNOFF PASS | second rebuild **SIGNOFF OPEN**: 29 checks pass, `goals` open on its pending `die_aspect` row alone, whose locked formula divides `width_um` by `height_um`, figures that `signoff` does not measure (it measures `die_width_um`/`die_height_um` = 1.5000); **SIGNOFF PASS** (31 checks) on the 8a5650a build | `signoff run -j 8 --record` on the second rebuild (`runs/signoff.rst`) |
-| setup, slow corner, 5% OCV | slack >= 0 | slice +0.169 ns; top +0.010 ns (routed before the ECO -0.110 ns, -0.051 ns at global route) | slice sign-off; second rebuild's sign-off; `runs/top_route.rst` |
-| hold, fast corner | slack >= 0 | slice +0.056 ns; top +0.052 ns | slice sign-off; second rebuild's sign-off |
-| throughput, reference workload | >= 3,380 returns per 1,000 cycles | 3,526 | bench `+test=workload`, top sign-off |
+| sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, lock compared, goals met, record compared | release run (`runs/signoff.rst`, Release run) |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF OPEN**: 30 checks pass (record compared), `goals` open on its pending `die_aspect` row alone, whose locked formula divides `width_um` by `height_um`, figures that `signoff` does not measure (it measures `die_width_um`/`die_height_um` = 1.5000); **SIGNOFF PASS** (31 checks) on the 8a5650a build | release run |
+| setup, slow corner, 5% OCV | slack >= 0 | slice +0.169 ns; top +0.010 ns (routed before the ECO -0.110 ns, -0.051 ns at global route; port corner -0.060 ns against -0.048 ns) | release run; `runs/top_route.rst` |
+| hold, fast corner | slack >= 0 | slice +0.056 ns; top +0.052 ns | release run |
+| throughput, reference workload | >= 3,380 returns per 1,000 cycles | 3,526 | bench `+test=workload` in the release run's top sign-off |
 | share of returns that change their list | >= 99% | 100% | same run |
-| size | about 75,000 placed cells, 20 SRAMs | slice 15,585 placed; top 25,497 placed; 87,837 in all | slice and top sign-offs |
-| outline | 3:2, goals of the locked limits | top 3,552.24 x 2,368.16 um (8,412,273 um2, aspect 1.500); slice 1,575,450 um2 | top and slice sign-offs |
-| register clock slew, typical corner | <= 150 ps | top 36.9 ps routed (0.143 ns on 8a5650a) | second rebuild's sign-off |
-| clock insertion, skew | <= 5.1 ns, <= 0.7 ns; 4.4 to 5.1 ns at port registers | both levels 4.324 to 4.808 ns, spread 0.483 ns, port registers from 4.586 ns; flat setup +0.010 ns, hold +0.027 ns (missed on the rebuild: 5.111 ns, hold -0.103 ns) | `make flat-timing` on the second rebuild (`runs/signoff.rst`) |
-| static IR drop at 1.25 x virus power | 2% per rail (top 1.25%, slice 0.75% at that power) | top 0.673% VDD, 0.572% VSS (8a5650a 0.899%, 0.676%); slice 0.056%; both levels solved together 0.626% and 0.522% | `make ir-reports` on the second rebuild (`runs/virus_ir.rst`) |
-| grid via stacks | every strap crossing with its stack | top 10,440 crossings, 0 missing (stacks 8 cuts wide); slice 5,027, 0 missing; 8a5650a top 3 missing (the old ECO's removal) | `make grid-stacks` (`runs/top_grid.rst`) |
-| top detailed route | ends clean by itself | **missed**: 1 short (two signal nets at a cell in front of `u_slice1`'s port gap) from iteration 14 to 30; the rebuild ended with 2 on the store channel's strap stacks, 8a5650a with 5 at the port gap | `runs/top_route.rst`, Second rebuild |
-| ECO cells | few, at the last violations | 116 over five passes (525 on the rebuild, about 4,500 on 8a5650a's clean checkout) | `runs/top_route.rst` |
-| scan | every chain shifts | slice 2 chains; top 8 chains (1,669 to 1,746 flops) | `make slice-scan-shift top-scan-shift` |
-| BIST and TAP on the final netlists | pass | TAP, BIST through TAP and AXI4-Lite, a stuck bit on one slot and one store SRAM: pass zero-delay on the second rebuild; with slow and fast SDF on 8a5650a | `make netsim` on the second rebuild; `make netsim-timed` on 8a5650a (`runs/netlist_sims.rst`) |
-| mutants | 85% of 30, 70% of 20 in control logic | top 28 of 30, 17 of 20; slice 29 of 30, 19 of 20 | CI at f11e8f8; slice sign-off (`runs/mutants.rst`) |
-| coverage | 90% of lines and branches | top 99.1% and 97.1% | CI at f11e8f8 |
+| size | about 75,000 placed cells, 20 SRAMs | slice 15,585 placed; top 25,497 placed; 87,837 in all | release run |
+| outline | 3:2, goals of the locked limits | top 3,552.24 x 2,368.16 um (8,412,273 um2, aspect 1.500); slice 1,575,450 um2 | release run |
+| register clock slew, typical corner | <= 150 ps | top 36.9 ps; slice 86.7 ps | release run |
+| clock insertion, skew | <= 5.1 ns, <= 0.7 ns; 4.4 to 5.1 ns at port registers | both levels 4.324 to 4.808 ns, spread 0.483 ns, port registers from 4.586 ns; flat setup +0.010 ns, hold +0.027 ns (port corner's second build: 5.272 ns, spread 0.924 ns, missed) | `make flat-timing` in the release run (`runs/signoff.rst`) |
+| static IR drop at 1.25 x virus power | 2% per rail (top 1.25%, slice 0.75% at that power) | top 0.673% VDD, 0.572% VSS (8a5650a 0.899%, 0.676%); slice 0.056%; both levels solved together 0.626% and 0.522%; virus power 262.4 mW | `make ir-reports` in the release run (`runs/virus_ir.rst`) |
+| grid via stacks | every strap crossing with its stack | top 10,440 crossings, 0 missing (stacks 8 cuts wide); slice 5,027, 0 missing; 8a5650a top 3 missing (the old ECO's removal) | `make grid-stacks` in the release run (`runs/top_grid.rst`) |
+| top detailed route | ends clean by itself | **missed** in the release: 1 short (two signal nets at a cell in front of `u_slice1`'s port gap) from iteration 14 to 30, 1 h 58 min; the port corner trial ended clean after 22 iterations in 43 and 41 min | release run; `runs/top_route.rst`, Trial: ports over the port corner |
+| ECO cells | few, at the last violations | 116 over five passes (525 on the rebuild, about 4,500 on 8a5650a's clean checkout) | release run (`runs/top_route.rst`) |
+| scan | every chain shifts | slice 2 chains; top 8 chains (1,669 to 1,746 flops) | release run |
+| BIST and TAP on the final netlists | pass | TAP, BIST through TAP and AXI4-Lite, a stuck bit on one slot and one store SRAM: pass zero-delay; TAP and BIST with slow and fast SDF | `make netsim netsim-timed` in the release run's `make handoff` (`runs/netlist_sims.rst`) |
+| mutants | 85% of 30, 70% of 20 in control logic | top 28 of 30, 17 of 20; slice 29 of 30, 19 of 20 | release run (`runs/mutants.rst`) |
+| coverage | 90% of lines and branches | top 99.1% and 97.1% | release run |
 
 ## State of the work
 
@@ -45,7 +53,10 @@ Closed:
 
 - RTL of both levels with its self-checking testbench and reference model, the specification,
   interface, integration notes and design review (`doc/`).
-- The slice to GDS and its views, signed off at commit f11e8f8.
+- Release 1.0 (commit 041f7dc): `make signoff` from a clean checkout built both levels to GDS
+  and views, ran `signoff` on each and every own check, and `make handoff` collected the hand-off
+  (`runs/signoff.rst`, Release run). The slice is signed off (SIGNOFF PASS); the top is not
+  (SIGNOFF OPEN, below).
 - The top's causes of its post-route fixes, at their stages: no grid strap in front of a slice's
   port gap, wider corridor straps and via stacks at most 8 cuts wide (`flow/top/pdn.tcl`), port
   buffers at placement (`flow/top/place.tcl`), every register on a leaf within 150 um and the
@@ -53,25 +64,23 @@ Closed:
   estimates fitted to extraction with a 1.0 ns slew target (`flow/top/estimate_rc.tcl`), and a
   register handshake that holds its data a whole `axil_clk` cycle (`rtl/rib_regs.v`). The ECO no
   longer takes power vias out or moves clock pins, and adds 116 cells.
-- The top's second rebuild to GDS: every sign-off check passes but the pending aspect goal, and
-  every own check passes, flat timing through both levels included.
 - Own checks, each seen to fail on its bad input under `tests/cases/`: scan shift, flat timing,
   channels and utilization, IR at 1.25 times the virus power with the virus report and IR maps,
-  grid via stacks, TAP and BIST on the final netlists, and the four-state reset simulation.
-- `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels with the virus
-  activity, IR reports and netlist simulation logs, and writes a manifest.
+  grid via stacks, TAP and BIST on the final netlists (zero-delay and with SDF), and the
+  four-state reset simulation.
 
 Open:
 
-- The top's detailed route does not end clean by itself: one short between two signal nets at a
-  `nor2_1` in front of `u_slice1`'s port gap stays from iteration 14 to 30, and the first ECO pass
-  routes it away. Spreading the slice's ports over a longer stretch of its edge has not been tried.
 - The locked goal `die_aspect` divides `width_um` by `height_um`, which `signoff` does not
   measure (it measures `die_width_um` and `die_height_um`, ratio 1.5000); it stays pending, so the
-  top reads SIGNOFF OPEN, not PASS.
-- No `make signoff` from a clean checkout of this commit has run (about 6 to 7 hours), so there
-  is no release yet; timed netlist simulations (`make netsim-timed`) have not run on the second
-  rebuild.
+  top reads SIGNOFF OPEN, not PASS, and the design is not signed off.
+- The top's detailed route does not end clean by itself: one short between two signal nets at a
+  `nor2_1` in front of `u_slice1`'s port gap stays from iteration 14 to 30, and the first ECO pass
+  routes it away. A trial that puts half of each slice's signal pins on the first 200 um of its
+  arm edge routed the top clean after 22 iterations in about 42 min (against 30 iterations and
+  about 1 h 50 min), but its top then missed flat timing (clock insertion 5.272 ns, 5.1 allowed;
+  shift hold -0.060 ns), so its flow is kept apart as `runs/port_corner_trial.patch`
+  (`runs/top_route.rst`, Trial: ports over the port corner).
 - The slot SRAMs read and write in 97.8% to 98.6% of the virus window's cycles, not every cycle:
   close markers and empty queues (`runs/virus_ir.rst`).
 - Mutant survivors that no legal input reaches are listed with their reasons in `runs/mutants.rst`.
