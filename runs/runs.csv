@@ -77,3 +77,13 @@ rebuild2_top_eco_hold,rib_top,eco_hold,,,-0.441,,0,,,444eed2
 rebuild2_top_eco_both,rib_top,eco_both,,,0.052,,0,,,444eed2
 rebuild2_top_eco_close,rib_top,eco_close,-0.052,,0.052,,0,,,444eed2
 rebuild2_top_final,rib_top,eco_finish,-0.054,,0.051,,0,,,e0e8ba4
+release_slice_signoff,rib_slice,eco,0.16941,,0.056486,0,0,320218,15585,041f7dc
+release_top_grt,rib_top,grt,-0.051,,-0.391,0,,,,041f7dc
+release_top_route,rib_top,route,-0.110,,0.032,,1,,,041f7dc
+release_top_signoff,rib_top,final,0.010369,,0.052175,,0,465116,25497,041f7dc
+portcorner_slice_signoff,rib_slice,eco,0.089232,,0.058719,0,0,316130,,bb5cfbb
+portcorner_top_grt,rib_top,grt,-0.048,,-0.341,0,,,,bb5cfbb
+portcorner_top_route,rib_top,route,-0.060,,0.114,,0,,,bb5cfbb
+portcorner2_slice_signoff,rib_slice,eco,0.099026,,0.066628,0,0,316330,,6e6675c
+portcorner2_top_grt,rib_top,grt,0.100,,-0.331,0,,,,6e6675c
+portcorner2_top_route,rib_top,route,-0.041,,0.131,,0,,,6e6675c

@@ -521,6 +521,76 @@ Not run on this build: ``reset_xcheck`` (RTL only, unchanged), and the slice's s
 build is that of commit 8a5650a (signed off again at f11e8f8). ``netsim-timed`` ran on it later
 and passed at both corners (``runs/netlist_sims.rst``).
 
+Release run (commit 041f7dc)
+----------------------------
+
+Release 1.0. ``make signoff`` in a fresh clone of commit 041f7dc with an empty build folder,
+started 2026-12-26 21:47:39 UTC and ended 2026-12-27 03:43:37 UTC with ``13 passed, 0
+failed``, beside the port corner trial (below) and the trial's working build, which shared the
+machine's 15 cores with it. An earlier start of the same run at 21:35 was ended by the end of
+a session during the slice's tree stage; its folder was emptied and the run started again.
+
+Stages, from ``build/release/*.out`` and the files' times:
+
+=================================  ====================  ===========  ==========================
+Step                               Time (UTC)            Length       Verdict
+=================================  ====================  ===========  ==========================
+``slice_build``                    21:47:39 to 21:57:32  593 s        PASS
+``slice_signoff`` (``-j 4``)       21:57 to 22:40        2,606 s      **SIGNOFF PASS**, 30 passed
+``slice_scan_shift``                                     16 s         PASS, 2 chains
+``slice_channels``                                       2 s          PASS, utilization 0.557
+``top_build``, to global route     21:57:32 to 22:06:37  9 min        no overflow
+``top_build``, detailed route      22:06:37 to 00:04:37  1 h 58 min   30 iterations, 1 marker left
+``top_build``, ECO passes, GDS     00:04:48 to 01:03:28  59 min       116 cells, 0 markers
+``top_signoff`` (``-j 8``)         01:03:28 to 02:44:40  6,077 s      **SIGNOFF OPEN**, 30 passed
+``top_scan_shift``                 to 01:07:50           262 s        PASS, 8 chains
+``flat_timing``                    to 01:09:36           106 s        PASS, 6 of 6 runs
+``top_channels``                                         2 s          PASS
+``ir_virus``                       to 01:31:34           1,316 s      PASS
+``grid_stacks``                                          7 s          PASS
+``reset_xcheck``                                         1 s          PASS
+``handoff``                        02:44:45 to 03:43:37  3,532 s      PASS, 50 files
+=================================  ====================  ===========  ==========================
+
+``make handoff`` ended with ``HANDOFF 50 files in build/handoff, commit
+041f7dcdf93d4eb3ac7b4262e893e46bccd087c9, tree clean`` and ``HANDOFF PASS``; its timed netlist
+runs (TAP and BIST, slow and fast SDF) passed with the cycle counts of ``runs/netlist_sims.rst``.
+
+Every stage's database matched the second rebuild's where both exist: the top's placed netlist
+(``md5sum``), the global route's figures, the route's violation count at each iteration (19,708
+after iteration 0, 1 from iteration 14 to 30, the same ``Short`` between ``_14169_`` and
+``net2539`` at (2,045.15, 1,267.90) um on Metal2), and the ECO passes' cells (27, 42, 5, 3 and 39).
+
+Own checks' lines:
+
+- ``flat_timing``: ``FLAT func slow setup 0.010 tns 0.000 hold 0.135``, ``FLAT shift fast ...
+  hold 0.027``, ``FLAT func fast ... hold 0.042``; ``CLOCK INSERTION min 4.324 max 4.808 spread
+  0.483 PASS``; ``PORT REGISTERS core_clk 496 min 4.586 ... below 4.4 ns: 0 PASS``.
+- ``top_scan_shift``: ``SCAN CHAIN 0 length 1676 PASS`` to ``SCAN CHAIN 7 length 1675 PASS``
+  (1,669 to 1,746 flops), ``SCAN SHIFT PASS``; slice 1,300 and 1,299.
+- ``ir_virus``: ``IR VIRUS rib_top VDD drop 8.08 0.673%``, ``VSS drop 6.86 0.572%``,
+  ``rib_top+rib_slice VDD 0.626%``, ``VSS 0.522%``, slice 0.056% (``runs/virus_ir.rst``).
+- ``grid_stacks``: ``grid stacks: 10440 crossings, 0 missing`` (top), ``5027 crossings, 0
+  missing`` (slice).
+- ``reset_xcheck``: ``XCHECK PASS: 13 control outputs known at 1885 clock edges``.
+
+The top's sign-off (``signoff run -j 8 signoff/rib_top.toml``)::
+
+   OPEN  goals        3 of 4 items passed, 0 s
+         error die_aspect: this run measured no figure width_um; it has all_levels_cells, ...
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF OPEN rib_top (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, faults
+
+Its figures equal those recorded from the second rebuild: setup +0.010369 ns, hold +0.052175 ns,
+264.22 mW, clock slew 36.94 ps, skew 0.346 ns, 25,497 placed cells, 465,116 um2, 2.266 m of wire,
+static drop 6.43 mV (0.536%); DRC took 6,071 s of the run. Lines 99.1% and branches 97.1% covered
+(98.8% and 95.7% by the design's own bench alone), mutants 28 of 30 and 17 of 20 in control logic.
+The slice's sign-off (``signoff run -j 4 signoff/rib_slice.toml``) gave **SIGNOFF PASS**, 30
+passed (goals and record among them), with setup +0.16941 ns and hold +0.056486 ns.
+
+The design is not signed off: the top's verdict is SIGNOFF OPEN on the pending locked goal alone
+(``signoff/pending``), and its route does not end clean by itself (``runs/top_route.rst``).
+
 Port corner trial
 -----------------
 

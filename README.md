@@ -17,7 +17,8 @@ register block, memory BIST and a JTAG TAP.
 signoff` from a clean clone with an empty build folder (`runs/signoff.rst`, Release run), gave
 SIGNOFF PASS for the slice and SIGNOFF OPEN for the top: every check of the top passes but the
 locked goal `die_aspect`, which stays pending (below), and the top's detailed route does not end
-clean by itself. Every own check passed and `make handoff` collected the hand-off views.
+clean by itself. Every own check passed and `make handoff` collected the hand-off views. The
+commits after 041f7dc change only records and documents.
 
 Each figure names the run that made it. The release run built both levels again and repeated,
 figure for figure, the "second rebuild": the top built in a working build with the flow of
