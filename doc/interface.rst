@@ -249,7 +249,8 @@ The parameter ``LIST_DEPTH`` (3 or 4, default 4) sets the number of slot SRAMs.
    * - ``cfg_clear``
      - in
      - 1
-     - flush pulse: reset the functional state, take the ``cfg_`` values, clear all cells
+     - flush pulse: reset the functional state, take the ``cfg_`` values, clear all cells.
+       A drain in progress stops, with at most one more ``dr_valid`` beat, in the cycle after the pulse.
    * - ``cfg_sort_key``
      - in
      - 1
@@ -284,6 +285,7 @@ The parameter ``LIST_DEPTH`` (3 or 4, default 4) sets the number of slot SRAMs.
      - per slot SRAM, held until the next start or ``rst_n``
 
 The ``cfg_`` values are stable whenever ``cfg_clear`` pulses and while the engine runs.
+``rx_ready`` and ``dr_req`` are low from the second ``clk`` edge after a ``cfg_clear`` or ``bist_start`` pulse, and until then show the state from before it.
 With ``LIST_DEPTH`` 3, slot 3 is always zero.
 
 Data formats
@@ -354,7 +356,7 @@ Beat n = 64k + b   Content
 
 While the engine runs, frames come out in column order from START_COL on, one for each column.
 The stream keeps the AXI4-Stream rules: ``m_axis_tvalid`` is never withdrawn before the beat is taken, and data is held until ``m_axis_tready``.
-Whether ``m_axis_tvalid`` has gaps inside a frame is free, but while ``m_axis_tready`` stays high a frame takes 256 cycles.
+Whether ``m_axis_tvalid`` has gaps inside a frame is free, but while ``m_axis_tready`` stays high a frame takes 256 cycles and consecutive frames start at least 258 cycles apart (exactly 258 when the stream is the limit).
 
 Ingress handshake
 =================
@@ -370,7 +372,8 @@ Accesses
 --------
 
 The bridge starts a write once both ``awvalid`` and ``wvalid`` are high, and then raises ``awready`` and ``wready`` together for one cycle.
-It starts a read on ``arvalid`` in the same way, and when a read and a write both wait it alternates between them.
+It starts a read on ``arvalid`` in the same way.
+When a read and a write both wait, it starts the one whose type differs from the last access it served, or the write if it has served none since ``axil_rst_n``.
 One access is handled at a time, and a new one is not accepted until the response of the last has been taken.
 The access is performed in the core, and then the response is given:
 
@@ -479,9 +482,9 @@ Bits       STATUS field     Meaning
 [0]        ENABLED          the engine runs (flush and clear done)
 [1]        CLEARING         a slice clear is in progress
 [2]        BIST_BUSY        from an accepted start to the end of the march test
-[3]        BIST_DONE        set when the march test ends, cleared by the next start
+[3]        BIST_DONE        set when the march test ends, cleared by the next accepted start
 [4]        BIST_FAIL        any bit of BIST_RESULT
-[5]        BIST_REFUSED     set when a start is refused, cleared by the next start
+[5]        BIST_REFUSED     set when a start is refused, cleared by the next accepted start
 [11:8]     LANE_ACTIVE      lanes that the window stage counts as active
 [26:16]    BASE             the base column
 =========  ===============  ==========================================================
@@ -499,7 +502,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register.
 Code         Instruction      DR     Data register
 ===========  ===============  =====  =========================================================
 0001         IDCODE           32     the ``IDCODE`` parameter
-1000         BIST_CTRL        1      Update-DR with 1 requests a BIST start
+1000         BIST_CTRL        1      Capture-DR loads 0, Update-DR with 1 requests a BIST start
 1001         BIST_STATUS      24     captured status, below
 1111         BYPASS           1      also every code not listed
 ===========  ===============  =====  =========================================================
@@ -508,9 +511,9 @@ Code         Instruction      DR     Data register
 Bits       BIST_STATUS field
 =========  =============================================================
 [0]        busy
-[1]        done
+[1]        done (STATUS.BIST_DONE)
 [2]        fail (any SRAM)
-[3]        refused
+[3]        refused (STATUS.BIST_REFUSED)
 [19:4]     slot SRAM fail bits, slice s at [4s+7:4s+4]
 [23:20]    store SRAM fail bits
 =========  =============================================================
@@ -572,6 +575,7 @@ Where requests meet
        A return for a column that its slice has drained is dropped and counted in LATE.
    * - BIST start and traffic
      - A start while CTRL.ENABLE is 1, or while a frame is in progress, is refused (BIST_REFUSED) and traffic goes on.
+       A start during a march test is refused and the march goes on, and a second BIST_CTRL request before the first is acknowledged adds nothing.
        An accepted start resets the functional state, and no frame comes out until the engine is enabled again.
        A start that would be accepted waits while a slice clear is in progress.
        A CTRL.ENABLE written to 1 during BIST takes effect when the march test and its clear have ended.

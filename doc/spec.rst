@@ -217,9 +217,9 @@ The lane-to-slice mapping matters.
 A lane holds one item at the crossbar, so while a slice drains and its queue is full, a lane whose next item is for that slice waits, and its items for the other slices wait behind it.
 With each lane kept on one slice for 32 cycles at a time, a trial of the workload run fell to 3,052 returns per 1,000 cycles for this reason, so the reference workload rotates the lanes over the slices.
 
-A frame takes 256 cycles on the stream.
-A column of N returns spread evenly keeps each slice busy for N/4 + 32 cycles, which is below 256 for N below 896.
-Columns shorter than about 900 returns are therefore limited by the stream, at one column per 256 cycles, and not by the slices.
+A frame takes 256 cycles on the stream, and with ``m_axis_tready`` high two idle cycles separate frames, so the stream sends one column per 258 cycles.
+A column of N returns spread evenly keeps each slice busy for N/4 + 32 cycles, which is below 258 for N below 904.
+Such columns are therefore limited by the stream and not by the slices.
 
 The same run is our power virus.
 With rows cycling every 32 cycles a cell gets eight returns a column.
@@ -248,6 +248,8 @@ The active copies are updated only at these points:
   ``in_ready`` of that lane goes low, and after the lane's accepted items a lane-disable token passes the window stage and goes to all slices.
 - A LANE_EN bit set while the engine runs takes effect at the next base advance.
   The lane's closed column becomes the new base minus one, a lane-enable token carrying that column goes to all slices, and then the lane's ``in_ready`` may rise.
+- A LANE_EN write during the clear that follows an enable acts as one made while the engine runs, from the cycle in which the engine starts running.
+  A cleared lane is disabled then, and a set lane joins at the next base advance.
 
 Each slice tracks the active flag and closed column of every lane from the tokens, in queue order.
 A flush initialises them from ``cfg_lane_en`` and ``cfg_start_col - 1``.
@@ -265,6 +267,7 @@ Writing CTRL.ENABLE from 0 to 1 starts the engine:
 #. When every slice has raised ``rx_ready`` the credits are set, the engine runs (STATUS.ENABLED), and the ``in_ready`` of each active lane may rise.
 
 Writing 1 while ENABLE is already 1 starts nothing.
+An enable written during the clear after ``rst_n`` starts its flush, and a clear of its own, when that clear has ended.
 Writing CTRL.ENABLE from 1 to 0 lowers every ``in_ready`` at once.
 Items already accepted go on through the pipeline, and every column they complete still drains and streams.
 Columns left open stay in the slot SRAMs until the next enable clears them.
@@ -329,6 +332,8 @@ The slices run their own controllers through the SRAMs' BIST ports, and the top'
 
 BIST is started through the TAP and read through the TAP and over AXI4-Lite.
 A start is accepted only with the engine disabled and the stream between frames, and is otherwise refused (BIST_REFUSED).
+A start during a march test is refused and the march goes on.
+An Update-DR of BIST_CTRL with 1 while the previous request is still being acknowledged adds nothing.
 An accepted start resets the core's functional state as a flush does, while keeping the results.
 When the march ends the results are latched and the slices clear their cells as after ``rst_n``.
 A fail bit per SRAM is held until the next start or ``rst_n``.
