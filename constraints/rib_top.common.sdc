@@ -37,8 +37,8 @@ set_output_delay {*}$axil_reference -min 0.0 $axil_outputs
 # JTAG
 # The probe launches tms and tdi on the falling edge of tck and samples tdo on the rising edge,
 # which leaves 25 ns each way. Budgets of 15 ns keep 10 ns for the block.
-set_input_delay {*}$tck_reference -max 15.0 [get_ports {tms tdi}]
-set_input_delay {*}$tck_reference -min 0.0 [get_ports {tms tdi}]
+set_input_delay {*}$tck_reference -clock_fall -max 15.0 [get_ports {tms tdi}]
+set_input_delay {*}$tck_reference -clock_fall -min 0.0 [get_ports {tms tdi}]
 set_output_delay {*}$tck_reference -max 15.0 [get_ports tdo]
 set_output_delay {*}$tck_reference -min 0.0 [get_ports tdo]
 

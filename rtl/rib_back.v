@@ -6,6 +6,8 @@ module rib_back (
   input  wire         flush,
   input  wire [10:0]  start_col,        // sampled while flush is high
   input  wire         drain_enable,
+  input  wire         frame_hold,
+  input  wire [3:0]   enable_block,
   input  wire         bist_start,
 
   input  wire [3:0]   dr_req,
@@ -52,6 +54,7 @@ module rib_back (
     .start_col     (start_col),
     .drain_enable  (drain_enable),
     .dr_req        (dr_req),
+    .enable_block  (enable_block),
     .dr_grant      (dr_grant),
     .dr_valid      (dr_valid),
     .dr_data       (dr_data),
@@ -89,6 +92,7 @@ module rib_back (
     .clk           (clk),
     .rst_n         (rst_n),
     .flush         (flush),
+    .hold          (frame_hold),
     .frame_ready   (frame_ready),
     .frame_buffer  (frame_buffer),
     .frame_column  (frame_column),

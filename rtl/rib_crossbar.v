@@ -10,7 +10,8 @@ module rib_crossbar (
   output wire [195:0] rx_data,
   input  wire [3:0]   rx_credit,
   input  wire [3:0]   rx_ready,
-  output wire [3:0]   credit_loaded
+  output wire [3:0]   credit_loaded,
+  output wire [3:0]   enable_in_flight  // lane-enable token held for slice s at [s]
 );
 
   localparam [5:0] QUEUE_DEPTH = 6'd32;
@@ -18,6 +19,7 @@ module rib_crossbar (
   wire [15:0]  target;      // lane L wants slice s at [4L+s]
   wire [15:0]  grant;       // slice s takes lane L at [4s+L]
   wire [195:0] lane_items;  // slice item of lane L at [49L+48:49L]
+  wire [15:0]  enable_held; // lane L holds an enable token for slice s at [4L+s]
 
   // LANE REGISTERS
   // A token waits here until every slice has taken it, a return until its own slice has.
@@ -38,6 +40,7 @@ module rib_crossbar (
 
       assign item_free[lane] = free;
       assign target[4*lane+3:4*lane] = mask;
+      assign enable_held[4*lane+3:4*lane] = mask & {4{item[48:47] == 2'd3}};
       assign lane_items[49*lane+48:49*lane] = item;
 
       always @(posedge clk or negedge rst_n) begin
@@ -84,6 +87,8 @@ module rib_crossbar (
       assign rx_valid[slice] = out_valid;
       assign rx_data[49*slice+48:49*slice] = out_data;
       assign credit_loaded[slice] = loaded;
+      assign enable_in_flight[slice] = (out_valid & (out_data[48:47] == 2'd3)) |
+                                       enable_held[slice] | enable_held[4+slice] | enable_held[8+slice] | enable_held[12+slice];
 
       // SPINE REGISTER
       always @(posedge clk or negedge rst_n) begin

@@ -8,6 +8,7 @@ module rib_drain_sched (
   input  wire         drain_enable,     // engine running or a lane active
 
   input  wire [3:0]   dr_req,
+  input  wire [3:0]   enable_block,     // lane-enable token on its way to slice s at [s]
   output reg  [3:0]   dr_grant,
   input  wire [3:0]   dr_valid,
   input  wire [511:0] dr_data,          // slice s at [128s+127:128s]
@@ -42,7 +43,7 @@ module rib_drain_sched (
   wire [127:0] turn_data;
 
   // TURN AND GRANT
-  assign grant_now   = drain_enable & ~draining & dr_req[turn] & ~buffer_full[fill_buffer];
+  assign grant_now   = drain_enable & ~draining & dr_req[turn] & ~enable_block[turn] & ~buffer_full[fill_buffer];
   assign beat_now    = draining & dr_valid[turn];
   assign slice_done  = beat_now & (beat == 5'd31);
   assign column_done = slice_done & (turn == 2'd3);

@@ -19,7 +19,8 @@ module rib_front (
   output wire [3:0]   accept_evt,
   output wire [3:0]   behind_evt,
   output wire [3:0]   lane_active,
-  output wire [3:0]   credit_loaded
+  output wire [3:0]   credit_loaded,
+  output reg  [3:0]   enable_block      // no drain grant for slice s at [s]
 );
 
   wire [3:0]   ingress_valid;
@@ -31,6 +32,8 @@ module rib_front (
   wire [3:0]   item_valid;
   wire [203:0] item_data;
   wire [3:0]   item_free;
+  wire [3:0]   enable_waiting;
+  wire [3:0]   enable_in_flight;
 
   // WEST EDGE AND WEST ARM
   genvar lane;
@@ -68,37 +71,51 @@ module rib_front (
 
   // CENTRE
   rib_window u_window (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .flush         (flush),
-    .engine_run    (engine_run),
-    .lane_enable   (lane_enable),
-    .cfg_start_col (cfg_start_col),
-    .cfg_lane_en   (cfg_lane_en),
-    .base          (base),
-    .base_advance  (base_advance),
-    .in_valid      (arm_valid),
-    .in_ready      (arm_ready),
-    .in_data       (arm_data),
-    .item_valid    (item_valid),
-    .item_data     (item_data),
-    .item_free     (item_free),
-    .lane_active   (lane_active),
-    .behind_evt    (behind_evt)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .flush          (flush),
+    .engine_run     (engine_run),
+    .lane_enable    (lane_enable),
+    .cfg_start_col  (cfg_start_col),
+    .cfg_lane_en    (cfg_lane_en),
+    .base           (base),
+    .base_advance   (base_advance),
+    .in_valid       (arm_valid),
+    .in_ready       (arm_ready),
+    .in_data        (arm_data),
+    .item_valid     (item_valid),
+    .item_data      (item_data),
+    .item_free      (item_free),
+    .lane_active    (lane_active),
+    .enable_waiting (enable_waiting),
+    .behind_evt     (behind_evt)
   );
 
   rib_crossbar u_crossbar (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .flush         (flush),
-    .item_valid    (item_valid),
-    .item_data     (item_data),
-    .item_free     (item_free),
-    .rx_valid      (rx_valid),
-    .rx_data       (rx_data),
-    .rx_credit     (rx_credit),
-    .rx_ready      (rx_ready),
-    .credit_loaded (credit_loaded)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .flush            (flush),
+    .item_valid       (item_valid),
+    .item_data        (item_data),
+    .item_free        (item_free),
+    .rx_valid         (rx_valid),
+    .rx_data          (rx_data),
+    .rx_credit        (rx_credit),
+    .rx_ready         (rx_ready),
+    .credit_loaded    (credit_loaded),
+    .enable_in_flight (enable_in_flight)
   );
+
+  // ENABLE TOKENS ON THEIR WAY
+  // A slice that has requested a drain withdraws the request two cycles after a lane-enable token
+  // reaches it. Its grant is held back from the enable's start until then, because a grant on the
+  // old request would drain a column that the joining lane has not closed, or be lost.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_block <= 4'd0;
+    end else begin
+      enable_block <= enable_in_flight | {4{|enable_waiting}};
+    end
+  end
 
 endmodule

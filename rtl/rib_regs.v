@@ -22,6 +22,7 @@ module rib_regs #(
   output reg  [10:0] cfg_start_col,
   output reg  [3:0]  cfg_lane_en,
   output wire [3:0]  lane_enable,
+  output wire        drain_hold,
 
   input  wire        stream_idle,
   input  wire        frame_done,
@@ -160,6 +161,12 @@ module rib_regs #(
       tap_bist_ack <= 1'b0;
     end
   end
+
+  // DRAIN AND FRAME HOLD
+  // From an enable write until the engine runs, no drain is granted and no frame starts, so the
+  // flush meets only the frame in progress and discards every full buffer of the stopped run. The
+  // hold also covers the cycles after any flush in which a slice still shows its old request.
+  assign drain_hold = (ctrl_enable & (engine_state != ENGINE_RUN)) | flush | (settle_count != 3'd0);
 
   // ENGINE SEQUENCE
   assign engine_start = (engine_state == ENGINE_OFF) & ctrl_enable & (bist_state == BIST_IDLE);

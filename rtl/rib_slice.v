@@ -101,6 +101,7 @@ module rib_slice #(
   wire       mbist_busy;
   wire       flush;
   wire       accept;
+  wire       enable_arrival;
 
   rib_slice_clear u_clear (
     .clk           (clk),
@@ -119,6 +120,7 @@ module rib_slice #(
   // Items that meet a flush, a clear or the march are dropped, since the top resets their credits.
   assign flush     = clear_begin | bist_begin;
   assign accept    = rx_valid_q & ~clearing & ~bist_mode & ~cfg_clear_q & ~bist_start_q;
+  assign enable_arrival = accept & (rx_item[48:47] == 2'd3);
   assign bist_busy = bist_mode;
 
   // INPUT QUEUE
@@ -149,21 +151,23 @@ module rib_slice #(
   wire [8:0]  drain_address;
 
   rib_slice_drain u_drain (
-    .clk           (clk),
-    .rst_n         (reset_n),
-    .start         (clear_begin),
-    .stop          (bist_begin),
-    .start_column  (start_column),
-    .lane_enable   (lane_enable),
-    .token_valid   (token_valid),
-    .token_kind    (token_kind),
-    .token_lane    (token_lane),
-    .token_column  (token_column),
-    .dr_req        (dr_req),
-    .dr_grant      (dr_grant_q),
-    .drain_column  (drain_column),
-    .drain_read    (drain_read),
-    .drain_address (drain_address)
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .start          (clear_begin),
+    .stop           (bist_begin),
+    .start_column   (start_column),
+    .lane_enable    (lane_enable),
+    .clearing       (clearing),
+    .enable_arrival (enable_arrival),
+    .token_valid    (token_valid),
+    .token_kind     (token_kind),
+    .token_lane     (token_lane),
+    .token_column   (token_column),
+    .dr_req         (dr_req),
+    .dr_grant       (dr_grant_q),
+    .drain_column   (drain_column),
+    .drain_read     (drain_read),
+    .drain_address  (drain_address)
   );
 
   // INSERTION PIPELINE

@@ -7,6 +7,8 @@ module rib_slice_drain (
   input  wire        stop,           // BIST start: no requests until the next start
   input  wire [10:0] start_column,
   input  wire [3:0]  lane_enable,
+  input  wire        clearing,
+  input  wire        enable_arrival, // lane-enable token taken into the input queue
 
   input  wire        token_valid,
   input  wire [1:0]  token_kind,
@@ -27,8 +29,11 @@ module rib_slice_drain (
 
   reg         tracking;
   reg         column_ready;
+  reg  [5:0]  enables_queued;
   reg  [4:0]  beat;
   wire [3:0]  lane_done;
+  wire        enable_taken;
+  wire        ready_now;
   wire        grant_taken;
 
   assign grant_taken   = dr_grant & dr_req;
@@ -69,9 +74,28 @@ module rib_slice_drain (
     end
   endgenerate
 
+  // ENABLE TOKENS IN THE QUEUE
+  // A lane-enable token reopens the columns after its closed column, so no request is made on the
+  // lane state from before it while it waits in the queue.
+  assign enable_taken = token_valid & (token_kind == KIND_ENABLE);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enables_queued <= 6'd0;
+    end else if (start || stop) begin
+      enables_queued <= 6'd0;
+    end else begin
+      enables_queued <= enables_queued + {5'd0, enable_arrival} - {5'd0, enable_taken};
+    end
+  end
+
   // REQUEST
   // The readiness is registered once more, so the request rises four cycles after the closing token
-  // reaches the slice input register, when every earlier return of the column has been written.
+  // reaches the slice input register, when every earlier return of the column has been written. The
+  // request falls again without a grant when an enable token arrives, and the top grants no slice
+  // while an enable token is on its way to it, so such a request is never granted.
+  assign ready_now = tracking & ~clearing & (&lane_done) & (enables_queued == 6'd0) & ~enable_arrival;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tracking     <= 1'b0;
@@ -82,8 +106,8 @@ module rib_slice_drain (
       column_ready <= 1'b0;
       dr_req       <= 1'b0;
     end else begin
-      column_ready <= tracking & (&lane_done) & ~drain_read & ~grant_taken;
-      dr_req       <= ~grant_taken & (dr_req | (column_ready & ~drain_read));
+      column_ready <= ready_now & ~drain_read & ~grant_taken;
+      dr_req       <= ready_now & ~drain_read & ~grant_taken & (dr_req | column_ready);
     end
   end
 

@@ -4,6 +4,7 @@ module rib_stream (
   input  wire        rst_n,
 
   input  wire        flush,
+  input  wire        hold,              // no frame starts
 
   input  wire        frame_ready,
   input  wire        frame_buffer,
@@ -67,9 +68,10 @@ module rib_stream (
 
   // FRAME START AND READ ISSUE
   // A start waits out the release pulse, because the scheduler switches its read buffer one
-  // edge after it.
-  assign frame_start = ~sending & ~frame_release & frame_ready;
-  assign issue       = sending & ((credit != 3'd0) | pop_return);
+  // edge after it. A frame that starts in the cycle in which the core decides a flush issues no
+  // read in the flush cycle, since the flush drops that read and its credit would never return.
+  assign frame_start = ~sending & ~frame_release & frame_ready & ~hold;
+  assign issue       = sending & ~flush & ((credit != 3'd0) | pop_return);
   assign issue_last  = issue & (next_beat == 8'd255);
 
   always @(posedge clk or negedge rst_n) begin

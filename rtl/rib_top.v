@@ -105,6 +105,8 @@ module rib_top #(
   wire [3:0]   lane_active;
   wire [3:0]   credit_loaded;
   wire         drain_enable;
+  wire         drain_hold;
+  wire [3:0]   enable_block;
   wire         store_bist_busy;
   wire [3:0]   store_bist_fail;
 
@@ -161,13 +163,14 @@ module rib_top #(
     .accept_evt    (accept_evt),
     .behind_evt    (behind_evt),
     .lane_active   (lane_active),
-    .credit_loaded (credit_loaded)
+    .credit_loaded (credit_loaded),
+    .enable_block  (enable_block)
   );
 
   // BACK
   // With the engine stopped and no lane active every column would count as closed, so the
   // scheduler grants no drain then and the stream does not run on with empty frames.
-  assign drain_enable = engine_run | (|lane_active);
+  assign drain_enable = (engine_run | (|lane_active)) & ~drain_hold;
 
   rib_back u_back (
     .clk             (clk),
@@ -175,6 +178,8 @@ module rib_top #(
     .flush           (flush),
     .start_col       (cfg_start_col),
     .drain_enable    (drain_enable),
+    .frame_hold      (drain_hold),
+    .enable_block    (enable_block),
     .bist_start      (bist_start),
     .dr_req          (dr_req),
     .dr_grant        (dr_grant),
@@ -216,6 +221,7 @@ module rib_top #(
     .cfg_start_col       (cfg_start_col),
     .cfg_lane_en         (cfg_lane_en),
     .lane_enable         (lane_enable),
+    .drain_hold          (drain_hold),
     .stream_idle         (stream_idle),
     .frame_done          (frame_done),
     .base                (base),

@@ -16,6 +16,7 @@ module rib_window (
   output wire [203:0] item_data,
   input  wire [3:0]   item_free,
   output wire [3:0]   lane_active,
+  output wire [3:0]   enable_waiting,   // lane-enable token not yet in the crossbar
   output wire [3:0]   behind_evt
 );
 
@@ -81,6 +82,7 @@ module rib_window (
       assign item_data[51*lane+50:51*lane] = {head_data[41:40], item_kind, lane_index, item_column, head_data[46:42], head_data[28:0]};
       assign in_ready[lane] = ready;
       assign lane_active[lane] = active;
+      assign enable_waiting[lane] = enable_pending;
       assign behind_evt[lane] = behind;
 
       // HEAD AND SKID REGISTERS
