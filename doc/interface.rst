@@ -233,11 +233,13 @@ The parameter ``LIST_DEPTH`` (3 or 4, default 4) sets the number of slot SRAMs.
    * - ``dr_req``
      - out
      - 1
-     - column ready to drain, held until granted
+     - column ready to drain, held until granted.
+       Low while the slice clears its cells.
+       Falls without a grant from the second ``clk`` edge after a lane-enable token arrives, and the top grants no slice while such a token is on its way to it.
    * - ``dr_grant``
      - in
      - 1
-     - one-cycle grant
+     - one-cycle grant, taken only while ``dr_req`` is high
    * - ``dr_valid``
      - out
      - 1
@@ -602,9 +604,11 @@ Where requests meet
    * - Lane enable and base advance
      - A lane enabled in the same cycle as a base advance joins at that advance or the next, and which is free.
        It joins with its closed column one below the new base, so its returns for any column of the window pass the window stage.
-       A slice may already have requested the drain of the base column before the lane's enable token reaches it, so returns of the new lane for that one column can be dropped as late (counted in LATE), and returns for later columns are kept.
+       A slice granted the base column before the lane's enable token reaches it drains that column without the new lane, so returns of the new lane for that one column can be dropped as late (counted in LATE).
+       Every other slice waits for the new lane to close the column, and returns for later columns are kept.
    * - Engine enable and a frame in progress
      - The frame in progress finishes before the flush, and a full buffer that has not started streaming is discarded.
+       From the enable write until ENABLED no drain is granted and no frame starts.
        Items still in flight from before the last disable are discarded by the flush.
    * - Engine disable and traffic
      - Every ``in_ready`` goes low before the write response.

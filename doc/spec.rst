@@ -177,6 +177,7 @@ Drain
 =====
 
 Once a slice has taken the close of column c from every active lane, it waits four cycles, so that every earlier return has been written, and raises ``dr_req``.
+It raises no request while it clears its cells or while a lane-enable token waits in its queue, and a request falls again when such a token arrives, because the token reopens the column for the joining lane.
 The slice drains columns in order, starting at START_COL.
 While it waits for the grant it goes on inserting returns for later columns.
 Stopping then would cost slice 3 up to 96 cycles a column and cut the rate to 2,667 returns per 1,000 cycles.
@@ -188,7 +189,8 @@ Insertion stops for those 32 cycles, and the input queue takes up the lanes mean
 A return for a column at or before the last column that the slice drained is dropped (LATE).
 
 The scheduler grants the slices in order 0, 1, 2, 3 for the base column.
-It grants slice s when it is that slice's turn, ``dr_req`` is high and a store buffer is free.
+It grants slice s when it is that slice's turn, ``dr_req`` is high, no lane-enable token is on its way to the slice and a store buffer is free.
+A grant therefore always meets a request made on the slice's current lane state, and every grant is taken.
 After slice 3 the buffer holds the whole column, the base advances by one, and the other buffer takes the next column.
 
 Store and stream
@@ -261,6 +263,7 @@ Writing CTRL.ENABLE from 0 to 1 starts the engine:
 
 #. Any frame already in progress on the stream is finished.
    A full buffer whose frame has not started is discarded.
+   From the write until the engine runs the scheduler grants no drain and the stream starts no frame.
 #. A one-cycle flush resets the window, lane state, crossbar, credits, queues, slice lane state, drain scheduler and store pointers, and loads the active settings.
    The base becomes START_COL and each enabled lane's closed column START_COL - 1.
 #. Every slice clears all 512 cells (512 cycles) with ``rx_ready`` low.
