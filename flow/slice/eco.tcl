@@ -29,7 +29,11 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 if {$::env(ECO_CORNER) eq "slow"} {
-  repair_timing -setup -setup_margin 0.2 -skip_last_gasp
+  # Sizing and pin swaps only, as in the top's setup pass (flow/top/eco.tcl). A move that
+  # restructures a net builds the net's tree from its global route, and on the routed slice that
+  # stopped this pass with RSZ-0074 ("found route to 1 pins, expected 2") on a rebuffered net.
+  repair_timing -setup -setup_margin 0.2 -skip_last_gasp -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning
   # Stages that repair_timing could neither size nor buffer (RSZ-0075) get a buffer of their own.
   buffer_slow_stages 3 0.6
 } else {
