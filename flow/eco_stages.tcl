@@ -10,11 +10,12 @@
 # runs again; until no path fails or the rounds run out. The slice's setup pass uses it too: its
 # repair_timing left u_pipe.merge_list[126] -0.053 ns short at sign-off behind a nand3_1 that
 # drives 0.118 pF with a 1.6 ns slew, after its own buffering failed there with RSZ-0075.
-proc buffer_slow_stages {rounds slew_limit} {
+# A slack limit above zero also takes paths that pass in this session but have such stages.
+proc buffer_slow_stages {rounds slew_limit {slack_limit 0.0}} {
   set block [ord::get_db_block]
   set count 0
   for {set round 0} {$round < $rounds} {incr round} {
-    set paths [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1]
+    set paths [find_timing_paths -path_delay max -slack_max $slack_limit -group_path_count 100 -endpoint_path_count 1]
     if {[llength $paths] == 0} break
     set drivers [dict create]
     foreach path $paths {

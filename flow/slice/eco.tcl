@@ -34,8 +34,10 @@ if {$::env(ECO_CORNER) eq "slow"} {
   # stopped this pass with RSZ-0074 ("found route to 1 pins, expected 2") on a rebuffered net.
   repair_timing -setup -setup_margin 0.2 -skip_last_gasp -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning
-  # Stages that repair_timing could neither size nor buffer (RSZ-0075) get a buffer of their own.
-  buffer_slow_stages 3 0.6
+  # Stages that sizing cannot mend get a buffer of their own, on every path within the margin: the
+  # pass read +0.044 ns on the routed slice where sign-off then read -0.150 ns behind an o21ai_1
+  # and a nand3_1 with 0.95 to 1.02 ns of slew.
+  buffer_slow_stages 3 0.6 0.2
 } else {
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]

@@ -171,6 +171,41 @@ foreach net $tree_nets {
 puts "far registers moved $far_moved, leaves added $near_leaves"
 settle
 
+# CAPTURE REGISTERS ON LEAVES
+# The builder can hang a register on a trunk net. One capture register of store SRAM 0 sat there
+# 0.11 ns ahead of the others on their leaves, so that no tree net within reach of the SRAM could
+# lead it by the margin below. Each capture register on a trunk net moves to the nearest leaf of
+# its own tree with room.
+set capture_moved 0
+foreach sram $store_srams {
+  foreach register [capture_registers $sram sg13g2_* 8] {
+    set iterm [clock_iterm $register]
+    set net [$iterm getNet]
+    if {$net in $leaves} continue
+    set nearest ""
+    set best ""
+    foreach leaf $leaves {
+      if {[sink_count $leaf] >= $::leaf_fanout} continue
+      if {[dict get $roots $leaf] ne [dict get $roots $net]} continue
+      set distance [pin_distance [driver_of $leaf] $iterm]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set nearest $leaf
+      }
+    }
+    if {$nearest eq ""} {
+      error "no leaf with room for [$register getName]"
+    }
+    $iterm disconnect
+    $iterm connect $nearest
+    incr capture_moved
+    puts [format "capture register %s: %s to %s at %.0f um" [$register getName] [$net getName] \
+      [$nearest getName] $best]
+  }
+}
+puts "capture registers moved to leaves $capture_moved"
+settle
+
 # STORE SRAM CLOCKS
 # Design review item R12 wants no capture register clocked ahead of its SRAM, so that the read
 # path keeps its setup. The capture registers stay on their own leaves, 840 to 1,020 um from the
