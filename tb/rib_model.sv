@@ -58,6 +58,10 @@ package rib_model_pkg;
     int unsigned late_column;
     int unsigned late_row;
 
+    // RETURNS THAT MAY BE LATE
+    bit          late_allowed [int unsigned];
+    bit [31:0]   late_pending [int unsigned];   // slot word, held until its frame shows it or not
+
     function new();
       core_reset();
     endfunction
@@ -74,12 +78,23 @@ package rib_model_pkg;
       frames    = 0;
 
       late_armed = 1'b0;
+      late_allowed.delete();
+      late_pending.delete();
       flush(1'b0, 0, 0, 4'b0000);
       running   = 1'b0;
     endfunction
 
-    // Engine enable
-    function void flush(bit key, int unsigned gate, int unsigned start, bit [3:0] lane_enable);
+    // Engine enable. The cells of keep_column stay for a frame that is in progress.
+    function void flush(bit key, int unsigned gate, int unsigned start, bit [3:0] lane_enable,
+                        int keep_column = -1);
+      bit [32*LIST_DEPTH-1:0] kept [int unsigned];
+      int unsigned            key_base;
+      if (keep_column >= 0) begin
+        key_base = keep_column * ROWS;
+        for (int row = 0; row < ROWS; row++)
+          if (cells.exists(key_base + row))
+            kept[key_base + row] = cells[key_base + row];
+      end
       running      = 1'b1;
       sort_key     = key;
       range_gate   = gate & 16'hffff;
@@ -92,6 +107,8 @@ package rib_model_pkg;
       end
       cells.delete();
       frame_queue.delete();
+      foreach (kept[key_index])
+        cells[key_index] = kept[key_index];
     endfunction
 
     function bit [3:0] lane_active();
@@ -211,6 +228,11 @@ package rib_model_pkg;
         late++;
         return;
       end
+      if (late_allowed.exists(column * ROWS + word[46:40])) begin
+        late_allowed.delete(column * ROWS + word[46:40]);
+        late_pending[column * ROWS + word[46:40]] = {1'b1, lane[1:0], word[28:13], word[12:5], word[4:0]};
+        return;
+      end
       insert(lane, column, word[46:40], word[28:13], word[12:5], word[4:0]);
     endfunction
 
@@ -219,6 +241,29 @@ package rib_model_pkg;
       late_armed  = 1'b1;
       late_column = column & 11'h7ff;
       late_row    = row;
+    endfunction
+
+    // A return to an empty cell that the block may drop as late (the base column of a joining
+    // lane). Its frame decides: the return is inserted if slot 0 shows it, and counted late if not.
+    function void allow_late(int unsigned column, int unsigned row);
+      late_allowed[(column & 11'h7ff) * ROWS + row] = 1'b1;
+    endfunction
+
+    function void settle_late(int unsigned column, int beat, bit [63:0] data);
+      int unsigned key;
+      if (beat >= 64)
+        return;
+      for (int half = 0; half < 2; half++) begin
+        key = column * ROWS + 2 * beat + half;
+        if (!late_pending.exists(key))
+          continue;
+        if (data[32*half +: 32] == late_pending[key]) begin
+          cells[key] = {{(32*LIST_DEPTH-32){1'b0}}, late_pending[key]};
+          inserted++;
+        end else
+          late++;
+        late_pending.delete(key);
+      end
     endfunction
 
     function bit ranks_above(bit [31:0] candidate, bit [31:0] slot);

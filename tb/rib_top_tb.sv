@@ -113,6 +113,58 @@ module rib_top_tb;
     .s_axil_rready  (s_axil_rready)
   );
 
+  // SINGLE SLICE
+  // A slice of its own, driven at its ports by +test=slice_clear_grant and idle in every other run
+  logic         single_rx_valid;
+  logic [48:0]  single_rx_data;
+  wire          single_rx_credit;
+  wire          single_rx_ready;
+  wire          single_dr_req;
+  logic         single_dr_grant;
+  wire          single_dr_valid;
+  wire  [127:0] single_dr_data;
+  logic         single_cfg_clear;
+  logic [10:0]  single_cfg_start_col;
+  logic [3:0]   single_cfg_lane_en;
+  wire  [1:0]   single_scan_out;
+  wire          single_evt_insert;
+  wire          single_evt_duplicate;
+  wire          single_evt_below;
+  wire          single_evt_push_out;
+  wire          single_evt_late;
+  wire          single_bist_busy;
+  wire  [3:0]   single_bist_fail;
+
+  rib_slice u_single_slice (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (2'b00),
+    .scan_out       (single_scan_out),
+    .rx_valid       (single_rx_valid),
+    .rx_data        (single_rx_data),
+    .rx_credit      (single_rx_credit),
+    .rx_ready       (single_rx_ready),
+    .dr_req         (single_dr_req),
+    .dr_grant       (single_dr_grant),
+    .dr_valid       (single_dr_valid),
+    .dr_data        (single_dr_data),
+    .cfg_clear      (single_cfg_clear),
+    .cfg_sort_key   (1'b0),
+    .cfg_range_gate (16'd4),
+    .cfg_start_col  (single_cfg_start_col),
+    .cfg_lane_en    (single_cfg_lane_en),
+    .evt_insert     (single_evt_insert),
+    .evt_duplicate  (single_evt_duplicate),
+    .evt_below      (single_evt_below),
+    .evt_push_out   (single_evt_push_out),
+    .evt_late       (single_evt_late),
+    .bist_start     (1'b0),
+    .bist_busy      (single_bist_busy),
+    .bist_fail      (single_bist_fail)
+  );
+
   // RUN STATE
   rib_model    model;
   string       test_name;
@@ -296,6 +348,8 @@ module rib_top_tb;
   bit [63:0]   stall_data;
   bit [12:0]   stall_user;
   bit          stall_last;
+  int          optional_frame;   // column of a frame that may come next or be discarded, -1 for none
+  bit          frame_unexpected;   // reported once, its beats are not compared
 
   always @(posedge clk) begin
     if (tready_hold_low)
@@ -331,16 +385,22 @@ module rib_top_tb;
 
     if (m_axis_tvalid && m_axis_tready && power_up_edges >= 2) begin
       if (beat == 0) begin
-        if (model.frame_queue.size() != 0)
+        frame_unexpected = 1'b0;
+        if (optional_frame >= 0 && m_axis_tuser[10:0] == optional_frame)
+          frame_column = optional_frame;
+        else if (model.frame_queue.size() != 0)
           frame_column = model.frame_queue.pop_front();
         else if (!model.idle_frame(frame_column)) begin
           report_error($sformatf("unexpected frame, tuser %h", m_axis_tuser));
-          frame_column = m_axis_tuser[10:0];
+          frame_column     = m_axis_tuser[10:0];
+          frame_unexpected = 1'b1;
         end
+        optional_frame = -1;
       end
+      model.settle_late(frame_column, beat, m_axis_tdata);
       expected      = model.frame_beat(frame_column, beat);
       expected_user = {beat[7:6], frame_column[10:0]};
-      if (m_axis_tdata !== expected)
+      if (!frame_unexpected && m_axis_tdata !== expected)
         report_error($sformatf("column %0d layer %0d beat %0d: tdata %h, expected %h",
                                frame_column, beat / 64, beat % 64, m_axis_tdata, expected));
       if (m_axis_tuser !== expected_user)
@@ -352,6 +412,34 @@ module rib_top_tb;
         model.frame_done(frame_column);
         frames_seen++;
         beat = 0;
+      end
+    end
+  end
+
+  // FRAME TIMING
+  bit     frame_timing_check;   // set by runs that hold every frame to 256 cycles
+  bit     timed_frame_open;
+  bit     timed_frame_stalled;
+  longint timed_frame_first;
+
+  always @(posedge clk) begin
+    if (!rst_n || power_up_edges < 2)
+      timed_frame_open = 1'b0;
+    else begin
+      if (timed_frame_open && !m_axis_tready)
+        timed_frame_stalled = 1'b1;
+      if (m_axis_tvalid && m_axis_tready) begin
+        if (!timed_frame_open) begin
+          timed_frame_open    = 1'b1;
+          timed_frame_stalled = 1'b0;
+          timed_frame_first   = cycle;
+        end
+        if (m_axis_tlast) begin
+          timed_frame_open = 1'b0;
+          if (frame_timing_check && !timed_frame_stalled && cycle - timed_frame_first != 255)
+            report_error($sformatf("frame of column %0d took %0d cycles with tready high, expected 256",
+                                   m_axis_tuser[10:0], cycle - timed_frame_first + 1));
+        end
       end
     end
   end
@@ -617,13 +705,14 @@ module rib_top_tb;
       report_error("STATUS.CLEARING never fell");
   endtask
 
-  task automatic start_engine(bit key, int unsigned gate, int unsigned start, bit [3:0] lanes);
+  task automatic start_engine(bit key, int unsigned gate, int unsigned start, bit [3:0] lanes,
+                              int keep_column = -1);
     write_register(REG_RANGE_GATE, gate);
     write_register(REG_START_COL, start);
     ctrl_value = {24'd0, lanes, 2'b00, key, 1'b1};
     engine_off = 1'b0;
     write_register(REG_CTRL, ctrl_value);
-    model.flush(key, gate, start, lanes);
+    model.flush(key, gate, start, lanes, keep_column);
     lanes_off = ~lanes;
   endtask
 
@@ -1465,6 +1554,544 @@ module rib_top_tb;
     tready_percent = 100;
   endtask
 
+  // SHARED STEPS OF THE ENABLE AND JOIN RUNS
+  // The engine started after the start of the last read that showed it off and before the end of
+  // the first read that showed it on.
+  task automatic wait_enabled(string when, int limit_cycles, output longint after_cycle,
+                              output longint before_cycle);
+    bit [31:0] status;
+    longint    first_cycle;
+    longint    read_cycle;
+    first_cycle = cycle;
+    after_cycle = cycle;
+    do begin
+      read_cycle = cycle;
+      read_register(REG_STATUS, status);
+      if (!status[0])
+        after_cycle = read_cycle;
+    end while (!status[0] && cycle - first_cycle < limit_cycles);
+    before_cycle = cycle;
+    if (!status[0])
+      report_error($sformatf("%s: ENABLED not set within %0d cycles", when, limit_cycles));
+  endtask
+
+  // Core reset between the tests of one run, so that each starts as after power-up
+  task automatic restart_core();
+    wait (!axil_busy);
+    tready_hold_low    = 1'b0;
+    tready_percent     = 100;
+    frame_timing_check = 1'b0;
+    optional_frame     = -1;
+    single_dr_grant    = 1'b0;
+    single_cfg_clear   = 1'b0;
+    single_rx_valid    = 1'b0;
+    core_reset_pulse(16);
+    ctrl_value  = 32'h0000_00f0;
+    lanes_off   = 4'b0000;
+    frames_seen = 0;
+    column_accepts.delete();
+    column_last_cycle.delete();
+    wait_clearing_done();
+  endtask
+
+  // Five returns a lane and the lanes' markers for one column, the first item after gap idle cycles
+  task automatic push_closed_column(int unsigned column, int gap = 0);
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int k = 0; k < 5; k++)
+        push_return(lane, lane_row(lane, 5 * lane + k), column, 1000 + 97 * k + 13 * lane, 30 + 9 * k, k,
+                    (k == 0) ? gap : 0);
+      push_marker(lane, column);
+    end
+  endtask
+
+  task automatic wait_frames(int count, int limit_cycles, string when);
+    int     frames_before;
+    longint first_cycle;
+    frames_before = frames_seen;
+    first_cycle   = cycle;
+    while (frames_seen < frames_before + count && cycle - first_cycle < limit_cycles)
+      @(posedge clk);
+    if (frames_seen < frames_before + count)
+      report_error($sformatf("%s: %0d of %0d frames within %0d cycles", when, frames_seen - frames_before,
+                             count, limit_cycles));
+  endtask
+
+  // LANE JOIN
+  // Lane 2 joins at the advance from S to S+1, while slice 0 drains S+1. Its returns for S+1 may be
+  // dropped as late, those for S+2 must all be in frame S+2. In later rounds lanes 0 and 1 fill
+  // slice 0's queue across the join, so the enable token waits behind the drain or for a credit.
+  task automatic run_lane_join();
+    int          backlogs [4] = '{0, 12, 40, 90};
+    int unsigned start;
+    int unsigned row;
+    int          spacing;
+    int          errors_before;
+    longint      after_cycle;
+    longint      before_cycle;
+    for (int round = 0; round < 4; round++) begin
+      errors_before = errors;
+      start   = (round == 0) ? 266 : random_below(2048);
+      spacing = (round == 0) ? 13 : 1 + random_below(24);
+      start_engine(1'b0, 4, start, 4'b0011);
+      wait_enabled("lane join", 3000, after_cycle, before_cycle);
+      set_lanes(4'b0111);
+
+      // Lanes 0 and 1 close S, send to slice 0 for S+3, and close through S+5
+      for (int lane = 0; lane < 2; lane++) begin
+        if (backlogs[round] != 0)
+          push_marker(lane, start);
+        for (int k = 0; k < backlogs[round]; k++)
+          push_return(lane, 16 * (k % 8) + 4 * lane, column_add(start, 3), 1000 + 37 * k, (7 * k) % 256, k % 32);
+        push_marker(lane, column_add(start, 5));
+      end
+
+      // Lane 2 sends one return for its closed column S, eight for S+1 and 64 for S+2
+      push_return(2, 3, start, 900, 9, 9);
+      for (int k = 0; k < 8; k++) begin
+        row = 16 * k + 8 + k % 4;
+        model.allow_late(column_add(start, 1), row);
+        push_return(2, row, column_add(start, 1), 1200 + 10 * k, 20 + k, k);
+      end
+      for (int i = 0; i < 64; i++)
+        push_return(2, (5 * i) % 128, column_add(start, 2), 2000 + 50 * i, 10 + i, i % 32, spacing - 1);
+      push_marker(2, column_add(start, 5));
+
+      wait_idle(20000);
+      check_counters($sformatf("lane 2 joined at %0d, backlog %0d, spacing %0d", start, backlogs[round], spacing));
+      stop_engine();
+      if (errors != errors_before)
+        break;
+    end
+  endtask
+
+  // ENABLE AFTER A RUN WITH NO LANE
+  // Empty frames with no lane active, a disable, and after 0 to 1,200 cycles an enable of every lane
+  task automatic run_reenable_idle();
+    int          waits [6];
+    int          frames_before;
+    int          errors_before;
+    int unsigned start;
+    int unsigned next_idle;
+    longint      after_cycle;
+    longint      before_cycle;
+    waits[0] = 0;
+    waits[1] = 1200;
+    for (int round = 2; round < 6; round++)
+      waits[round] = random_below(1201);
+    for (int round = 0; round < 6; round++) begin
+      errors_before = errors;
+      start_engine(1'b0, 4, random_below(2048), 4'b0000);
+      wait_enabled("idle run", 3000, after_cycle, before_cycle);
+      wait_frames(2, 1500, "empty frames with no lane active");
+      stop_engine();
+      frames_before = frames_seen;
+      repeat (waits[round]) @(posedge clk);
+
+      // A frame in progress finishes, and at most the two full buffers follow it
+      if (frames_seen - frames_before > 3)
+        report_error($sformatf("%0d empty frames after the disable", frames_seen - frames_before));
+      next_idle = model.base;
+      start     = random_below(2048);
+      start_engine(random_below(2), 4, start, 4'hf);
+      optional_frame = next_idle;
+      wait_enabled($sformatf("enable %0d cycles after the idle run", waits[round]), 3000, after_cycle, before_cycle);
+      random_traffic(start, 3, 10, 30, 30, 0, 5, 0, 300, 64, 4'hf);
+      wait_frames(3, 6000, $sformatf("frames from START_COL %0d, enabled %0d cycles after the idle run", start,
+                                     waits[round]));
+      wait_idle(2000);
+      check_counters($sformatf("enable %0d cycles after the idle run", waits[round]));
+      stop_engine();
+      if (errors != errors_before)
+        break;
+    end
+  endtask
+
+  // ENABLE WITH A FRAME STALLED
+  // Columns S to S+6 closed, the sink stops in the middle of frame S with both buffers full, then a
+  // disable and an enable with a new start column within 50 cycles. Only frame S may follow.
+  task automatic run_reenable_discard();
+    int unsigned start;
+    int unsigned next_start;
+    int          taken;
+    int          delay;
+    int          frames_before;
+    int          errors_before;
+    longint      disable_cycle;
+    longint      frame_end;
+    longint      after_cycle;
+    longint      before_cycle;
+    for (int round = 0; round < 5; round++) begin
+      errors_before = errors;
+      start = random_below(2048);
+      start_engine(1'b0, 6, start, 4'hf);
+      wait_enabled("before the stalled frame", 3000, after_cycle, before_cycle);
+      tready_hold_low = 1'b1;
+      random_traffic(start, 7, 10, 30, 0, 0, 0, 0, 300, 64, 4'hf);
+      wait_lanes_empty();
+      repeat (400) @(posedge clk);
+
+      // Part of frame S, then the sink stops again
+      taken = 1 + random_below(250);
+      tready_hold_low = 1'b0;
+      while (beat < taken)
+        @(posedge clk);
+      tready_hold_low = 1'b1;
+      repeat (300) @(posedge clk);
+      write_register(REG_RANGE_GATE, 3);
+
+      // Disable, new start column, enable
+      delay         = random_below(12);
+      disable_cycle = cycle;
+      stop_engine();
+      repeat (delay) @(posedge clk);
+      next_start = column_add(start, 512 + random_below(512));
+      write_register(REG_START_COL, next_start);
+      ctrl_value = 32'h0000_00f3;
+      engine_off = 1'b0;
+      write_register(REG_CTRL, ctrl_value);
+      model.flush(1'b1, 3, next_start, 4'hf, start);
+      lanes_off = 4'b0000;
+      if (cycle - disable_cycle > 50)
+        report_error($sformatf("bench: enable %0d cycles after the disable", cycle - disable_cycle));
+
+      // The rest of frame S, the clear, then ENABLED
+      frames_before   = frames_seen;
+      frame_end       = 0;
+      tready_hold_low = 1'b0;
+      fork
+        begin
+          while (frames_seen == frames_before && cycle - disable_cycle < 4000)
+            @(posedge clk);
+          frame_end = cycle;
+        end
+        wait_enabled("after the stalled frame", 6000, after_cycle, before_cycle);
+      join
+      if (frames_seen == frames_before)
+        report_error($sformatf("frame of column %0d never finished", start));
+      else if (before_cycle < frame_end + 512)
+        report_error($sformatf("ENABLED by cycle %0d, less than 512 cycles after frame %0d ended (%0d)",
+                               before_cycle, start, frame_end));
+      else if (after_cycle > frame_end + 576)
+        report_error($sformatf("ENABLED only after cycle %0d, %0d cycles after frame %0d ended",
+                               after_cycle, after_cycle - frame_end, start));
+
+      random_traffic(next_start, 3, 10, 30, 30, 0, 5, 0, 300, 64, 4'hf);
+      wait_idle(8000);
+      check_counters($sformatf("enable over the stalled frame of %0d, %0d beats taken", start, taken));
+      stop_engine();
+      if (errors != errors_before)
+        break;
+    end
+  endtask
+
+  // FLUSH AT A FRAME START
+  // One column closed, a disable, and an enable whose flush falls in each cycle around the start of
+  // that column's frame. The frame may stream or be discarded, and every later frame sent with
+  // tready high must take 256 cycles.
+  task automatic enable_near_frame(int gap, int hold, output bit frame_came);
+    int unsigned column;
+    int          frames_before;
+    longint      after_cycle;
+    longint      before_cycle;
+    column = model.base;
+    push_closed_column(column);
+    wait_frames(1, 2000, "frame before the flush");
+
+    @(posedge axil_clk);
+    push_closed_column(column_add(column, 1), gap);
+    frames_before = frames_seen;
+    repeat (hold) @(posedge axil_clk);
+    stop_engine();
+    if (model.frame_queue.size() != 0)
+      optional_frame = model.frame_queue.pop_front();
+    start_engine(1'b0, 4, column_add(column, 2), 4'hf, column_add(column, 1));
+    wait_enabled("enable near a frame start", 3000, after_cycle, before_cycle);
+    frame_came = (frames_seen != frames_before) || beat != 0;
+  endtask
+
+  // The same with a BIST start whose Update-DR lands target cycles before the frame's first beat
+  // would come. The start is refused and the frame streams, or the start runs and the frame is lost.
+  task automatic bist_near_frame(int target, int frame_delay, output bit accepted);
+    int unsigned column;
+    int          frames_before;
+    int          gap;
+    int          polls;
+    real         landing_ns;
+    real         edge_ns;
+    bit [63:0]   data_out;
+    longint      after_cycle;
+    longint      before_cycle;
+    bit [31:0]   status;
+    column = model.base;
+    push_closed_column(column);
+    wait_frames(1, 2000, "frame before the BIST start");
+    frames_before = frames_seen;
+
+    // BIST_CTRL is selected, and the request rises at the seventh tck rise of the shift. The gap
+    // puts the frame's first beat target clk cycles after the first clk edge that sees it.
+    @(negedge tck);
+    landing_ns = $realtime + 36 * TCK_PERIOD_NS - TCK_PERIOD_NS / 2.0;
+    fork
+      begin
+        repeat (29) @(negedge tck);
+        jtag_shift_dr(1, 64'd1, data_out);
+        if ($realtime != landing_ns)
+          report_error($sformatf("bench: Update-DR at %0t, planned for %0t ns", $realtime, landing_ns));
+      end
+      begin
+        @(posedge axil_clk);
+        edge_ns = $realtime - axil_offset_ns;
+        gap     = target - frame_delay + int'($floor((landing_ns - edge_ns) / period_ns));
+        if (gap < 0)
+          report_error($sformatf("bench: BIST target %0d needs a negative gap", target));
+        push_closed_column(column_add(column, 1), gap < 0 ? 0 : gap);
+        wait_lanes_empty();
+        stop_engine();
+        if (model.frame_queue.size() != 0)
+          optional_frame = model.frame_queue.pop_front();
+      end
+    join
+
+    // Accepted once BIST_BUSY rises
+    polls    = 0;
+    accepted = 1'b0;
+    do begin
+      read_register(REG_STATUS, status);
+      accepted = status[2];
+      polls++;
+    end while (!accepted && polls < 20);
+    if (accepted) begin
+      if (frames_seen != frames_before || beat != 0)
+        report_error($sformatf("BIST start taken during the frame of column %0d", column_add(column, 1)));
+      optional_frame = -1;
+      polls = 0;
+      do begin
+        repeat (100) @(posedge clk);
+        read_register(REG_STATUS, status);
+        polls++;
+      end while ((status[2] || status[1]) && polls < 100);
+      if (status[5:1] != 5'b00100)
+        report_error($sformatf("BIST near a frame start: STATUS %h at the end", status));
+    end else begin
+      if (!status[5])
+        report_error($sformatf("BIST start neither taken nor refused, STATUS %h", status));
+      wait_frames(frames_before + 1 - frames_seen, 1500, "frame after a refused BIST start");
+    end
+    start_engine(1'b0, 4, column_add(column, 2), 4'hf);
+    wait_enabled("enable after the BIST start", 7000, after_cycle, before_cycle);
+  endtask
+
+  // Reference workload over seven columns, measured over the six after the first
+  task automatic workload_rate(int unsigned first, output int unsigned rate);
+    longint start_cycle;
+    column_accepts.delete();
+    column_last_cycle.delete();
+    workload_traffic(first, 7, 16);
+    close_through(column_add(first, 6));
+    while (!(column_accepts.exists(first) && column_accepts[first] == 1024))
+      @(posedge clk);
+    start_cycle = column_last_cycle[first];
+    while (!(column_accepts.exists(column_add(first, 6)) && column_accepts[column_add(first, 6)] == 1024))
+      @(posedge clk);
+    rate = (64'd6 * 1024 * 1000) / (column_last_cycle[column_add(first, 6)] - start_cycle);
+    wait_idle();
+  endtask
+
+  // The sweeps are centred where the flush met the frame start with the RTL of commit 1de49a5: a gap
+  // of 14 cycles for an enable begun 140 cycles after the push, and a BIST request 7 cycles before
+  // the first beat, with the first beat 176 cycles after the push. The gap follows the frame delay
+  // measured here, and each sweep must see both outcomes. Returns are taken into a 16-column
+  // window, so the workload rate stays high with slow frames and the frame timing is what catches
+  // a lost read credit.
+  task automatic run_flush_frame_start();
+    bit          frame_came;
+    bit          accepted;
+    bit [1:0]    outcomes;
+    longint      after_cycle;
+    longint      before_cycle;
+    longint      reference;
+    int          frame_delay;
+    int unsigned column;
+    int unsigned rate;
+    frame_timing_check = 1'b1;
+    start_engine(1'b0, 4, 700, 4'hf);
+    wait_enabled("flush at a frame start", 3000, after_cycle, before_cycle);
+
+    // Delay from the push of a closed column to its frame's first beat
+    column = model.base;
+    push_closed_column(column);
+    wait_frames(1, 2000, "first frame");
+    @(posedge axil_clk);
+    reference = cycle;
+    push_closed_column(column_add(column, 1));
+    while (!m_axis_tvalid)
+      @(posedge clk);
+    frame_delay = cycle - reference;
+    wait_frames(1, 2000, "second frame");
+
+    // Engine enable
+    outcomes = 2'b00;
+    for (int offset = -8; offset <= 8; offset++) begin
+      enable_near_frame(14 + 176 - frame_delay + offset, 70, frame_came);
+      outcomes[frame_came] = 1'b1;
+    end
+    if (outcomes != 2'b11)
+      report_error("bench: the enable sweep did not cross the frame start");
+
+    // BIST start, the accepted ones first
+    jtag_instruction(IR_BIST_CTRL);
+    outcomes = 2'b00;
+    for (int target = 10; target >= 4; target--) begin
+      bist_near_frame(target, frame_delay, accepted);
+      outcomes[accepted] = 1'b1;
+    end
+    if (outcomes != 2'b11)
+      report_error("bench: the BIST sweep did not cross the frame start");
+
+    // Throughput after every flush
+    stop_engine();
+    start_engine(1'b0, 16, 1000, 4'hf);
+    wait_enabled("workload after the flushes", 3000, after_cycle, before_cycle);
+    workload_rate(1000, rate);
+    check_counters("after the flushes at a frame start");
+    if (rate < 3380)
+      report_error($sformatf("%0d returns per 1,000 cycles after the flushes, below 3,380", rate));
+  endtask
+
+  // SINGLE SLICE AT ITS PORTS
+  // dr_req must stay high until it is granted, and each grant taken while it is high brings exactly
+  // 32 beats on consecutive cycles. A flush may drop a request in the four cycles after cfg_clear,
+  // so the bench grants nothing in them.
+  bit [127:0] single_expected [32];
+  bit         single_request_before;
+  bit         single_request_granted;
+  int         single_flush_quiet;
+  int         single_beats;
+  int         single_delay;
+  longint     single_grant_cycle;
+  longint     single_last_beat;
+
+  always @(posedge clk) begin
+    if (!rst_n || single_cfg_clear)
+      single_flush_quiet = 4;
+    else if (single_flush_quiet != 0)
+      single_flush_quiet--;
+    if (single_flush_quiet == 0 && single_request_before && !single_request_granted && !single_dr_req)
+      report_error("single slice: dr_req fell without a grant");
+    if (!single_dr_req)
+      single_request_granted = 1'b0;
+    else if (single_dr_grant) begin
+      single_request_granted = 1'b1;
+      single_grant_cycle     = cycle;
+      single_beats           = 0;
+    end
+    single_request_before = single_dr_req;
+
+    if (rst_n && single_dr_valid) begin
+      if (single_beats == 0)
+        single_delay = cycle - single_grant_cycle;
+      else if (cycle != single_last_beat + 1)
+        report_error($sformatf("single slice: gap before drain beat %0d", single_beats));
+      if (single_beats < 32 && single_dr_data !== single_expected[single_beats])
+        report_error($sformatf("single slice: drain beat %0d is %h, expected %h", single_beats, single_dr_data,
+                               single_expected[single_beats]));
+      single_beats++;
+      single_last_beat = cycle;
+    end
+  end
+
+  task automatic single_clear(int unsigned start, bit [3:0] lanes);
+    @(posedge clk);
+    single_cfg_start_col <= start[10:0];
+    single_cfg_lane_en   <= lanes;
+    single_cfg_clear     <= 1'b1;
+    @(posedge clk);
+    single_cfg_clear <= 1'b0;
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic single_send(bit [1:0] kind, int unsigned column, int unsigned row_index, bit [15:0] range_value,
+                             bit [7:0] reflectivity, bit [4:0] pulse_width);
+    @(posedge clk);
+    single_rx_valid <= 1'b1;
+    single_rx_data  <= {kind, 2'd0, column[10:0], row_index[4:0], range_value, reflectivity, pulse_width};
+    @(posedge clk);
+    single_rx_valid <= 1'b0;
+  endtask
+
+  task automatic single_wait_request(int limit_cycles, string when);
+    int waited;
+    waited = 0;
+    while (!single_dr_req && waited < limit_cycles) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!single_dr_req)
+      report_error($sformatf("single slice %s: no dr_req within %0d cycles", when, limit_cycles));
+  endtask
+
+  // One-cycle grant while dr_req is high. A delay below 0 takes the delay of this grant as the reference.
+  task automatic single_grant(string when, inout int reference);
+    if (!single_dr_req)
+      return;
+    single_delay = -1;
+    @(posedge clk);
+    single_dr_grant <= 1'b1;
+    @(posedge clk);
+    single_dr_grant <= 1'b0;
+    repeat (2000) begin
+      @(posedge clk);
+      if (single_beats >= 32 && cycle > single_last_beat + 8)
+        break;
+    end
+    if (single_beats != 32)
+      report_error($sformatf("single slice %s: %0d drain beats after the grant, expected 32", when, single_beats));
+    else if (reference < 0)
+      reference = single_delay;
+    else if (single_delay != reference)
+      report_error($sformatf("single slice %s: first beat %0d cycles after the grant, expected %0d", when,
+                             single_delay, reference));
+  endtask
+
+  task automatic run_slice_clear_grant();
+    int          delays [14] = '{0, 1, 2, 3, 4, 6, 9, 14, 40, 120, 300, 480, 505, 540};
+    int          reference;
+    int unsigned start;
+    bit [31:0]   slot;
+
+    // Lane 0 active: no request before its close, then three returns and a close, granted after the clear
+    reference = -1;
+    start     = random_below(2048);
+    single_clear(start, 4'b0001);
+    repeat (700) @(posedge clk);
+    if (!single_rx_ready)
+      report_error("single slice: rx_ready low 700 cycles after cfg_clear");
+    if (single_dr_req)
+      report_error("single slice: dr_req before the active lane closed the start column");
+    for (int index = 0; index < 32; index++)
+      single_expected[index] = '0;
+    for (int k = 0; k < 3; k++) begin
+      slot = {1'b1, 2'd0, 16'(1000 + 300 * k), 8'(40 + k), 5'(k)};
+      single_expected[5 + 11 * k] = {96'd0, slot};
+      single_send(2'd0, start, 5 + 11 * k, slot[28:13], slot[12:5], slot[4:0]);
+    end
+    single_send(2'd1, start, 0, 16'd0, 8'd0, 5'd0);
+    single_wait_request(20, "after the close");
+    single_grant("after the close", reference);
+
+    // No lane active, so every column counts as closed, and grants at each delay from the request
+    for (int index = 0; index < 32; index++)
+      single_expected[index] = '0;
+    foreach (delays[round]) begin
+      single_clear(random_below(2048), 4'b0000);
+      single_wait_request(2000, "after cfg_clear");
+      repeat (delays[round]) @(posedge clk);
+      single_grant($sformatf("granted %0d cycles after the request", delays[round]), reference);
+      single_wait_request(200, "for the next column");
+      single_grant("for the next column", reference);
+    end
+  endtask
+
   // WATCHDOG
   initial begin
     #2_000_000;
@@ -1473,6 +2100,9 @@ module rib_top_tb;
   end
 
   // MAIN
+  string test_list [$];
+  int    list_start;
+
   initial begin
     model          = new();
     errors         = 0;
@@ -1499,6 +2129,8 @@ module rib_top_tb;
     frames_seen      = 0;
     axil_busy        = 1'b0;
     ctrl_value       = 32'h0000_00f0;
+    optional_frame     = -1;
+    frame_timing_check = 1'b0;
     stream_reset();
     for (int lane = 0; lane < 4; lane++) begin
       lane_presented[lane] = 1'b0;
@@ -1520,25 +2152,49 @@ module rib_top_tb;
     s_axil_araddr  = 8'd0;
     s_axil_arvalid = 1'b0;
     s_axil_rready  = 1'b0;
+    single_rx_valid      = 1'b0;
+    single_rx_data       = '0;
+    single_dr_grant      = 1'b0;
+    single_cfg_clear     = 1'b0;
+    single_cfg_start_col = 11'd0;
+    single_cfg_lane_en   = 4'b0000;
 
     power_on();
     wait_clearing_done();
-    case (test_name)
-      "workload": run_workload();
-      "hazards":  run_hazards();
-      "columns":  run_columns();
-      "lanes":    run_lanes();
-      "config":   run_config();
-      "bist":     run_bist();
-      "resets":   run_resets();
-      "access":   run_access();
-      "queues":   run_queues();
-      "stall":    run_stall();
-      default:    report_error({"unknown test ", test_name});
-    endcase
 
-    if (model.late != 0 && test_name != "lanes")
-      report_error("model counted a late return");
+    // A run may name several tests, separated by commas, with a core reset between them
+    test_list.delete();
+    list_start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name.getc(i) == ",") begin
+        test_list.push_back(test_name.substr(list_start, i - 1));
+        list_start = i + 1;
+      end
+
+    foreach (test_list[index]) begin
+      if (index != 0)
+        restart_core();
+      case (test_list[index])
+        "workload":          run_workload();
+        "hazards":           run_hazards();
+        "columns":           run_columns();
+        "lanes":             run_lanes();
+        "config":            run_config();
+        "bist":              run_bist();
+        "resets":            run_resets();
+        "access":            run_access();
+        "queues":            run_queues();
+        "stall":             run_stall();
+        "lane_join":         run_lane_join();
+        "reenable_idle":     run_reenable_idle();
+        "reenable_discard":  run_reenable_discard();
+        "flush_frame_start": run_flush_frame_start();
+        "slice_clear_grant": run_slice_clear_grant();
+        default:             report_error({"unknown test ", test_list[index]});
+      endcase
+      if (model.late != 0 && test_list[index] != "lanes" && test_list[index] != "lane_join")
+        report_error("model counted a late return");
+    end
     $display("run %s: %0d frames, %0d returns accepted, %0d cycles", test_name, frames_seen, model.accepted, cycle);
     if (errors == 0)
       $display("BENCH PASS");
