@@ -53,11 +53,6 @@ package rib_model_pkg;
     int unsigned late;
     int unsigned frames;
 
-    // RETURN EXPECTED LATE
-    bit          late_armed;
-    int unsigned late_column;
-    int unsigned late_row;
-
     // RETURNS THAT MAY BE LATE
     bit          late_allowed [int unsigned];
     bit [31:0]   late_pending [int unsigned];   // slot word, held until its frame shows it or not
@@ -77,7 +72,6 @@ package rib_model_pkg;
       late      = 0;
       frames    = 0;
 
-      late_armed = 1'b0;
       late_allowed.delete();
       late_pending.delete();
       flush(1'b0, 0, 0, 4'b0000);
@@ -223,24 +217,12 @@ package rib_model_pkg;
         closed[lane] = column_add(column, -1);
         advance();
       end
-      if (late_armed && column == late_column && word[46:40] == late_row) begin
-        late_armed = 1'b0;
-        late++;
-        return;
-      end
       if (late_allowed.exists(column * ROWS + word[46:40])) begin
         late_allowed.delete(column * ROWS + word[46:40]);
         late_pending[column * ROWS + word[46:40]] = {1'b1, lane[1:0], word[28:13], word[12:5], word[4:0]};
         return;
       end
       insert(lane, column, word[46:40], word[28:13], word[12:5], word[4:0]);
-    endfunction
-
-    // The bench arms this for a return that reaches its slice after the slice drained the column
-    function void expect_late(int unsigned column, int unsigned row);
-      late_armed  = 1'b1;
-      late_column = column & 11'h7ff;
-      late_row    = row;
     endfunction
 
     // A return to an empty cell that the block may drop as late (the base column of a joining

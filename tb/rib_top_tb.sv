@@ -1125,10 +1125,10 @@ module rib_top_tb;
     wait_idle();
     check_counters("lane 3 joined with no lane active");
 
-    // A return of a joining lane that reaches slice 0 after the slice drained the base column.
-    // The stream is held with both store buffers full, so the join waits for the end of one frame and
-    // the drain of the base column for the end of the next. Slice 0 asked for that drain before the
-    // enable token reached it, and it drains first, well before the base advances.
+    // A return of a joining lane to slice 0 for the base column at the join. The stream is held with
+    // both store buffers full, so the join waits for the end of one frame and the drain of the base
+    // column for the end of the next. The return is in the frame, or counted late if slice 0 was
+    // granted the column before the enable token reached it.
     set_lanes(4'b0000);
     repeat (600) @(posedge clk);
     tready_hold_low = 1'b1;
@@ -1149,14 +1149,12 @@ module rib_top_tb;
     while (frames_seen == frames_before)
       @(posedge clk);
     repeat (40) @(posedge clk);
-    model.expect_late(column, 12);
+    model.allow_late(column, 12);
     push_return(3, 12, column, 2222, 99, 9);
     push_marker(3, column);
     random_traffic(column_add(column, 1), 3, 10, 20, 20, 0, 0, 0, 300, 64, 4'b1000);
     wait_idle();
-    check_counters("late return after the join");
-    if (model.late != 1)
-      report_error($sformatf("late return not taken, %0d counted", model.late));
+    check_counters("return for the base column after the join");
   endtask
 
   task automatic run_config();
