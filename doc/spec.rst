@@ -568,7 +568,7 @@ Every frame is compared beat by beat, and every counter at each checkpoint. The 
    * - Column wrap from 2047 to 0, a start column other than 0, skipped columns, a return ahead of the window closing earlier columns, returns to the next column on every cycle around each drain grant
      - ``+test=columns``
      - passes
-   * - Lanes disabled and enabled mid-traffic, a silent lane disabled, one out-of-order return per lane
+   * - Lanes disabled and enabled mid-traffic, a silent lane disabled, one out-of-order return per lane, a lane joining while the stream is held
      - ``+test=lanes``
      - passes
    * - Register map, SLVERR, event counters with events on every slice in one cycle, ``axil_rst_n`` in mid-traffic, re-enable with a new start column and sort key
@@ -588,6 +588,9 @@ Every frame is compared beat by beat, and every counter at each checkpoint. The 
      - passes
    * - Every queue entry as the head of a full queue during a drain, with each lane feeding one slice for 33 columns
      - ``+test=queues +seed=4``
+     - passes
+   * - A lane joining while slice 0 drains (its returns for the column after the join column kept), an enable after a run with no lane active, an enable over a stalled frame with closed columns behind it, a flush at each cycle around a frame start, and a grant to a slice alone after a clear with no lane active
+     - ``+test=lane_join,reenable_idle,reenable_discard,flush_frame_start,slice_clear_grant +seed=5``
      - passes
    * - BIST and TAP on the final netlist
      - TAP, BIST through the TAP and AXI4-Lite with the quiet cycle around each ``*_BIST_EN`` change, and a stuck bit on one slot and one store SRAM (``make netsim-rtl netsim netsim-timed``, bench ``rib_netlist_tb``)
