@@ -1127,8 +1127,8 @@ module rib_top_tb;
 
     // A return of a joining lane to slice 0 for the base column at the join. The stream is held with
     // both store buffers full, so the join waits for the end of one frame and the drain of the base
-    // column for the end of the next. The return is in the frame, or counted late if slice 0 was
-    // granted the column before the enable token reached it.
+    // column for the end of the next. No buffer is free before the enable token reaches slice 0, so
+    // the slice waits for lane 3 to close the column and the return must be in its frame.
     set_lanes(4'b0000);
     repeat (600) @(posedge clk);
     tready_hold_low = 1'b1;
@@ -1149,7 +1149,6 @@ module rib_top_tb;
     while (frames_seen == frames_before)
       @(posedge clk);
     repeat (40) @(posedge clk);
-    model.allow_late(column, 12);
     push_return(3, 12, column, 2222, 99, 9);
     push_marker(3, column);
     random_traffic(column_add(column, 1), 3, 10, 20, 20, 0, 0, 0, 300, 64, 4'b1000);
@@ -2190,7 +2189,7 @@ module rib_top_tb;
         "slice_clear_grant": run_slice_clear_grant();
         default:             report_error({"unknown test ", test_list[index]});
       endcase
-      if (model.late != 0 && test_list[index] != "lanes" && test_list[index] != "lane_join")
+      if (model.late != 0 && test_list[index] != "lane_join")
         report_error("model counted a late return");
     end
     $display("run %s: %0d frames, %0d returns accepted, %0d cycles", test_name, frames_seen, model.accepted, cycle);
