@@ -111,6 +111,33 @@ buffered ``_5236_/Y`` (0.748 ns slew), ``rebuffer3748/X`` (0.674 ns) and ``_7895
 list endpoint at +0.845 ns. The hold pass and sign-off were not run on that copy; the slice of
 the third clean-checkout attempt (``runs/signoff.rst``) is the first made with this pass.
 
+Mended drain control (commits 4a63389 to b1d3fbe)
+-------------------------------------------------
+
+The drain request of commit 4a63389 changed the slice's RTL, and the slice was built again from
+synthesis in a working build. The routed setup pass stopped at its first buffering move::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'rebuffer3784/X' and net 'net3783' at grid (658800, 385200): found route to 1 pins, expected 2
+
+This is the failure that the port corner trial met below. The pass now sizes cells and swaps pins
+only (commit eb5cfbb), as the top's does. It took the routed -0.233 ns at ``u_pipe.merge_list[71]``
+to +0.044 ns in its session, but ``signoff --only`` on that slice then read::
+
+   fail setup/func/slow_1p08V_125C: -0.1497 ns (at least 0), u_pipe.match_older$_DFFE_PN0N_/Q to u_pipe.merge_list[71]$_DFFE_PN0N_/D; 1 of 5674 endpoints miss, by 0.1497 ns in all
+
+Two one-drive stages on that path, ``_5594_`` (``o21ai_1``, 66.7 fF, 1.02 ns slew) and ``_8481_``
+(``nand3_1``, 68.8 fF, 0.95 ns), had no faster size, and ``buffer_slow_stages`` took only paths
+that failed in the session. It now takes every path within the pass's 0.2 ns margin on the slice
+(commit b1d3fbe) and buffered both::
+
+   slow stage: _5594_/Y (0.933005 ns) buffered
+   slow stage: _8481_/Y (0.947222 ns) buffered
+
+``signoff run --only`` on the rebuilt slice, every check but the bench, coverage, mutants, gate
+simulation and record, then passed slack in all 63 items (setup and hold, every mode and corner),
+with clocks, electrical, power, IR, routing, antenna, LVS and the rest; its DRC was still running
+when this was written. The full sign-off of this slice is in ``runs/signoff.rst``.
+
 Trial: ports over the port corner (commits bb5cfbb and 6e6675c, not on this branch)
 -----------------------------------------------------------------------------------
 
