@@ -135,8 +135,8 @@ that failed in the session. It now takes every path within the pass's 0.2 ns mar
 
 ``signoff run --only`` on the rebuilt slice, every check but the bench, coverage, mutants, gate
 simulation and record, then passed slack in all 63 items (setup and hold, every mode and corner),
-with clocks, electrical, power, IR, routing, antenna, LVS and the rest; its DRC was still running
-when this was written. The full sign-off of this slice is in ``runs/signoff.rst``.
+with clocks, electrical, power, IR, routing, antenna, LVS and the rest. Its DRC and the full
+sign-off of this slice had not finished when this was written.
 
 Trial: ports over the port corner (commits bb5cfbb and 6e6675c, not on this branch)
 -----------------------------------------------------------------------------------
