@@ -42,3 +42,8 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 20 -format end > ${prefix}_hold_endpoints.rpt
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3 > ${prefix}_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -violators > ${prefix}_drv.rpt
+
+# JTAG INPUTS
+# tms and tdi leave the probe on the falling edge of tck, so their budget is half a period.
+report_checks -from [get_ports {tms tdi}] -path_delay max -group_path_count 2 -digits 3 > ${prefix}_jtag_setup.rpt
+report_checks -from [get_ports {tms tdi}] -path_delay min -group_path_count 2 -digits 3 > ${prefix}_jtag_hold.rpt
