@@ -42,3 +42,10 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 workload = "test=workload"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
+
+# Slice alone at its ports
+[[extra_bench]]
+top = "rib_slice_tb"
+files = ["tb/rib_slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=5"]

@@ -113,58 +113,6 @@ module rib_top_tb;
     .s_axil_rready  (s_axil_rready)
   );
 
-  // SINGLE SLICE
-  // A slice of its own, driven at its ports by +test=slice_clear_grant and idle in every other run
-  logic         single_rx_valid;
-  logic [48:0]  single_rx_data;
-  wire          single_rx_credit;
-  wire          single_rx_ready;
-  wire          single_dr_req;
-  logic         single_dr_grant;
-  wire          single_dr_valid;
-  wire  [127:0] single_dr_data;
-  logic         single_cfg_clear;
-  logic [10:0]  single_cfg_start_col;
-  logic [3:0]   single_cfg_lane_en;
-  wire  [1:0]   single_scan_out;
-  wire          single_evt_insert;
-  wire          single_evt_duplicate;
-  wire          single_evt_below;
-  wire          single_evt_push_out;
-  wire          single_evt_late;
-  wire          single_bist_busy;
-  wire  [3:0]   single_bist_fail;
-
-  rib_slice u_single_slice (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .test_mode      (test_mode),
-    .scan_in        (2'b00),
-    .scan_out       (single_scan_out),
-    .rx_valid       (single_rx_valid),
-    .rx_data        (single_rx_data),
-    .rx_credit      (single_rx_credit),
-    .rx_ready       (single_rx_ready),
-    .dr_req         (single_dr_req),
-    .dr_grant       (single_dr_grant),
-    .dr_valid       (single_dr_valid),
-    .dr_data        (single_dr_data),
-    .cfg_clear      (single_cfg_clear),
-    .cfg_sort_key   (1'b0),
-    .cfg_range_gate (16'd4),
-    .cfg_start_col  (single_cfg_start_col),
-    .cfg_lane_en    (single_cfg_lane_en),
-    .evt_insert     (single_evt_insert),
-    .evt_duplicate  (single_evt_duplicate),
-    .evt_below      (single_evt_below),
-    .evt_push_out   (single_evt_push_out),
-    .evt_late       (single_evt_late),
-    .bist_start     (1'b0),
-    .bist_busy      (single_bist_busy),
-    .bist_fail      (single_bist_fail)
-  );
-
   // RUN STATE
   rib_model    model;
   string       test_name;
@@ -1579,9 +1527,6 @@ module rib_top_tb;
     tready_percent     = 100;
     frame_timing_check = 1'b0;
     optional_frame     = -1;
-    single_dr_grant    = 1'b0;
-    single_cfg_clear   = 1'b0;
-    single_rx_valid    = 1'b0;
     core_reset_pulse(16);
     ctrl_value  = 32'h0000_00f0;
     lanes_off   = 4'b0000;
@@ -1955,140 +1900,6 @@ module rib_top_tb;
       report_error($sformatf("%0d returns per 1,000 cycles after the flushes, below 3,380", rate));
   endtask
 
-  // SINGLE SLICE AT ITS PORTS
-  // dr_req must stay high until it is granted, and each grant taken while it is high brings exactly
-  // 32 beats on consecutive cycles. A flush may drop a request in the four cycles after cfg_clear,
-  // so the bench grants nothing in them.
-  bit [127:0] single_expected [32];
-  bit         single_request_before;
-  bit         single_request_granted;
-  int         single_flush_quiet;
-  int         single_beats;
-  int         single_delay;
-  longint     single_grant_cycle;
-  longint     single_last_beat;
-
-  always @(posedge clk) begin
-    if (!rst_n || single_cfg_clear)
-      single_flush_quiet = 4;
-    else if (single_flush_quiet != 0)
-      single_flush_quiet--;
-    if (single_flush_quiet == 0 && single_request_before && !single_request_granted && !single_dr_req)
-      report_error("single slice: dr_req fell without a grant");
-    if (!single_dr_req)
-      single_request_granted = 1'b0;
-    else if (single_dr_grant) begin
-      single_request_granted = 1'b1;
-      single_grant_cycle     = cycle;
-      single_beats           = 0;
-    end
-    single_request_before = single_dr_req;
-
-    if (rst_n && single_dr_valid) begin
-      if (single_beats == 0)
-        single_delay = cycle - single_grant_cycle;
-      else if (cycle != single_last_beat + 1)
-        report_error($sformatf("single slice: gap before drain beat %0d", single_beats));
-      if (single_beats < 32 && single_dr_data !== single_expected[single_beats])
-        report_error($sformatf("single slice: drain beat %0d is %h, expected %h", single_beats, single_dr_data,
-                               single_expected[single_beats]));
-      single_beats++;
-      single_last_beat = cycle;
-    end
-  end
-
-  task automatic single_clear(int unsigned start, bit [3:0] lanes);
-    @(posedge clk);
-    single_cfg_start_col <= start[10:0];
-    single_cfg_lane_en   <= lanes;
-    single_cfg_clear     <= 1'b1;
-    @(posedge clk);
-    single_cfg_clear <= 1'b0;
-    repeat (4) @(posedge clk);
-  endtask
-
-  task automatic single_send(bit [1:0] kind, int unsigned column, int unsigned row_index, bit [15:0] range_value,
-                             bit [7:0] reflectivity, bit [4:0] pulse_width);
-    @(posedge clk);
-    single_rx_valid <= 1'b1;
-    single_rx_data  <= {kind, 2'd0, column[10:0], row_index[4:0], range_value, reflectivity, pulse_width};
-    @(posedge clk);
-    single_rx_valid <= 1'b0;
-  endtask
-
-  task automatic single_wait_request(int limit_cycles, string when);
-    int waited;
-    waited = 0;
-    while (!single_dr_req && waited < limit_cycles) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (!single_dr_req)
-      report_error($sformatf("single slice %s: no dr_req within %0d cycles", when, limit_cycles));
-  endtask
-
-  // One-cycle grant while dr_req is high. A delay below 0 takes the delay of this grant as the reference.
-  task automatic single_grant(string when, inout int reference);
-    if (!single_dr_req)
-      return;
-    single_delay = -1;
-    @(posedge clk);
-    single_dr_grant <= 1'b1;
-    @(posedge clk);
-    single_dr_grant <= 1'b0;
-    repeat (2000) begin
-      @(posedge clk);
-      if (single_beats >= 32 && cycle > single_last_beat + 8)
-        break;
-    end
-    if (single_beats != 32)
-      report_error($sformatf("single slice %s: %0d drain beats after the grant, expected 32", when, single_beats));
-    else if (reference < 0)
-      reference = single_delay;
-    else if (single_delay != reference)
-      report_error($sformatf("single slice %s: first beat %0d cycles after the grant, expected %0d", when,
-                             single_delay, reference));
-  endtask
-
-  task automatic run_slice_clear_grant();
-    int          delays [14] = '{0, 1, 2, 3, 4, 6, 9, 14, 40, 120, 300, 480, 505, 540};
-    int          reference;
-    int unsigned start;
-    bit [31:0]   slot;
-
-    // Lane 0 active: no request before its close, then three returns and a close, granted after the clear
-    reference = -1;
-    start     = random_below(2048);
-    single_clear(start, 4'b0001);
-    repeat (700) @(posedge clk);
-    if (!single_rx_ready)
-      report_error("single slice: rx_ready low 700 cycles after cfg_clear");
-    if (single_dr_req)
-      report_error("single slice: dr_req before the active lane closed the start column");
-    for (int index = 0; index < 32; index++)
-      single_expected[index] = '0;
-    for (int k = 0; k < 3; k++) begin
-      slot = {1'b1, 2'd0, 16'(1000 + 300 * k), 8'(40 + k), 5'(k)};
-      single_expected[5 + 11 * k] = {96'd0, slot};
-      single_send(2'd0, start, 5 + 11 * k, slot[28:13], slot[12:5], slot[4:0]);
-    end
-    single_send(2'd1, start, 0, 16'd0, 8'd0, 5'd0);
-    single_wait_request(20, "after the close");
-    single_grant("after the close", reference);
-
-    // No lane active, so every column counts as closed, and grants at each delay from the request
-    for (int index = 0; index < 32; index++)
-      single_expected[index] = '0;
-    foreach (delays[round]) begin
-      single_clear(random_below(2048), 4'b0000);
-      single_wait_request(2000, "after cfg_clear");
-      repeat (delays[round]) @(posedge clk);
-      single_grant($sformatf("granted %0d cycles after the request", delays[round]), reference);
-      single_wait_request(200, "for the next column");
-      single_grant("for the next column", reference);
-    end
-  endtask
-
   // WATCHDOG
   initial begin
     #2_000_000;
@@ -2149,12 +1960,6 @@ module rib_top_tb;
     s_axil_araddr  = 8'd0;
     s_axil_arvalid = 1'b0;
     s_axil_rready  = 1'b0;
-    single_rx_valid      = 1'b0;
-    single_rx_data       = '0;
-    single_dr_grant      = 1'b0;
-    single_cfg_clear     = 1'b0;
-    single_cfg_start_col = 11'd0;
-    single_cfg_lane_en   = 4'b0000;
 
     power_on();
     wait_clearing_done();
@@ -2186,7 +1991,6 @@ module rib_top_tb;
         "reenable_idle":     run_reenable_idle();
         "reenable_discard":  run_reenable_discard();
         "flush_frame_start": run_flush_frame_start();
-        "slice_clear_grant": run_slice_clear_grant();
         default:             report_error({"unknown test ", test_list[index]});
       endcase
       if (model.late != 0 && test_list[index] != "lane_join")
