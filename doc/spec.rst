@@ -589,8 +589,11 @@ Every frame is compared beat by beat, and every counter at each checkpoint. The 
    * - Every queue entry as the head of a full queue during a drain, with each lane feeding one slice for 33 columns
      - ``+test=queues +seed=4``
      - passes
-   * - A lane joining while slice 0 drains (its returns for the column after the join column kept), an enable after a run with no lane active, an enable over a stalled frame with closed columns behind it, a flush at each cycle around a frame start, and a grant to a slice alone after a clear with no lane active
-     - ``+test=lane_join,reenable_idle,reenable_discard,flush_frame_start,slice_clear_grant +seed=5``
+   * - A lane joining while slice 0 drains (its returns for the column after the join column kept), an enable after a run with no lane active, an enable over a stalled frame with closed columns behind it, and a flush at each cycle around a frame start
+     - ``+test=lane_join,reenable_idle,reenable_discard,flush_frame_start +seed=5``
+     - passes
+   * - A slice alone: a drain checked beat by beat, then grants at 0 to 540 cycles after the request that follows a clear with no lane active, each giving 32 beats at the same delay
+     - slice bench ``rib_slice_tb`` ``+seed=5``, an extra bench of the slice's ``signoff`` configuration, which its mutant and coverage checks run and its bench check does not
      - passes
    * - BIST and TAP on the final netlist
      - TAP, BIST through the TAP and AXI4-Lite with the quiet cycle around each ``*_BIST_EN`` change, and a stuck bit on one slot and one store SRAM (``make netsim-rtl netsim netsim-timed``, bench ``rib_netlist_tb``)
