@@ -63,12 +63,12 @@ First review
      - The divider delays ``axil_clk`` against ``clk``, and no hold check sees it with both clocks at zero offset.
      - medium
      - The accepted offset range is stated, and the SDC models it as source latency at the middle of the range with half the range added to the uncertainty between the two clocks.
-     - ``signoff`` timing of the routed top in every mode and corner with the SDC's offset model: hold +0.036 ns at the fast corner, setup +0.017 ns (``runs/signoff.rst``, Finishing pass with the far capture registers)
+     - ``signoff`` timing of the routed top in every mode and corner with the SDC's offset model: hold +0.052 ns at the fast corner, setup +0.010 ns (``runs/signoff.rst``, Release run)
    * - R9
      - Fed down the arms alone, 146 mA over 1,210 um of TopMetal1 drops about 19.5 mV, 1.6% against the top's 1.0%.
      - high
      - Symmetric TopMetal1 corridors of about 8% of the slice width per rail for top straps (estimate 0.74%), and each tap on a local widening of the ring.
-     - IR estimates on the placed grids of both levels (``runs/slice_placement.rst``, ``runs/top_placement.rst``); ``signoff`` ``ir`` passes at both levels, and at 1.25 times the virus power the top drops 0.899% (VDD) and 0.676% (VSS) against its 1.0%, the slice 0.057% (``make slice-ir-virus top-ir-virus``, ``runs/signoff.rst``)
+     - IR estimates on the placed grids of both levels (``runs/slice_placement.rst``, ``runs/top_placement.rst``); ``signoff`` ``ir`` passes at both levels, and at 1.25 times the virus power the top drops 0.673% (VDD) and 0.572% (VSS) against its 1.0%, the slice 0.056% (``make ir-reports``, ``runs/signoff.rst``, Release run)
    * - R10
      - Rows recur every 32 beats, so with data alternating every other cycle a cell gets eight identical returns a column and seven are dropped without a write, which signs off IR at about 80% of the virus power.
      - medium-high
@@ -132,4 +132,4 @@ Second review
      - Port budgets count from the mean clock arrival at our registers, so a clock tree of 3 ns insertion passes our own timing while the neighbours, balanced to 5.1 ns, lose up to 2.1 ns of the budget.
      - medium
      - Insertion at the port registers is held to 4.4 to 5.1 ns at the slow corner.
-     - flat timing through both levels on the final netlists and SPEF: port registers from 4.712 ns, every ``core_clk`` sink 4.527 to 4.961 ns at the slow corner (``make flat-timing``, ``runs/signoff.rst``)
+     - flat timing through both levels on the final netlists and SPEF: port registers from 4.586 ns, every ``core_clk`` sink 4.324 to 4.808 ns at the slow corner (``make flat-timing``, ``runs/signoff.rst``, Release run)

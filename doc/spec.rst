@@ -608,19 +608,19 @@ Every frame is compared beat by beat, and every counter at each checkpoint. The 
      - State
    * - Shift through every scan chain
      - scan shift simulation (``make slice-scan-shift top-scan-shift``)
-     - passes on the final netlists of both levels (eight top chains of 1,673 to 1,745 flops)
+     - passes on the final netlists of both levels (eight top chains of 1,669 to 1,746 flops, release run)
    * - No control output unknown after reset
      - four-state Icarus simulation (``make xcheck``)
      - passes on the RTL, idle inputs only
    * - Timing through both levels
      - flat timing run (``make flat-timing``)
-     - fails on the final netlists: hold -0.021 ns at the fast corner from ``in_data`` and scan inputs to their first registers, removal -0.01 ns at ``u_axil_bridge.reg_write_data[7]`` in the shift mode; setup passes in every mode
+     - passes on the final netlists in every mode: setup +0.010 ns, hold +0.027 ns (release run)
    * - Insertion delay of 4.4 to 5.1 ns at the port registers
      - flat timing run, clock part
-     - port registers from 4.846 ns pass; all registers 4.560 to 5.120 ns fail by 0.020 ns at top registers of ``u_front`` and by 0.005 ns at store SRAM 2; the spread of 0.559 ns passes
+     - passes: port registers from 4.586 ns, every register and SRAM 4.324 to 4.808 ns, spread 0.483 ns (release run)
    * - Static IR drop at 1.25 times the virus power
      - IR run at the scaled power (``make slice-ir-virus top-ir-virus``)
-     - passes on the final databases: top 0.897% VDD, 0.692% VSS; stacked 0.848% and 0.684%
+     - passes on the final databases: top 0.673% VDD, 0.572% VSS; both levels together 0.626% and 0.522% (release run)
    * - Timing, layout, IR, DRC and LVS of each level
      - ``signoff`` run of each level
      - the slice passes; the top is open (``runs/signoff.rst``)
