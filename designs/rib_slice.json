@@ -66,7 +66,7 @@
       "+test=access",
       "+test=queues +seed=4",
       "+test=stall +seed=3",
-      "+test=lane_join,reenable_idle,reenable_discard,flush_frame_start,slice_clear_grant +seed=5"
+      "+test=lane_join,reenable_idle,reenable_discard,flush_frame_start,slice_clear_grant,join_queued,join_request +seed=5"
     ]
   },
   "spec": "doc/spec.rst",

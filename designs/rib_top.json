@@ -22,7 +22,7 @@
     "plusargs": ["+test=workload", "+test=hazards", "+test=columns", "+test=lanes", "+test=config",
                  "+test=bist", "+test=resets +seed=1", "+test=resets +seed=2", "+test=access", "+test=queues +seed=4",
                  "+test=stall +seed=3",
-                 "+test=lane_join,reenable_idle,reenable_discard,flush_frame_start,slice_clear_grant +seed=5"]
+                 "+test=lane_join,reenable_idle,reenable_discard,flush_frame_start,slice_clear_grant,join_queued,join_request +seed=5"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/rib_model.sv",

@@ -1661,6 +1661,119 @@ module rib_top_tb;
     end
   endtask
 
+  // LANE JOIN BEHIND A FULL QUEUE
+  // Lane J joins at the advance from S+1 to S+2 with both store buffers full and frame S held a few
+  // beats before its end. The old lanes keep slice 0's queue full from its drain of S+1 on, so the
+  // enable token waits there behind about 30 items while slice 0 already asks for S+2 on the old lanes.
+  // Frame S ends a few cycles after lane J turns ready, which frees a buffer before the token leaves
+  // the queue. No buffer was free from the advance until then, so slice 0 must wait for lane J and
+  // every return of J for S+2 must be in frame S+2. Lane 0 joins in the first round.
+  task automatic run_join_queued();
+    int          joining [2] = '{0, 3};
+    int          join_lane;
+    int          waited;
+    int          errors_before;
+    int unsigned start;
+    bit [3:0]    old_lanes;
+    longint      after_cycle;
+    longint      before_cycle;
+    for (int round = 0; round < 2; round++) begin
+      errors_before = errors;
+      join_lane = joining[round];
+      old_lanes = 4'hf & ~(4'b0001 << join_lane);
+      start     = random_below(2048);
+      start_engine(1'b0, 4, start, old_lanes);
+      wait_enabled("join behind a full queue", 3000, after_cycle, before_cycle);
+
+      // Frame S held near its end, before the stream has read the last beats from the store
+      close_through(start, old_lanes);
+      while (beat < 240)
+        @(posedge clk);
+      tready_hold_low = 1'b1;
+      set_lanes(4'hf);
+
+      // The old lanes close S+1 and S+2, then fill slice 0 with returns for later columns
+      close_through(column_add(start, 2), old_lanes);
+      for (int lane = 0; lane < 4; lane++)
+        if (old_lanes[lane])
+          for (int k = 0; k < 80; k++)
+            push_return(lane, lane_row(lane, 4 * (k % 8)), column_add(start, 3 + (k / 8) % 8), 1000 + 50 * k,
+                        (7 * k) % 256, k % 32);
+
+      // Lane J: two returns to each slice for S+2, then three later columns
+      for (int k = 0; k < 8; k++)
+        push_return(join_lane, lane_row(join_lane, k), column_add(start, 2), 3000 + 40 * k, 100 + k, k);
+      random_traffic(column_add(start, 3), 3, 4, 8, 0, 0, 0, 0, 300, 64, 4'b0001 << join_lane, 1'b0);
+
+      // Frame S ends once lane J is ready
+      waited = 0;
+      while (!in_ready[join_lane] && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!in_ready[join_lane])
+        report_error($sformatf("lane %0d did not join within 3000 cycles", join_lane));
+      repeat (4) @(posedge clk);
+      tready_hold_low = 1'b0;
+
+      close_through(column_add(start, 10));
+      wait_idle(20000);
+      check_counters($sformatf("lane %0d joined at %0d behind a full queue", join_lane, column_add(start, 2)));
+      stop_engine();
+      if (errors != errors_before)
+        break;
+    end
+  endtask
+
+  // LANE JOIN AT A REQUEST EDGE
+  // Lane 1 joins at the advance from S to S+1. The old lanes close S together and S+1 a set gap later,
+  // which raises slice 0's request for S+1 on the old lanes one cycle either side of the point from
+  // which the scheduler must hold it for the enable token. The gap is centred on that point with the
+  // RTL of this commit. One cycle earlier the request is granted first, and lane 1's returns to slice 0
+  // for S+1 are late. From the centre on, slice 0 waits for lane 1 and those returns are in the frame.
+  localparam int JOIN_REQUEST_GAP = 153;   // idle cycles between the old lanes' two markers
+
+  task automatic run_join_request();
+    int          offsets [3] = '{-1, 0, 1};
+    int          errors_before;
+    int          late_before;
+    int unsigned start;
+    int unsigned row;
+    longint      after_cycle;
+    longint      before_cycle;
+    for (int round = 0; round < 3; round++) begin
+      errors_before = errors;
+      start = random_below(2048);
+      start_engine(1'b0, 4, start, 4'b1101);
+      wait_enabled("join at a request edge", 3000, after_cycle, before_cycle);
+      set_lanes(4'hf);
+      for (int lane = 0; lane < 4; lane++)
+        if (lane != 1) begin
+          push_marker(lane, start);
+          push_marker(lane, column_add(start, 1), JOIN_REQUEST_GAP + offsets[round]);
+        end
+
+      // Lane 1: two returns to each slice for S+1
+      for (int k = 0; k < 8; k++) begin
+        row = lane_row(1, k);
+        if (offsets[round] < 0 && row % 4 == 0)
+          model.allow_late(column_add(start, 1), row);
+        push_return(1, row, column_add(start, 1), 3000 + 40 * k, 100 + k, k);
+      end
+      push_marker(1, column_add(start, 1));
+
+      late_before = model.late;
+      wait_idle(8000);
+      if (offsets[round] < 0 && model.late == late_before)
+        report_error("bench: the request before the join was not granted first, the gap is off centre");
+      check_counters($sformatf("slice 0 request %0d cycles from the join at %0d", offsets[round],
+                               column_add(start, 1)));
+      stop_engine();
+      if (errors != errors_before)
+        break;
+    end
+  endtask
+
   // ENABLE AFTER A RUN WITH NO LANE
   // Empty frames with no lane active, a disable, and after 0 to 1,200 cycles an enable of every lane
   task automatic run_reenable_idle();
@@ -2187,9 +2300,11 @@ module rib_top_tb;
         "reenable_discard":  run_reenable_discard();
         "flush_frame_start": run_flush_frame_start();
         "slice_clear_grant": run_slice_clear_grant();
+        "join_queued":       run_join_queued();
+        "join_request":      run_join_request();
         default:             report_error({"unknown test ", test_list[index]});
       endcase
-      if (model.late != 0 && test_list[index] != "lane_join")
+      if (model.late != 0 && test_list[index] != "lane_join" && test_list[index] != "join_request")
         report_error("model counted a late return");
     end
     $display("run %s: %0d frames, %0d returns accepted, %0d cycles", test_name, frames_seen, model.accepted, cycle);
