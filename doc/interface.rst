@@ -235,7 +235,7 @@ The parameter ``LIST_DEPTH`` (3 or 4, default 4) sets the number of slot SRAMs.
      - 1
      - column ready to drain, held until granted.
        Low while the slice clears its cells.
-       Falls without a grant from the second ``clk`` edge after a lane-enable token arrives, and the top grants no slice while such a token is on its way to it.
+       Falls without a grant from the second ``clk`` edge after a lane-enable token arrives, and the top grants no slice from the second cycle after the join's base advance until the cycle after the token reaches it.
    * - ``dr_grant``
      - in
      - 1

@@ -189,8 +189,9 @@ Insertion stops for those 32 cycles, and the input queue takes up the lanes mean
 A return for a column at or before the last column that the slice drained is dropped (LATE).
 
 The scheduler grants the slices in order 0, 1, 2, 3 for the base column.
-It grants slice s when it is that slice's turn, ``dr_req`` is high, no lane-enable token is on its way to the slice and a store buffer is free.
-A grant therefore always meets a request made on the slice's current lane state, and every grant is taken.
+It grants slice s when it is that slice's turn, ``dr_req`` is high and a store buffer is free.
+From the second cycle after a base advance at which a lane joins until the cycle after the lane's enable token reaches slice s, it does not grant slice s.
+Every grant is therefore taken, and only a grant for the base column of the join can come before the token.
 After slice 3 the buffer holds the whole column, the base advances by one, and the other buffer takes the next column.
 
 Store and stream
@@ -589,8 +590,8 @@ Every frame is compared beat by beat, and every counter at each checkpoint. The 
    * - Every queue entry as the head of a full queue during a drain, with each lane feeding one slice for 33 columns
      - ``+test=queues +seed=4``
      - passes
-   * - A lane joining while slice 0 drains (its returns for the column after the join column kept), an enable after a run with no lane active, an enable over a stalled frame with closed columns behind it, and a flush at each cycle around a frame start
-     - ``+test=lane_join,reenable_idle,reenable_discard,flush_frame_start +seed=5``
+   * - A lane joining while slice 0 drains (its returns for the column after the join column kept), an enable after a run with no lane active, an enable over a stalled frame with closed columns behind it, a flush at each cycle around a frame start, lanes 0 and 3 joining while their enable token waits behind a full slice queue, and a slice request rising one cycle before, at and after the start of the grant hold
+     - ``+test=lane_join,reenable_idle,reenable_discard,flush_frame_start,join_queued,join_request +seed=5``
      - passes
    * - A slice alone: a drain checked beat by beat, then grants at 0 to 540 cycles after the request that follows a clear with no lane active, each giving 32 beats at the same delay
      - slice bench ``rib_slice_tb`` ``+seed=5``, an extra bench of the slice's ``signoff`` configuration, which its mutant and coverage checks run and its bench check does not
