@@ -127,6 +127,26 @@ Survivors
      - ``capture_late`` stuck at 0
      - caught by ``+test=lanes`` (late return after the join)
 
+Mended drain control
+--------------------
+
+The RTL of commit 4a63389 moved the draw. On it, with only the bench of that time,
+``signoff run signoff/rib_top.toml --only lock,design,bench,coverage,mutants`` (commit 59c8ffb)
+caught 27 of 30 and 16 of 20 at the top. Two survivors were new: mutant 26 (``rib_front.v:117``,
+``|enable_waiting`` stuck at 0 in ``enable_block``, the grant hold while the enable token waits
+in the window) and control mutant 110 (``rib_window.v:139``, the next state of lane 0's
+``enable_pending`` stuck at 0, so lane 0 never joins while the engine runs). The bench cases
+``join_request`` and ``join_queued`` (commit b6886cd, in the combined run) catch both, and also a
+hand-made slice whose request ignores an enable token waiting in its queue, which no earlier run
+told apart; each was seen to fail on a copy of the RTL with the change. ``join_request`` puts the
+slice's request one cycle before, at and after the first held cycle, with a gap measured on this
+RTL (``JOIN_REQUEST_GAP``), and reports an error if the timing moves off that centre.
+
+With them, CI on commit 4e8edcd caught 28 of 30 and 18 of 20 at the top (90% of control mutants
+by all benches, 85% by the design's own bench alone); the survivors are 0, 2, 92 and 107, the same
+mutations as in the table above. The slice's sign-off on commit 3fb9dd6 caught 29 of 30 and 19 of
+20; its survivors are 29 (``read_column`` never reset) and 95, as in the table.
+
 New bench checks
 ----------------
 
