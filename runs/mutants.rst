@@ -145,7 +145,9 @@ RTL (``JOIN_REQUEST_GAP``), and reports an error if the timing moves off that ce
 With them, CI on commit 4e8edcd caught 28 of 30 and 18 of 20 at the top (90% of control mutants
 by all benches, 85% by the design's own bench alone); the survivors are 0, 2, 92 and 107, the same
 mutations as in the table above. The slice's sign-off on commit 3fb9dd6 caught 29 of 30 and 19 of
-20; its survivors are 29 (``read_column`` never reset) and 95, as in the table.
+20; its survivors are 95, as in the table, and 29 (``rib_slice_pipe.v:83``, ``read_column`` never
+reset), which is read only with a valid item in the read stage, and every such item loads it
+first (argued from the RTL, not proved).
 
 New bench checks
 ----------------
