@@ -132,4 +132,4 @@ Second review
      - Port budgets count from the mean clock arrival at our registers, so a clock tree of 3 ns insertion passes our own timing while the neighbours, balanced to 5.1 ns, lose up to 2.1 ns of the budget.
      - medium
      - Insertion at the port registers is held to 4.4 to 5.1 ns at the slow corner.
-     - flat timing through both levels on the final netlists and SPEF: port registers from 4.586 ns, every ``core_clk`` sink 4.324 to 4.808 ns at the slow corner (``make flat-timing``, ``runs/signoff.rst``, Release run)
+     - flat timing through both levels on the final netlists and SPEF: port registers from 4.601 ns, every ``core_clk`` sink 4.322 to 4.921 ns at the slow corner (``make flat-timing`` in the working build of commit b1d3fbe, ``runs/signoff.rst``, Mended drain control)

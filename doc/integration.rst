@@ -320,22 +320,22 @@ Only the shift is timed. A capture cycle (``scan_en`` at 0, ``test_mode`` at 1) 
 
 There are eight chains.
 Chain k runs from ``scan_in[k]`` through a segment of top flops and then through chain k mod 2 of slice k / 2 to ``scan_out[k]``, with no inversion.
-The scan shift run (``make top-scan-shift``) traced them in the final netlists and shifted through each:
+The scan shift run (``make top-scan-shift``) traced them in the final netlists of the working build of commit b1d3fbe and shifted through each (``runs/signoff.rst``, Mended drain control):
 
 =====  ==========  =========  ===========================  ======
 Chain  Top flops   Slice      Slice chain, flops           Length
 =====  ==========  =========  ===========================  ======
-0      375         u_slice0   0, 1,300                     1,675
-1      374         u_slice0   1, 1,299                     1,673
-2      375         u_slice1   0, 1,300                     1,675
-3      375         u_slice1   1, 1,299                     1,674
-4      445         u_slice2   0, 1,300                     1,745
-5      375         u_slice2   1, 1,299                     1,674
-6      376         u_slice3   0, 1,300                     1,676
-7      375         u_slice3   1, 1,299                     1,674
+0      376         u_slice0   0, 1,303                     1,679
+1      374         u_slice0   1, 1,302                     1,676
+2      376         u_slice1   0, 1,303                     1,679
+3      376         u_slice1   1, 1,302                     1,678
+4      446         u_slice2   0, 1,303                     1,749
+5      376         u_slice2   1, 1,302                     1,678
+6      377         u_slice3   0, 1,303                     1,680
+7      376         u_slice3   1, 1,302                     1,678
 =====  ==========  =========  ===========================  ======
 
-Every one of the 3,070 top scan flops and 2,599 flops of each slice is on a chain.
+Every one of the 3,077 top scan flops and 2,605 flops of each slice is on a chain.
 The order of the flops along each chain is that of the final netlist.
 
 IDCODE

@@ -609,32 +609,37 @@ Every frame is compared beat by beat, and every counter at each checkpoint. The 
      - State
    * - Shift through every scan chain
      - scan shift simulation (``make slice-scan-shift top-scan-shift``)
-     - passes on the final netlists of both levels (eight top chains of 1,669 to 1,746 flops, release run)
+     - passes on the final netlists of both levels (eight top chains of 1,676 to 1,749 flops, working build of commit b1d3fbe)
    * - No control output unknown after reset
      - four-state Icarus simulation (``make xcheck``)
      - passes on the RTL, idle inputs only
    * - Timing through both levels
      - flat timing run (``make flat-timing``)
-     - passes on the final netlists in every mode: setup +0.010 ns, hold +0.027 ns (release run)
+     - passes on the final netlists in every mode: setup +0.052 ns, hold +0.022 ns (working build of commit b1d3fbe)
    * - Insertion delay of 4.4 to 5.1 ns at the port registers
      - flat timing run, clock part
-     - passes: port registers from 4.586 ns, every register and SRAM 4.324 to 4.808 ns, spread 0.483 ns (release run)
+     - passes: port registers from 4.601 ns, every register and SRAM 4.322 to 4.921 ns, spread 0.599 ns (working build of commit b1d3fbe)
    * - Static IR drop at 1.25 times the virus power
      - IR run at the scaled power (``make slice-ir-virus top-ir-virus``)
      - passes on the final databases: top 0.673% VDD, 0.572% VSS; both levels together 0.626% and 0.522% (release run)
    * - Timing, layout, IR, DRC and LVS of each level
      - ``signoff`` run of each level
-     - the slice passes; the top is open (``runs/signoff.rst``)
+     - the slice passes in the working build of commit b1d3fbe; on the top there every check that was run passes, and its DRC and whole run are still to be made (``runs/signoff.rst``, Mended drain control)
 
 RTL freeze
 ==========
 
-The RTL is frozen at commit 3300137, the last commit that changed ``rtl/``.
+The RTL was frozen at commit 3300137.
 Both levels were taken from it to layout: the slice to GDS and sign-off, the top through its routing runs in ``runs/``.
 Coverage of all bench runs together on it is 98.8% of lines and 95.4% of branches (CI, ``signoff run --only coverage``).
-From here on an RTL change needs a reason from a report, a review finding or a failing test, and its commit message names that reason.
+From there on an RTL change needs a reason from a report, a review finding or a failing test, and its commit message names that reason.
+Two changes followed.
 
-One change followed, in the register access handshake (commits aaf1729 and 4aae912).
+The first is in the register access handshake (commits aaf1729 and 4aae912).
 The routed top's worst setup endpoint was ``u_regs.reg_read_data``, on the read multiplexer from ``u_axil_bridge``'s address, and its read data needed up to 1.93 ns of hold delay at the fast corner, because both crossings between ``axil_clk`` and ``core_clk`` were sampled in one clk cycle (``runs/top_route.rst``, ``runs/signoff.rst``).
 The register file now takes an access one clk cycle after it sees the request and acknowledges two clk cycles after that, so the address, write data and read data are each stable for a whole ``axil_clk`` cycle before they are used, and the SDC bounds those paths as multicycle paths with RTL assertions behind them.
 Coverage of all bench runs together with the change is 98.8% of lines and 95.7% of branches.
+
+The second is in the drain, enable and stream control (commit 4a63389), for the failing cases that the combined bench run, the lanes run's join with the stream held and the slice's own bench now hold (Bench runs).
+It is described in Drain, Engine enable and disable, and the Interface.
+Coverage of all bench runs together with it is 99.1% of lines and 97.1% of branches (CI on commit 4e8edcd).

@@ -87,3 +87,7 @@ portcorner_top_route,rib_top,route,-0.060,,0.114,,0,,,bb5cfbb
 portcorner2_slice_signoff,rib_slice,eco,0.099026,,0.066628,0,0,316330,,6e6675c
 portcorner2_top_grt,rib_top,grt,0.100,,-0.331,0,,,,6e6675c
 portcorner2_top_route,rib_top,route,-0.041,,0.131,,0,,,6e6675c
+mended_slice_signoff,rib_slice,eco,0.163257,,0.053678,0,0,322243,15654,3fb9dd6
+mended_top_grt,rib_top,grt,0.004,,-0.353,0,,,,b1d3fbe
+mended_top_route,rib_top,route,0.078,,-0.004,,0,,,b1d3fbe
+mended_top_final,rib_top,eco_finish,0.052054,,0.034726,,,,,b1d3fbe

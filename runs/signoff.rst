@@ -617,3 +617,54 @@ levels, faults and record (written, not compared). Setup +0.099 ns, hold +0.067 
 81.9 ps, 316,330 um2 of cells, 1.365 m of wire, 52.38 mW. Those figures stay in the trial's own
 branch; ``runs/signoff.csv`` here keeps the released slice's. The top built on it is in
 ``runs/top_route.rst`` (Second build of the port corner); its flat timing failed.
+
+Mended drain control, working build (RTL and flow of commit b1d3fbe)
+--------------------------------------------------------------------
+
+The RTL of commit 4a63389 (five mends of the drain, enable and stream control), the SDC with
+``tms`` and ``tdi`` timed from the falling edge of ``tck``, and the locked limits with
+``die_aspect = die_width_um / die_height_um`` (``signoff/pending`` removed), built in a working
+build on 2026-12-27 from synthesis at both levels, with the flow of commit b1d3fbe
+(``runs/slice_route.rst`` and ``runs/top_route.rst``, Mended drain control). The commits after
+b1d3fbe change the bench, the documents, the records and the top's timing report script, not a
+stage of the build.
+
+=================================  ====================  ===========  ==========================
+Step                               Time (UTC)            Length       Verdict
+=================================  ====================  ===========  ==========================
+slice, synthesis to views          10:15 to 11:14        59 min       three starts, the last two
+                                                                      from the routed setup pass
+top, floorplan to global route     11:17 to 11:32        15 min       no overflow
+top, detailed route                11:32 to 13:42        2 h 07 min   0 violations, 17 iterations
+top, ECO passes, GDS, views        13:42 to 14:48        66 min       128 cells, 0 markers
+slice sign-off (``--record``)      13:16 to 14:47        5,400 s      **SIGNOFF PASS**, 29 passed
+                                                                      (DRC 5,194 s of it)
+=================================  ====================  ===========  ==========================
+
+The slice's sign-off, ``signoff run -j 4 signoff/rib_slice.toml --record`` on commit 3fb9dd6::
+
+   PASS  drc          3 of 3 items passed, 5194 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rib_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.163257 ns, hold +0.053678 ns, 54.055 mW, 15,654 placed cells, 322,243 um2, 1.406 m
+of wire, register clock slew 79.3 ps, mutants 29 of 30 and 19 of 20, lines 99.1% and branches
+99.2% covered. Its bench was that of commit 3fb9dd6; the join cases added after it
+(``join_queued``, ``join_request``) ran in CI on commit 4e8edcd and are not in this run.
+
+Own checks on the working build's final databases and netlists:
+
+- ``make flat-timing``: 6 of 6 runs pass, ``FLAT func slow setup 0.052 ... hold 0.089``,
+  ``FLAT shift fast ... hold 0.022``, ``CLOCK INSERTION min 4.322 max 4.921 spread 0.599 PASS``,
+  ``PORT REGISTERS core_clk 496 min 4.601 ... below 4.4 ns: 0 PASS``.
+- ``make top-scan-shift slice-scan-shift``: ``SCAN CHAIN 0 length 1679 PASS`` to ``SCAN CHAIN 7
+  length 1678 PASS`` (1,676 to 1,749 flops, 3,077 top scan flops), slice 1,303 and 1,302,
+  ``SCAN SHIFT PASS``.
+- ``make top-channels slice-channels``: ``CHANNELS PASS``, slice utilization 0.558.
+- ``make grid-stacks``: ``grid stacks: 10440 crossings, 0 missing`` (top), ``5027 crossings, 0
+  missing`` (slice).
+- ``make top-final-timing``: setup +0.031 ns at the slow corner, hold +0.035 ns at the fast corner
+  in every mode. The JTAG inputs, now launched on the falling edge of ``tck`` with 15 ns outside
+  the block, have +8.106 ns of setup (``tdi`` to ``u_tap.dr_shift[0]``, slow corner, every mode)
+  and +25.108 ns of hold (``tms``, fast corner), so they take 1.9 ns of their 10 ns.
