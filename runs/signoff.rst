@@ -668,3 +668,24 @@ Own checks on the working build's final databases and netlists:
   in every mode. The JTAG inputs, now launched on the falling edge of ``tck`` with 15 ns outside
   the block, have +8.106 ns of setup (``tdi`` to ``u_tap.dr_shift[0]``, slow corner, every mode)
   and +25.108 ns of hold (``tms``, fast corner), so they take 1.9 ns of their 10 ns.
+
+The top's sign-off has not been run whole on this build, because its DRC takes about 100 minutes.
+``signoff run -j 6 signoff/rib_top.toml -v --only`` with every check but bench, coverage, mutants,
+gatesim, drc and record (14:48 to 15:10 UTC) passed 24 checks, slack, clocks, electrical, routing,
+antenna, power, IR and LVS among them, and ended::
+
+   ERROR goals        3 of 5 items passed, 0 s
+         error bench_returns_per_kcycle: this run measured no figure bench_returns_per_kcycle; ...
+         pass die_area_um2: 8.4123e+06 (at most 8.4123e+06)
+         pass die_aspect/min: 1.5 (at least 1.499)
+         pass die_aspect/max: 1.5 (at most 1.501)
+   SIGNOFF FAIL rib_top (not signed off): 24 passed; failed: goals; not applicable: rebuilt, faults; not run: bench, coverage, mutants, gatesim, frozen, drc, record
+
+The two goal errors are the bench's figures, which a run without the bench does not measure; the
+locked ``die_aspect`` goal is read and met. Its figures: setup +0.052054 ns, hold +0.034726 ns,
+265.35 mW, register clock slew 58.6 ps at the typical corner, skew 0.310 ns, 25,643 placed cells,
+466,670 um2 of cells, 2.261 m of wire, static drop 6.51 mV (0.543%). The bench, coverage and
+mutant checks of the top ran in CI on commit 4e8edcd (RTL only): 17 of 17 bench items, lines
+99.1% and branches 97.1%, mutants 28 of 30 and 18 of 20. Not run on this build: the top's DRC and
+gate simulation, ``--record`` of the top (``runs/signoff.csv`` keeps the release run's top
+figures), ``make netsim netsim-timed`` and ``make handoff``.

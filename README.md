@@ -13,66 +13,65 @@ register block, memory BIST and a JTAG TAP.
 
 ## Targets and results
 
-**Release 1.0 is commit 041f7dc, and the design is not signed off.** Its release run, `make
-signoff` from a clean clone with an empty build folder (`runs/signoff.rst`, Release run), gave
-SIGNOFF PASS for the slice and SIGNOFF OPEN for the top: every check of the top passes but the
-locked goal `die_aspect`, which stays pending (below), and the top's detailed route does not end
-clean by itself. Every own check passed and `make handoff` collected the hand-off views.
+**The design is not signed off.** Release 1.0 is commit 041f7dc. Its release run, `make signoff`
+from a clean clone with an empty build folder (`runs/signoff.rst`, Release run), gave SIGNOFF PASS
+for the slice and SIGNOFF OPEN for the top, whose locked `die_aspect` goal then named figures that
+`signoff` does not measure. Every own check passed and `make handoff` collected the hand-off views.
 
-**The RTL has changed since the release, and the changed design is not yet laid out from a clean
-checkout.** Commit 4a63389 and the commits after it mend five defects of the drain, enable and
-stream control (a joining lane's returns lost, a hang on enabling after a run with no lane, a
-stopped run's closed columns streamed at the next enable, a stream read credit lost at a flush,
-and a slice request during its clear), each with a bench case, time `tms` and `tdi` from the
-falling edge of `tck`, and take the locked `die_aspect` goal as `die_width_um / die_height_um`,
-which `signoff` measures, so that no pending row is left. The figures below are those of the
-release run, on the RTL and flow before these commits, unless a row names another run.
+The RTL changed after the release. Commit 4a63389 and the commits after it mend five defects of
+the drain, enable and stream control (a joining lane's returns lost, a hang on enabling after a
+run with no lane, a stopped run's closed columns streamed at the next enable, a stream read credit
+lost at a flush, and a slice request during its clear), each with a bench case, time `tms` and
+`tdi` from the falling edge of `tck`, and take the locked `die_aspect` goal as
+`die_width_um / die_height_um`, so that no pending row is left. Two flow steps changed with the
+new layout: the slice's routed setup pass sizes cells and buffers slow stages within its margin,
+and the top's tree stage puts store capture registers on leaves.
 
-Each figure names the run that made it. The release run built both levels again and repeated,
-figure for figure, the "second rebuild": the top built in a working build with the flow of
-commit e0e8ba4 (unchanged since) on the slice of commit 8a5650a, whose flow and RTL are unchanged
-since. "Rebuild" is the build of the flow of commit 3c8b5d7; "8a5650a" is the last build whose top
-gave SIGNOFF PASS, on the flow before both. "Port corner" is a trial not in the released flow
-(`runs/port_corner_trial.patch`).
+The changed design was built in a working build of commit b1d3fbe ("working build" below,
+`runs/signoff.rst`, Mended drain control). The slice gave **SIGNOFF PASS**, and its figures are
+recorded in `runs/signoff.csv`. The top was routed clean by its detailed route alone and passed
+every own check and every `signoff` check that was run on it, but its DRC, and so a whole top
+sign-off with its record, has not been run; `runs/signoff.csv` still holds the release run's top
+figures. Each figure below names the run that made it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, lock compared, goals met, record compared | release run (`runs/signoff.rst`, Release run) |
-| sign-off, top | SIGNOFF PASS | **SIGNOFF OPEN**: 30 checks pass (record compared), `goals` open on its pending `die_aspect` row alone, whose locked formula divides `width_um` by `height_um`, figures that `signoff` does not measure (it measures `die_width_um`/`die_height_um` = 1.5000); **SIGNOFF PASS** (31 checks) on the 8a5650a build | release run |
-| setup, slow corner, 5% OCV | slack >= 0 | slice +0.169 ns; top +0.010 ns (routed before the ECO -0.110 ns, -0.051 ns at global route; port corner -0.060 ns against -0.048 ns) | release run; `runs/top_route.rst` |
-| hold, fast corner | slack >= 0 | slice +0.056 ns; top +0.052 ns | release run |
-| throughput, reference workload | >= 3,380 returns per 1,000 cycles | 3,526 | bench `+test=workload` in the release run's top sign-off |
-| share of returns that change their list | >= 99% | 100% | same run |
-| size | about 75,000 placed cells, 20 SRAMs | slice 15,585 placed; top 25,497 placed; 87,837 in all | release run |
-| outline | 3:2, goals of the locked limits | top 3,552.24 x 2,368.16 um (8,412,273 um2, aspect 1.500); slice 1,575,450 um2 | release run |
-| register clock slew, typical corner | <= 150 ps | top 36.9 ps; slice 86.7 ps | release run |
-| clock insertion, skew | <= 5.1 ns, <= 0.7 ns; 4.4 to 5.1 ns at port registers | both levels 4.324 to 4.808 ns, spread 0.483 ns, port registers from 4.586 ns; flat setup +0.010 ns, hold +0.027 ns (port corner's second build: 5.272 ns, spread 0.924 ns, missed) | `make flat-timing` in the release run (`runs/signoff.rst`) |
-| static IR drop at 1.25 x virus power | 2% per rail (top 1.25%, slice 0.75% at that power) | top 0.673% VDD, 0.572% VSS (8a5650a 0.899%, 0.676%); slice 0.056%; both levels solved together 0.626% and 0.522%; virus power 262.4 mW | `make ir-reports` in the release run (`runs/virus_ir.rst`) |
-| grid via stacks | every strap crossing with its stack | top 10,440 crossings, 0 missing (stacks 8 cuts wide); slice 5,027, 0 missing; 8a5650a top 3 missing (the old ECO's removal) | `make grid-stacks` in the release run (`runs/top_grid.rst`) |
-| top detailed route | ends clean by itself | **missed** in the release: 1 short (two signal nets at a cell in front of `u_slice1`'s port gap) from iteration 14 to 30, 1 h 58 min; the port corner trial ended clean after 22 iterations in 43 and 41 min | release run; `runs/top_route.rst`, Trial: ports over the port corner |
-| ECO cells | few, at the last violations | 116 over five passes (525 on the rebuild, about 4,500 on 8a5650a's clean checkout) | release run (`runs/top_route.rst`) |
-| scan | every chain shifts | slice 2 chains; top 8 chains (1,669 to 1,746 flops) | release run |
-| BIST and TAP on the final netlists | pass | TAP, BIST through TAP and AXI4-Lite, a stuck bit on one slot and one store SRAM: pass zero-delay; TAP and BIST with slow and fast SDF | `make netsim netsim-timed` in the release run's `make handoff` (`runs/netlist_sims.rst`) |
-| mutants | 85% of 30, 70% of 20 in control logic | top 28 of 30, 17 of 20; slice 29 of 30, 19 of 20; changed RTL, top: 27 of 30, 16 of 20 | release run (`runs/mutants.rst`); changed RTL: `signoff run --only bench,coverage,mutants` on commit 59c8ffb |
-| coverage | 90% of lines and branches | top 99.1% and 97.1% | release run |
+| sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, lock compared, goals met, figures recorded | working build |
+| sign-off, top | SIGNOFF PASS | **not run whole**: `signoff run -v --only` with every check but bench, coverage, mutants, gate simulation, DRC and record passed 24 checks (slack, clocks, electrical, routing, antenna, power, IR and LVS among them); `goals` read `die_aspect` as 1.500 and the die area as met, and failed only on the two bench figures that such a run does not measure. Release run: SIGNOFF OPEN (30 checks pass, `goals` open on the old `die_aspect` formula) | working build; release run |
+| setup, slow corner, 5% OCV | slack >= 0 | slice +0.163 ns; top +0.052 ns (routed before the ECO +0.078 ns, +0.004 ns at global route) | working build (`runs/top_route.rst`, Mended drain control) |
+| hold, fast corner | slack >= 0 | slice +0.054 ns; top +0.035 ns | working build |
+| JTAG inputs `tms`, `tdi` | 10 ns for the block from the falling edge of `tck` | setup +8.106 ns (`tdi`, slow corner), hold +25.108 ns (`tms`, fast corner), in every mode; the block takes 1.9 ns | `make top-final-timing` in the working build |
+| throughput, reference workload | >= 3,380 returns per 1,000 cycles | 3,526 | bench `+test=workload` in the working build's slice sign-off and in CI |
+| share of returns that change their list | >= 99% | 100% | same runs |
+| size | about 75,000 placed cells, 20 SRAMs | slice 15,654 placed; top 25,643 placed; 88,259 in all | working build |
+| outline | 3:2, goals of the locked limits | top 3,552.24 x 2,368.16 um (8,412,273 um2, aspect 1.500); slice 1,575,450 um2 | release run; the slice's goal met in the working build |
+| register clock slew, typical corner | <= 150 ps | slice 79.3 ps; top 58.6 ps | working build |
+| clock insertion, skew | <= 5.1 ns, <= 0.7 ns; 4.4 to 5.1 ns at port registers | both levels 4.322 to 4.921 ns, spread 0.599 ns, port registers from 4.601 ns; flat setup +0.052 ns, hold +0.022 ns | `make flat-timing` in the working build |
+| static IR drop at 1.25 x virus power | 2% per rail (top 1.25%, slice 0.75% at that power) | @IR@ | `make ir-reports` in the working build (`runs/virus_ir.rst`) |
+| grid via stacks | every strap crossing with its stack | top 10,440 crossings, 0 missing; slice 5,027, 0 missing | `make grid-stacks` in the working build |
+| top detailed route | ends clean by itself | 0 violations after 17 iterations, 2 h 07 min (the release run's kept 1 short from iteration 14 to 30) | working build (`runs/top_route.rst`) |
+| ECO cells | few, at the last violations | 128 over five passes (116 in the release run) | working build |
+| scan | every chain shifts | slice 2 chains of 1,303 and 1,302 flops; top 8 chains of 1,676 to 1,749 flops, 3,077 top scan flops | `make slice-scan-shift top-scan-shift` in the working build |
+| BIST and TAP on the final netlists | pass | pass zero-delay and with slow and fast SDF in the release run; not run on the working build | release run's `make handoff` (`runs/netlist_sims.rst`) |
+| mutants | 85% of 30, 70% of 20 in control logic | top 28 of 30, 18 of 20 (17 by its own bench alone); slice 29 of 30, 19 of 20 | top: CI on commit 4e8edcd; slice: working build (`runs/mutants.rst`) |
+| coverage | 90% of lines and branches | top 99.1% and 97.1% (98.9% and 95.8% by its own bench alone); slice 99.1% and 99.2% | same runs |
 
 ## State of the work
 
 Closed:
 
 - RTL of both levels with its self-checking testbench and reference model, the specification,
-  interface, integration notes and design review (`doc/`).
+  interface, integration notes and design review (`doc/`). The drain, enable and stream mends of
+  commit 4a63389 have their bench cases: the combined run
+  `+test=lane_join,reenable_idle,reenable_discard,flush_frame_start,join_queued,join_request`
+  of the top bench, the lanes run's join with the stream held, and the slice's own bench
+  `tb/rib_slice_tb.sv` for a grant after a clear.
 - Release 1.0 (commit 041f7dc): `make signoff` from a clean checkout built both levels to GDS
   and views, ran `signoff` on each and every own check, and `make handoff` collected the hand-off
-  (`runs/signoff.rst`, Release run). The slice is signed off (SIGNOFF PASS); the top is not
-  (SIGNOFF OPEN, below).
-- The top's causes of its post-route fixes, at their stages: no grid strap in front of a slice's
-  port gap, wider corridor straps and via stacks at most 8 cuts wide (`flow/top/pdn.tcl`), port
-  buffers at placement (`flow/top/place.tcl`), every register on a leaf within 150 um and the
-  store SRAMs on buffers of their own (`flow/top/cts.tcl`), placement and global route on
-  estimates fitted to extraction with a 1.0 ns slew target (`flow/top/estimate_rc.tcl`), and a
-  register handshake that holds its data a whole `axil_clk` cycle (`rtl/rib_regs.v`). The ECO no
-  longer takes power vias out or moves clock pins, and adds 116 cells.
+  (`runs/signoff.rst`, Release run).
+- The slice of the changed RTL: SIGNOFF PASS with its figures recorded, in the working build.
+- The top of the changed RTL in the working build: detailed route clean by itself, every own
+  check passing, and every `signoff` check that was run on it passing (the table above).
 - Own checks, each seen to fail on its bad input under `tests/cases/`: scan shift, flat timing,
   channels and utilization, IR at 1.25 times the virus power with the virus report and IR maps,
   grid via stacks, TAP and BIST on the final netlists (zero-delay and with SDF), and the
@@ -80,20 +79,19 @@ Closed:
 
 Open:
 
-- Layout and sign-off of the changed RTL. In a working build the slice is routed and its
-  layout and timing checks pass (`runs/slice_route.rst`, Mended drain control); the top is being
-  built. Its flow changed with it: the slice's routed setup pass sizes cells and buffers slow
-  stages within its margin, and the top's tree stage puts store capture registers on leaves.
-- The top's detailed route does not end clean by itself: one short between two signal nets at a
-  `nor2_1` in front of `u_slice1`'s port gap stays from iteration 14 to 30, and the first ECO pass
-  routes it away. A trial that puts half of each slice's signal pins on the first 200 um of its
-  arm edge routed the top clean after 22 iterations in about 42 min (against 30 iterations and
-  about 1 h 50 min), but its top then missed flat timing (clock insertion 5.272 ns, 5.1 allowed;
-  shift hold -0.060 ns), so its flow is kept apart as `runs/port_corner_trial.patch`
-  (`runs/top_route.rst`, Trial: ports over the port corner).
+- The top's whole sign-off on the changed RTL: its DRC, gate simulation, bench, coverage and
+  mutant checks inside `signoff run`, and `--record`, so that `runs/signoff.csv` holds the top's
+  figures of the changed design. Then `make signoff` and `make handoff` from a clean checkout,
+  with the timed netlist runs, which have not run on the changed design.
+- The top's detailed route ended clean by itself once, on this placement; the release run's
+  placement kept one short to its iteration cap, and a trial with the slice's pins over its port
+  corner is kept apart as `runs/port_corner_trial.patch` (applies to commit 041f7dc;
+  `runs/top_route.rst`).
 - The slot SRAMs read and write in 97.8% to 98.6% of the virus window's cycles, not every cycle:
-  close markers and empty queues (`runs/virus_ir.rst`).
+  close markers and empty queues (`runs/virus_ir.rst`, release run).
 - Mutant survivors that no legal input reaches are listed with their reasons in `runs/mutants.rst`.
+  The `join_request` case centres the slice's request on the first cycle of the grant hold with a
+  gap measured on this RTL, and reports when the timing moves off that centre.
 - The four-state reset simulation runs with idle inputs only. Timed netlist runs leave out
   interconnect and conditional delays, which Icarus cannot place (`runs/netlist_sims.rst`).
 
