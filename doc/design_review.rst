@@ -68,7 +68,7 @@ First review
      - Fed down the arms alone, 146 mA over 1,210 um of TopMetal1 drops about 19.5 mV, 1.6% against the top's 1.0%.
      - high
      - Symmetric TopMetal1 corridors of about 8% of the slice width per rail for top straps (estimate 0.74%), and each tap on a local widening of the ring.
-     - IR estimates on the placed grids of both levels (``runs/slice_placement.rst``, ``runs/top_placement.rst``); ``signoff`` ``ir`` passes at both levels, and at 1.25 times the virus power the top drops 0.673% (VDD) and 0.572% (VSS) against its 1.0%, the slice 0.056% (``make ir-reports``, ``runs/signoff.rst``, Release run)
+     - IR estimates on the placed grids of both levels (``runs/slice_placement.rst``, ``runs/top_placement.rst``); ``signoff`` ``ir`` passes at both levels, and at 1.25 times the virus power the top drops 0.682% (VDD) and 0.600% (VSS) against its 1.0%, the slice 0.056% (``make ir-reports`` in the working build of commit b1d3fbe, ``runs/virus_ir.rst``)
    * - R10
      - Rows recur every 32 beats, so with data alternating every other cycle a cell gets eight identical returns a column and seven are dropped without a write, which signs off IR at about 80% of the virus power.
      - medium-high

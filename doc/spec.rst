@@ -621,7 +621,7 @@ Every frame is compared beat by beat, and every counter at each checkpoint. The 
      - passes: port registers from 4.601 ns, every register and SRAM 4.322 to 4.921 ns, spread 0.599 ns (working build of commit b1d3fbe)
    * - Static IR drop at 1.25 times the virus power
      - IR run at the scaled power (``make slice-ir-virus top-ir-virus``)
-     - passes on the final databases: top 0.673% VDD, 0.572% VSS; both levels together 0.626% and 0.522% (release run)
+     - passes on the final databases: top 0.682% VDD, 0.600% VSS; both levels together 0.618% and 0.531% (working build of commit b1d3fbe)
    * - Timing, layout, IR, DRC and LVS of each level
      - ``signoff`` run of each level
      - the slice passes in the working build of commit b1d3fbe; on the top there every check that was run passes, and its DRC and whole run are still to be made (``runs/signoff.rst``, Mended drain control)

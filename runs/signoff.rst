@@ -689,3 +689,8 @@ mutant checks of the top ran in CI on commit 4e8edcd (RTL only): 17 of 17 bench 
 99.1% and branches 97.1%, mutants 28 of 30 and 18 of 20. Not run on this build: the top's DRC and
 gate simulation, ``--record`` of the top (``runs/signoff.csv`` keeps the release run's top
 figures), ``make netsim netsim-timed`` and ``make handoff``.
+
+``make virus-report ir-reports`` on this build passed: the top drops 0.682% (VDD) and 0.600% (VSS)
+at 1.25 times the virus power, both levels solved together 0.618% and 0.531%, the slice 0.051%
+and 0.056%, at a virus power of 263.5 mW (``runs/virus_ir.rst``). ``make xcheck`` ran in CI on
+the RTL and passed.

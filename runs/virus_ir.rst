@@ -224,6 +224,22 @@ built the same top and its ``ir_virus`` step printed the same figures::
    IR VIRUS rib_top+rib_slice VSS drop 6.26 0.522% limit 2% PASS
    power rib_top: 49.1 mW in the top's cells and store SRAMs, 213.3 mW in the slices, 262.4 mW in all
 
+The working build of the mended drain control (RTL and flow of commit b1d3fbe,
+``runs/signoff.rst``, Mended drain control) gave, with ``make virus-report ir-reports``
+(14:48 to 15:34 UTC)::
+
+   IR VIRUS rib_slice VDD drop 0.61 0.051% limit 2% PASS
+   IR VIRUS rib_slice VSS drop 0.67 0.056% limit 2% PASS
+   power rib_top: 49.0 mW in the top's cells and store SRAMs, 214.5 mW in the slices, 263.5 mW in all
+   IR VIRUS rib_top VDD drop 8.19 0.682% limit 2% PASS
+   IR VIRUS rib_top VSS drop 7.20 0.600% limit 2% PASS
+   IR VIRUS rib_top+rib_slice VDD drop 7.42 0.618% limit 2% PASS
+   IR VIRUS rib_top+rib_slice VSS drop 6.37 0.531% limit 2% PASS
+
+Its slot SRAMs read and write in 97.8% (``u_slice3``) to 98.6% (``u_slice0``) of the window's
+1,742 cycles, as in the release run. The maps of this section's pictures are still those of the
+earlier build named above.
+
 Not checked
 -----------
 

@@ -44,10 +44,10 @@ figures. Each figure below names the run that made it.
 | throughput, reference workload | >= 3,380 returns per 1,000 cycles | 3,526 | bench `+test=workload` in the working build's slice sign-off and in CI |
 | share of returns that change their list | >= 99% | 100% | same runs |
 | size | about 75,000 placed cells, 20 SRAMs | slice 15,654 placed; top 25,643 placed; 88,259 in all | working build |
-| outline | 3:2, goals of the locked limits | top 3,552.24 x 2,368.16 um (8,412,273 um2, aspect 1.500); slice 1,575,450 um2 | release run; the slice's goal met in the working build |
+| outline | 3:2, goals of the locked limits | top 3,552.24 x 2,368.16 um (8,412,273 um2, aspect 1.500); slice 1,575,450 um2 | working build (goals of both levels read and met) |
 | register clock slew, typical corner | <= 150 ps | slice 79.3 ps; top 58.6 ps | working build |
 | clock insertion, skew | <= 5.1 ns, <= 0.7 ns; 4.4 to 5.1 ns at port registers | both levels 4.322 to 4.921 ns, spread 0.599 ns, port registers from 4.601 ns; flat setup +0.052 ns, hold +0.022 ns | `make flat-timing` in the working build |
-| static IR drop at 1.25 x virus power | 2% per rail (top 1.25%, slice 0.75% at that power) | @IR@ | `make ir-reports` in the working build (`runs/virus_ir.rst`) |
+| static IR drop at 1.25 x virus power | 2% per rail (top 1.25%, slice 0.75% at that power) | top 0.682% VDD, 0.600% VSS; slice 0.051% and 0.056%; both levels solved together 0.618% and 0.531%; virus power 263.5 mW | `make ir-reports` in the working build (`runs/virus_ir.rst`) |
 | grid via stacks | every strap crossing with its stack | top 10,440 crossings, 0 missing; slice 5,027, 0 missing | `make grid-stacks` in the working build |
 | top detailed route | ends clean by itself | 0 violations after 17 iterations, 2 h 07 min (the release run's kept 1 short from iteration 14 to 30) | working build (`runs/top_route.rst`) |
 | ECO cells | few, at the last violations | 128 over five passes (116 in the release run) | working build |
@@ -88,7 +88,7 @@ Open:
   corner is kept apart as `runs/port_corner_trial.patch` (applies to commit 041f7dc;
   `runs/top_route.rst`).
 - The slot SRAMs read and write in 97.8% to 98.6% of the virus window's cycles, not every cycle:
-  close markers and empty queues (`runs/virus_ir.rst`, release run).
+  close markers and empty queues (`runs/virus_ir.rst`, working build).
 - Mutant survivors that no legal input reaches are listed with their reasons in `runs/mutants.rst`.
   The `join_request` case centres the slice's request on the first cycle of the grant hold with a
   gap measured on this RTL, and reports when the timing moves off that centre.
