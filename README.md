@@ -30,8 +30,9 @@ and the top's tree stage puts store capture registers on leaves.
 The changed design was built in a working build of commit b1d3fbe ("working build" below,
 `runs/signoff.rst`, Mended drain control). The slice gave **SIGNOFF PASS**, and its figures are
 recorded in `runs/signoff.csv`. The top was routed clean by its detailed route alone and passed
-every own check and every `signoff` check that was run on it, but its DRC, and so a whole top
-sign-off with its record, has not been run; `runs/signoff.csv` still holds the release run's top
+every own check that was run on it (all but the TAP and BIST runs on the final netlists) and every
+`signoff` check that was run on it, but its DRC, and so a whole top sign-off with its record, has
+not been run; `runs/signoff.csv` still holds the release run's top
 figures. Each figure below names the run that made it.
 
 | target | specification | measured | run |
@@ -70,8 +71,8 @@ Closed:
   and views, ran `signoff` on each and every own check, and `make handoff` collected the hand-off
   (`runs/signoff.rst`, Release run).
 - The slice of the changed RTL: SIGNOFF PASS with its figures recorded, in the working build.
-- The top of the changed RTL in the working build: detailed route clean by itself, every own
-  check passing, and every `signoff` check that was run on it passing (the table above).
+- The top of the changed RTL in the working build: detailed route clean by itself, and every own
+  check and every `signoff` check that was run on it passing (the table above).
 - Own checks, each seen to fail on its bad input under `tests/cases/`: scan shift, flat timing,
   channels and utilization, IR at 1.25 times the virus power with the virus report and IR maps,
   grid via stacks, TAP and BIST on the final netlists (zero-delay and with SDF), and the
