@@ -166,6 +166,41 @@ changes what the bench reads. The wire delays that were left out reach 1.2 ns at
 (``electrical_94759.X`` to ``u_slice1.input14.A``), and 559 of them exceed 0.1 ns. Timing itself
 stands on the flat timing run.
 
+Mended drain control
+--------------------
+
+The working build of the mended drain, enable and stream control (RTL and flow of commit b1d3fbe,
+``runs/signoff.rst``, Mended drain control; the slice's ``final.v`` of 2026-12-27 11:10 and the
+top's of 14:42) was simulated with ``make -j 4 netsim netsim-timed`` from 15:48 to 16:31 UTC,
+beside the top's sign-off run at 8 threads, and ``make netsim-rtl`` after it, at commit ca5f19c.
+Every run passed. The SDF of each corner placed 145,894 paths on 82,999 cells (80 of them to a
+whole bus) and left out 207,943 interconnects and 13,607 paths with one edge; the SDF session
+counted 1,521 drivers without parasitics.
+
+=================  ===========  ======  ========
+Run                Design       Result  Cycles
+=================  ===========  ======  ========
+``+test=tap``      RTL          pass    5,663
+``+test=bist``     RTL          pass    7,915
+``+test=fault``    RTL          pass    12,069
+``+test=faults``   RTL          pass    35,053
+``+test=tap``      final        pass    5,663
+``+test=bist``     final        pass    7,915
+``+test=fault``    final        pass    12,069
+``+test=faults``   final        pass    35,053
+``+test=tap``      final, slow  pass    5,674
+``+test=bist``     final, slow  pass    7,955
+``+test=tap``      final, fast  pass    5,674
+``+test=bist``     final, fast  pass    7,955
+=================  ===========  ======  ========
+
+The zero-delay netlist gives the RTL's cycle counts in every run. The fault patterns came back bit
+for bit (``24000`` for the ``fault`` run's stuck bits on SRAMs 14 and 17; ``55555`` to ``f8000``
+and ``00000`` in the ``faults`` run), each march done through the TAP 5,522 or 5,523 cycles after
+the request in 22 polls, and 5,395 cycles in 21 polls in the timed runs. The poll loop reads the
+TAP and AXI4-Lite in turn, so these counts move in steps of a poll; what moved them from the
+earlier builds' was not looked into.
+
 Bad inputs
 ----------
 

@@ -13,10 +13,13 @@ register block, memory BIST and a JTAG TAP.
 
 ## Targets and results
 
-**The design is not signed off.** Release 1.0 is commit 041f7dc. Its release run, `make signoff`
-from a clean clone with an empty build folder (`runs/signoff.rst`, Release run), gave SIGNOFF PASS
-for the slice and SIGNOFF OPEN for the top, whose locked `die_aspect` goal then named figures that
-`signoff` does not measure. Every own check passed and `make handoff` collected the hand-off views.
+**Both levels give SIGNOFF PASS** on the changed design: `signoff run --record` on the working
+build described below, from the checkout at commit ca5f19c (`runs/signoff.rst`, Whole sign-off of
+both levels at commit ca5f19c), with the locked limits compared and every goal met.
+`runs/signoff.csv` holds the figures of those two runs. Release 1.0 is commit 041f7dc; its release
+run, `make signoff` from a clean clone with an empty build folder (`runs/signoff.rst`, Release
+run), gave SIGNOFF PASS for the slice and SIGNOFF OPEN for the top, whose locked `die_aspect` goal
+then named figures that `signoff` does not measure.
 
 The RTL changed after the release. Commit 4a63389 and the commits after it mend five defects of
 the drain, enable and stream control (a joining lane's returns lost, a hang on enabling after a
@@ -27,34 +30,33 @@ lost at a flush, and a slice request during its clear), each with a bench case, 
 new layout: the slice's routed setup pass sizes cells and buffers slow stages within its margin,
 and the top's tree stage puts store capture registers on leaves.
 
-The changed design was built in a working build of commit b1d3fbe ("working build" below,
-`runs/signoff.rst`, Mended drain control). The slice gave **SIGNOFF PASS**, and its figures are
-recorded in `runs/signoff.csv`. The top was routed clean by its detailed route alone and passed
-every own check that was run on it (all but the TAP and BIST runs on the final netlists) and every
-`signoff` check that was run on it, but its DRC, and so a whole top sign-off with its record, has
-not been run; `runs/signoff.csv` still holds the release run's top
-figures. Each figure below names the run that made it.
+The changed design was built in a working build with the RTL and flow of commit b1d3fbe
+("working build" below, `runs/signoff.rst`, Mended drain control); the commits after b1d3fbe
+change the bench, documents, run records and a timing report script, not a stage of the build.
+Every own check passed on it. It was built stage by stage, not by one `make signoff` from a clean
+checkout, which has not been run on the changed design. Each figure below names the run that made
+it; "sign-off at ca5f19c" is the pair of runs above.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, lock compared, goals met, figures recorded | working build |
-| sign-off, top | SIGNOFF PASS | **not run whole**: `signoff run -v --only` with every check but bench, coverage, mutants, gate simulation, DRC and record passed 24 checks (slack, clocks, electrical, routing, antenna, power, IR and LVS among them); `goals` read `die_aspect` as 1.500 and the die area as met, and failed only on the two bench figures that such a run does not measure. Release run: SIGNOFF OPEN (30 checks pass, `goals` open on the old `die_aspect` formula) | working build; release run |
-| setup, slow corner, 5% OCV | slack >= 0 | slice +0.163 ns; top +0.052 ns (routed before the ECO +0.078 ns, +0.004 ns at global route) | working build (`runs/top_route.rst`, Mended drain control) |
-| hold, fast corner | slack >= 0 | slice +0.054 ns; top +0.035 ns | working build |
+| sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, lock compared, goals met, figures recorded | sign-off at ca5f19c (and on commit 3fb9dd6's bench before it, the same figures) |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, lock compared, goals met (`die_aspect` 1.500, die area, both bench figures), DRC 0 markers of 862 rules, figures recorded. Release run: SIGNOFF OPEN (30 checks pass, `goals` open on the old `die_aspect` formula) | sign-off at ca5f19c; release run |
+| setup, slow corner, 5% OCV | slack >= 0 | slice +0.163 ns; top +0.052 ns (routed before the ECO +0.078 ns, +0.004 ns at global route) | sign-off at ca5f19c; route figures: working build (`runs/top_route.rst`, Mended drain control) |
+| hold, fast corner | slack >= 0 | slice +0.054 ns; top +0.035 ns | sign-off at ca5f19c |
 | JTAG inputs `tms`, `tdi` | 10 ns for the block from the falling edge of `tck` | setup +8.106 ns (`tdi`, slow corner), hold +25.108 ns (`tms`, fast corner), in every mode; the block takes 1.9 ns | `make top-final-timing` in the working build |
-| throughput, reference workload | >= 3,380 returns per 1,000 cycles | 3,526 | bench `+test=workload` in the working build's slice sign-off and in CI |
+| throughput, reference workload | >= 3,380 returns per 1,000 cycles | 3,526 | bench `+test=workload` in the sign-off at ca5f19c (both levels) and in CI |
 | share of returns that change their list | >= 99% | 100% | same runs |
 | size | about 75,000 placed cells, 20 SRAMs | slice 15,654 placed; top 25,643 placed; 88,259 in all | working build |
 | outline | 3:2, goals of the locked limits | top 3,552.24 x 2,368.16 um (8,412,273 um2, aspect 1.500); slice 1,575,450 um2 | working build (goals of both levels read and met) |
-| register clock slew, typical corner | <= 150 ps | slice 79.3 ps; top 58.6 ps | working build |
+| register clock slew, typical corner | <= 150 ps | slice 79.3 ps; top 58.6 ps | sign-off at ca5f19c |
 | clock insertion, skew | <= 5.1 ns, <= 0.7 ns; 4.4 to 5.1 ns at port registers | both levels 4.322 to 4.921 ns, spread 0.599 ns, port registers from 4.601 ns; flat setup +0.052 ns, hold +0.022 ns | `make flat-timing` in the working build |
 | static IR drop at 1.25 x virus power | 2% per rail (top 1.25%, slice 0.75% at that power) | top 0.682% VDD, 0.600% VSS; slice 0.051% and 0.056%; both levels solved together 0.618% and 0.531%; virus power 263.5 mW | `make ir-reports` in the working build (`runs/virus_ir.rst`) |
 | grid via stacks | every strap crossing with its stack | top 10,440 crossings, 0 missing; slice 5,027, 0 missing | `make grid-stacks` in the working build |
 | top detailed route | ends clean by itself | 0 violations after 17 iterations, 2 h 07 min (the release run's kept 1 short from iteration 14 to 30) | working build (`runs/top_route.rst`) |
 | ECO cells | few, at the last violations | 128 over five passes (116 in the release run) | working build |
 | scan | every chain shifts | slice 2 chains of 1,303 and 1,302 flops; top 8 chains of 1,676 to 1,749 flops, 3,077 top scan flops | `make slice-scan-shift top-scan-shift` in the working build |
-| BIST and TAP on the final netlists | pass | pass zero-delay and with slow and fast SDF in the release run; not run on the working build | release run's `make handoff` (`runs/netlist_sims.rst`) |
-| mutants | 85% of 30, 70% of 20 in control logic | top 28 of 30, 18 of 20 (17 by its own bench alone); slice 29 of 30, 19 of 20 | top: CI on commit 4e8edcd; slice: working build (`runs/mutants.rst`) |
+| BIST and TAP on the final netlists | pass | pass: tap, bist, fault and faults zero-delay on the RTL and the final netlists (the same cycle counts), tap and bist with the slow and with the fast SDF | `make netsim-rtl netsim netsim-timed` in the working build (`runs/netlist_sims.rst`, Mended drain control) |
+| mutants | 85% of 30, 70% of 20 in control logic | top 28 of 30, 18 of 20 (17 by its own bench alone); slice 29 of 30, 19 of 20 | sign-off at ca5f19c (`runs/mutants.rst`) |
 | coverage | 90% of lines and branches | top 99.1% and 97.1% (98.9% and 95.8% by its own bench alone); slice 99.1% and 99.2% | same runs |
 
 ## State of the work
@@ -70,9 +72,10 @@ Closed:
 - Release 1.0 (commit 041f7dc): `make signoff` from a clean checkout built both levels to GDS
   and views, ran `signoff` on each and every own check, and `make handoff` collected the hand-off
   (`runs/signoff.rst`, Release run).
-- The slice of the changed RTL: SIGNOFF PASS with its figures recorded, in the working build.
-- The top of the changed RTL in the working build: detailed route clean by itself, and every own
-  check and every `signoff` check that was run on it passing (the table above).
+- Both levels of the changed RTL, in the working build: SIGNOFF PASS for the slice (29 checks)
+  and the top (30 checks) with the locked limits, figures recorded in `runs/signoff.csv` by the
+  runs at commit ca5f19c; the top's detailed route clean by itself; every own check passing, the
+  TAP and BIST runs on the final netlists among them (the table above).
 - Own checks, each seen to fail on its bad input under `tests/cases/`: scan shift, flat timing,
   channels and utilization, IR at 1.25 times the virus power with the virus report and IR maps,
   grid via stacks, TAP and BIST on the final netlists (zero-delay and with SDF), and the
@@ -80,10 +83,9 @@ Closed:
 
 Open:
 
-- The top's whole sign-off on the changed RTL: its DRC, gate simulation, bench, coverage and
-  mutant checks inside `signoff run`, and `--record`, so that `runs/signoff.csv` holds the top's
-  figures of the changed design. Then `make signoff` and `make handoff` from a clean checkout,
-  with the timed netlist runs, which have not run on the changed design.
+- `make signoff` and `make handoff` from a clean checkout on the changed design. The working
+  build was made stage by stage in one build folder (the slice's route restarted twice from its
+  setup pass); a clean run of both levels takes about seven hours and has not been made.
 - The top's detailed route ended clean by itself once, on this placement; the release run's
   placement kept one short to its iteration cap, and a trial with the slice's pins over its port
   corner is kept apart as `runs/port_corner_trial.patch` (applies to commit 041f7dc;
