@@ -63,7 +63,7 @@ First review
      - The divider delays ``axil_clk`` against ``clk``, and no hold check sees it with both clocks at zero offset.
      - medium
      - The accepted offset range is stated, and the SDC models it as source latency at the middle of the range with half the range added to the uncertainty between the two clocks.
-     - ``signoff`` timing of the routed top in every mode and corner with the SDC's offset model: hold +0.035 ns at the fast corner, setup +0.052 ns in the working build of commit b1d3fbe (``runs/signoff.rst``, Mended drain control)
+     - ``signoff`` timing of the routed top in every mode and corner with the SDC's offset model: hold +0.035 ns at the fast corner, setup +0.052 ns in the working build of commit b1d3fbe, whose whole sign-off passes (``runs/signoff.rst``, Whole sign-off of both levels at commit ca5f19c)
    * - R9
      - Fed down the arms alone, 146 mA over 1,210 um of TopMetal1 drops about 19.5 mV, 1.6% against the top's 1.0%.
      - high

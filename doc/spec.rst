@@ -624,7 +624,7 @@ Every frame is compared beat by beat, and every counter at each checkpoint. The 
      - passes on the final databases: top 0.682% VDD, 0.600% VSS; both levels together 0.618% and 0.531% (working build of commit b1d3fbe)
    * - Timing, layout, IR, DRC and LVS of each level
      - ``signoff`` run of each level
-     - the slice passes in the working build of commit b1d3fbe; on the top there every check that was run passes, and its DRC and whole run are still to be made (``runs/signoff.rst``, Mended drain control)
+     - SIGNOFF PASS at both levels in the working build of commit b1d3fbe, from the checkout at commit ca5f19c: the slice 29 checks, the top 30 (``runs/signoff.rst``, Whole sign-off of both levels at commit ca5f19c)
 
 RTL freeze
 ==========
