@@ -75,7 +75,8 @@ Closed:
 - Both levels of the changed RTL, in the working build: SIGNOFF PASS for the slice (29 checks)
   and the top (30 checks) with the locked limits, figures recorded in `runs/signoff.csv` by the
   runs at commit ca5f19c; the top's detailed route clean by itself; every own check passing, the
-  TAP and BIST runs on the final netlists among them (the table above).
+  TAP and BIST runs on the final netlists among them (the table above); `make handoff` then
+  collected the hand-off views, reports and logs (55 files, HANDOFF PASS, at commit cbbb86f).
 - Own checks, each seen to fail on its bad input under `tests/cases/`: scan shift, flat timing,
   channels and utilization, IR at 1.25 times the virus power with the virus report and IR maps,
   grid via stacks, TAP and BIST on the final netlists (zero-delay and with SDF), and the
