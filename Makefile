@@ -26,6 +26,7 @@ include flow/channels.mk
 include flow/virus.mk
 include flow/flat_timing.mk
 include flow/netsim.mk
+include flow/antenna.mk
 
 # The checks of every landing, with one summary line at the end.
 ci:

@@ -24,6 +24,9 @@ step grid_stacks_selftest make grid-stacks-selftest
 # STREAM-OUT LOG CHECK
 step stream_log_selftest make stream-log-selftest
 
+# STRICT ANTENNA CHECK
+step antenna_strict_selftest make antenna-strict-selftest
+
 # RESET FOUR-STATE SIMULATION
 step reset_xcheck make xcheck
 step reset_xcheck_selftest make xcheck-selftest

@@ -42,6 +42,7 @@ slice_checks() {
   step slice_signoff signoff run -j 4 signoff/rib_slice.toml
   step slice_scan_shift make slice-scan-shift
   step slice_channels make slice-channels
+  step slice_antenna_strict make antenna-strict-slice
 }
 
 top_signoff() {
@@ -60,6 +61,7 @@ branch top_signoff top_signoff
 step top_scan_shift make top-scan-shift
 step flat_timing make -j4 flat-timing
 step top_channels make top-channels
+step top_antenna_strict make antenna-strict-top
 step ir_virus make virus-report ir-reports
 step grid_stacks make grid-stacks
 step reset_xcheck make xcheck

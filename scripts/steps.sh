@@ -17,7 +17,7 @@ step() {
     failures="$failures $name"
   fi
   echo "$result $name ($(( $(date +%s) - start )) s)"
-  grep -E "^(PASS|FAIL|OPEN|SIGNOFF|selftest|SLICE CHECK|FLOORPLAN|XCHECK|MISS|SCAN|FLAT|CLOCK|CHANNEL|UTILIZATION|IR VIRUS|[0-9]+ passed)" "$log" \
+  grep -E "^(PASS|FAIL|OPEN|SIGNOFF|selftest|SLICE CHECK|FLOORPLAN|XCHECK|MISS|SCAN|FLAT|CLOCK|CHANNEL|UTILIZATION|IR VIRUS|antenna strict|[0-9]+ passed)" "$log" \
     | sed 's/^/    /' | head -40
   if [ "$result" = FAIL ]; then
     tail -15 "$log" | sed 's/^/    | /'
