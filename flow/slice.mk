@@ -60,7 +60,7 @@ $(eval $(call slice_stage,pdn,$(SLICE_BUILD)/scan.odb))
 $(eval $(call slice_stage,global_place,$(SLICE_BUILD)/pdn.odb))
 $(eval $(call slice_stage,place,$(SLICE_BUILD)/global_place.odb))
 $(eval $(call slice_stage,cts,$(SLICE_BUILD)/place.odb flow/clock_leaves.tcl))
-$(eval $(call slice_stage,grt,$(SLICE_BUILD)/cts.odb))
+$(eval $(call slice_stage,grt,$(SLICE_BUILD)/cts.odb flow/antenna_diodes.tcl))
 
 # DETAILED ROUTE
 $(SLICE_SUMS)/route.md5: $(SLICE_BUILD)/grt.odb flow/slice/route.tcl $(SLICE_COMMON) $(SLICE_SDC)
@@ -73,7 +73,7 @@ $(SLICE_BUILD)/route.odb: $(SLICE_SUMS)/route.md5
 # TIMING ECO
 # The last setup misses are repaired at the slow corner and the hold misses at the fast one, on
 # the routed parasitics, and the touched nets routed again.
-$(SLICE_SUMS)/eco.md5: $(SLICE_BUILD)/route.odb flow/slice/eco.tcl flow/eco_stages.tcl flow/extract.tcl flow/kit_rc.tcl \
+$(SLICE_SUMS)/eco.md5: $(SLICE_BUILD)/route.odb flow/slice/eco.tcl flow/antenna_diodes.tcl flow/eco_stages.tcl flow/extract.tcl flow/kit_rc.tcl \
     $(SLICE_COMMON) $(SLICE_SDC)
 	$(update_checksums)
 

@@ -114,7 +114,7 @@ ci-top: $(TOP_BUILD)/synth.v
 $(eval $(call top_stage,cts,$(TOP_BUILD)/placed.odb,flow/clock_leaves.tcl flow/top/corners.tcl,cts))
 
 # ROUTING
-$(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb,flow/top/corners.tcl flow/top/slices.tcl flow/top/estimate_rc.tcl,grt))
+$(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb,flow/top/corners.tcl flow/top/slices.tcl flow/top/estimate_rc.tcl flow/antenna_diodes.tcl,grt))
 $(eval $(call top_stage,route,$(TOP_BUILD)/grt.odb,flow/top/corners.tcl flow/kit_rc.tcl,route))
 
 # TIMING ECO AND PARASITICS
@@ -135,7 +135,7 @@ TOP_EXTRACT_LAST = mv $(TOP_BUILD)/$(1).odb $(TOP_BUILD)/$(1).part.odb \
   $(TOP_OPENROAD) flow/extract.tcl > $(TOP_BUILD)/extract_$(1).log 2>&1 \
   && mv $(TOP_BUILD)/$(1).part.odb $(TOP_BUILD)/$(1).odb || (tail -20 $(TOP_BUILD)/extract_$(1).log; false)
 
-$(TOP_SUMS)/eco.md5: $(TOP_BUILD)/route.odb flow/top/eco.tcl flow/top/free_sites.tcl flow/eco_stages.tcl flow/top/slices.tcl flow/top/corners.tcl flow/extract.tcl \
+$(TOP_SUMS)/eco.md5: $(TOP_BUILD)/route.odb flow/top/eco.tcl flow/antenna_diodes.tcl flow/top/free_sites.tcl flow/eco_stages.tcl flow/top/slices.tcl flow/top/corners.tcl flow/extract.tcl \
     flow/kit_rc.tcl $(TOP_SDC) $(TOP_VIEWS)
 	$(update_checksums)
 
@@ -157,7 +157,7 @@ $(TOP_BUILD)/eco_both.odb: $(TOP_BUILD)/eco_hold.odb
 	  || (tail -20 $(TOP_BUILD)/eco_both.log; false)
 	$(call TOP_EXTRACT_LAST,eco_both)
 
-$(TOP_SUMS)/eco_close.md5: $(TOP_BUILD)/eco_both.odb flow/top/eco.tcl flow/top/free_sites.tcl flow/eco_stages.tcl flow/top/eco_close.tcl flow/top/slices.tcl flow/top/corners.tcl \
+$(TOP_SUMS)/eco_close.md5: $(TOP_BUILD)/eco_both.odb flow/top/eco.tcl flow/antenna_diodes.tcl flow/top/free_sites.tcl flow/eco_stages.tcl flow/top/eco_close.tcl flow/top/slices.tcl flow/top/corners.tcl \
     flow/extract.tcl flow/kit_rc.tcl $(TOP_SDC) constraints/rib_top_scan_capture.sdc $(TOP_VIEWS)
 	$(update_checksums)
 
@@ -166,7 +166,7 @@ $(TOP_BUILD)/eco_close.odb: $(TOP_SUMS)/eco_close.md5
 	  || (tail -20 $(TOP_BUILD)/eco_close.log; false)
 	$(call TOP_EXTRACT_LAST,eco_close)
 
-$(TOP_SUMS)/eco_finish.md5: $(TOP_BUILD)/eco_close.odb flow/top/eco.tcl flow/top/free_sites.tcl flow/eco_stages.tcl flow/top/eco_finish.tcl flow/top/slices.tcl \
+$(TOP_SUMS)/eco_finish.md5: $(TOP_BUILD)/eco_close.odb flow/top/eco.tcl flow/antenna_diodes.tcl flow/top/free_sites.tcl flow/eco_stages.tcl flow/top/eco_finish.tcl flow/top/slices.tcl \
     flow/top/corners.tcl flow/extract.tcl flow/kit_rc.tcl $(TOP_SDC) constraints/rib_top_scan_capture.sdc $(TOP_VIEWS)
 	$(update_checksums)
 

@@ -45,6 +45,8 @@ if {$::env(ECO_CORNER) eq "slow"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 }
+source flow/antenna_diodes.tcl
+guard_macro_pins slice
 detailed_placement
 
 # The wires of every net with a new, resized or moved cell are routed again.

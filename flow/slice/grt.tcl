@@ -48,6 +48,14 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/grt_con
 # ANTENNAS
 # A margin of 30% covers the wire that detailed routing adds to the global route's estimate.
 repair_antennas -iterations 5 -ratio_margin 30
+
+# MACRO PIN DIODES
+# After the repairs, so that each lands beside the gate that they leave on its net
+source flow/antenna_diodes.tcl
+global_route -start_incremental
+guard_macro_pins slice
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_diodes.rpt
 check_placement -verbose
 global_connect
 

@@ -341,6 +341,8 @@ if {$corner eq "slow"} {
 # routed 904 nets again, and its detailed route took 13 to 17 minutes an iteration from its 12th
 # on (166 violations after 16 iterations); settled this way, the same pass's changes came to 444
 # nets.
+source flow/antenna_diodes.tcl
+guard_macro_pins top
 settle_changed_cells $before
 move_off_slices
 detailed_placement

@@ -114,40 +114,6 @@ proc correct_pin_stubs {input output} {
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 detailed_placement
-
-# SLICE EDGE ANTENNAS
-# The slice abstract carries no antenna figures, so a top net into a slice input, or from a
-# slice output to a top gate, can break the ratio in the GDS while check_antennas passes. Each
-# such pin gets a diode beside it.
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "rib_slice"} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set targets {}
-    if {[$iterm isInputSignal]} {
-      lappend targets $iterm
-    } else {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne "rib_slice"} {
-          lappend targets $load
-        }
-      }
-    }
-    foreach target $targets {
-      lassign [$target getAvgXY] valid x y
-      set cell [odb::dbInst_create $block $diode antenna_slice_$diodes]
-      $cell setLocation $x $y
-      $cell setPlacementStatus PLACED
-      [$cell findITerm A] connect $net
-      incr diodes
-    }
-  }
-}
-puts "slice edge diodes: $diodes"
-detailed_placement
 global_connect
 
 # SLICE BLOCKAGES
@@ -232,6 +198,14 @@ write_db $build/grt_repaired.odb
 # not clear; 141 more went to other nets, most of them four to a net on the input data lanes.
 # The ties are split above, so that net no longer exists; the log gives this run's count.
 repair_antennas -iterations 3 -ratio_margin 30
+
+# MACRO PIN DIODES
+source flow/antenna_diodes.tcl
+global_route -start_incremental
+guard_macro_pins top
+move_off_slices
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/grt_congestion_diodes.rpt
 check_placement -verbose
 global_connect
 
