@@ -512,8 +512,18 @@ The floorplan check (``make slice-check``) and the channel check (``make slice-c
 The upper side allows for what placement adds, 2.0 points in the placement run above and 2.7 points in the signed-off build, and keeps about 0.3 points (4,700 um2) of margin over the larger.
 A slice that placement grows by more than that has an outline too small for its netlist and repair, and is sized again.
 The lower side catches the opposite case, a netlist that has lost more than 47,000 um2 of cells (a fifth of them) against the outline.
-The clock tree, the hold repair, the timing ECO and the antenna diodes add 2.9 points after placement, to 58.6% on the routed slice, of which the 89 diodes take 0.03 points.
+On the slice built at commit 3901e0a the clock tree, the hold repair, the timing ECO and the antenna diodes add 3.1 points after placement, from 55.8% placed to 58.9% routed (``make slice-channels``), of which its 717 diodes take 0.25 points: 640 beside the macro pins and 77 from the antenna repair.
 That figure is reported and not judged, because the 53% sizes the outline for placement, and the 47% left free at that target holds the tree, the hold cells and the routing.
+
+Antennas at macro pins
+----------------------
+
+A macro's abstract carries no antenna figures for the metal and gates inside it (none for the slice, partial ones for the SRAMs), so neither level's router sees what lies on the other side of a macro pin.
+Each level therefore puts an antenna diode (``sg13g2_antennanp``) within 30 um of its own side of every macro pin.
+The slice puts one beside each port pin, each gate that an input port drives, and each SRAM input.
+The top puts one beside each slice input pin, each top gate that a slice output drives, and each SRAM input.
+SRAM inputs driven by a tie cell take none, since the tie cell beside the pin is a diffusion of its own.
+The kit's antenna deck, made strict so that a driver or diode counts only from the metal that joins it, runs on the GDS of each level with the macros inside, and any ratio above the technology LEF's limit fails it (``runs/antennas.rst``).
 
 Power plan
 ==========

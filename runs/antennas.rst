@@ -1,0 +1,83 @@
+Antennas at macro pins
+======================
+
+Sign-off's ``antenna`` check is OpenROAD's ``check_antennas`` on the routed wires of one level. It
+sees neither the metal nor the gates inside a slice or an SRAM, since their abstracts carry no
+such figures for the slice and only partial ones for the SRAMs. The kit's KLayout antenna deck,
+which sign-off's ``drc`` runs on the merged GDS, sees them, but it counts a driver or diode on a
+net for every layer as soon as any metal joins it, even one above the layer being judged. A top
+net that reaches a gate inside a slice over Metal2 and meets its driver only on Metal5 passes
+both checks while its Metal2 area charges the gate.
+
+The top GDS built from commit 1081088 has three gates above the limit of 200 in a strict copy of
+the kit's deck (figures reported against that build, not run again here):
+
+=====================================  ==================  ============================
+Gate                                   Net                 Cumulative ratio
+=====================================  ==================  ============================
+``u_slice2/cfg_start_col[7]``          ``net5288``         337 on Metal2
+``_16622_/B1``                         ``dr_data[233]``    282 on Metal4
+``_16863_/B1``                         ``dr_data[290]``    243 on Metal4
+=====================================  ==================  ============================
+
+That layout was not rebuilt here to trace these nets; what follows is a reading of the flow. The first gate is a slice's port buffer,
+which global placement spreads away from its pin, so the slice's own wire to it counts, and the
+top's diode beside the pin cannot have joined it on Metal2. The other two are top gates fed by
+slice outputs, each with a diode beside it at the top, and their cumulative area can include the
+slice's wire from the output pin back to its port buffer.
+
+Strict check
+------------
+
+``make antenna-strict`` (``flow/antenna.mk``, ``scripts/antenna_strict.sh``) makes the strict
+copy of the kit's deck at run time, outside the checkout, and runs it on the GDS of each level.
+In the copy a driver or diode counts only from the layer whose metal joins it to the gate, and
+every cumulative ratio of metal (Ant.b) and via (Ant.d) is held to the limit without a diode.
+``scripts/antenna_report.py`` lists each marker with its gate position and ratio, and any marker
+fails the check. A run that ends early, a missing category or a line that cannot be read fails it
+too. ``make antenna-strict-selftest`` draws two gates with 200 um of Metal2 in
+``tests/cases/antenna_long_metal2.py``, one without diffusion and one whose diffusion is joined
+only through Metal3, and the check must find both (ratio 619 from Metal2 up). The kit's own deck
+finds only the first. The same script's clean cell, a short wire and a long one with its
+diffusion on Metal1, gives no marker. CI runs the self-test.
+
+Diodes at macro pins
+--------------------
+
+Each level now puts a diode beside every pin where its wire meets a macro
+(``flow/antenna_diodes.tcl``):
+
+- the slice, beside each port pin, each gate that an input port drives, and each SRAM input
+- the top, beside each slice input pin, each top gate that a slice output drives, and each SRAM
+  input
+
+SRAM inputs driven by a tie cell are left out, since the tie cell beside the pin is a diffusion of
+its own. The diodes go in at global route after the timing and antenna repairs, so that each
+lands beside the gate that the repairs leave on its net, and every ECO pass adds diodes for the
+gates that its buffers put on such nets. A pin with a diode of its net within 30 um gets no
+other, because legalized diodes land up to about 25 um from their pins (median 13 um in the
+slice), beyond the SRAM halos and the core margin.
+
+Results
+-------
+
+The slice of commit 1081088's flow was built and checked before the change, in the build folder
+that the change then rebuilt from its global route. The build of commit 3901e0a was made with
+``make -j2 slice-gds slice-views top-gds top-views`` from an empty build folder.
+
+===========================  ==========================  ==========================
+Figure                       Slice, commit 1081088 flow  Slice, commit 3901e0a
+===========================  ==========================  ==========================
+Diodes at macro pins         none                        640 (261 on port nets,
+                                                         379 on SRAM inputs; 631 at
+                                                         global route, 9 in the ECO)
+Diodes of the antenna        80                          77
+repair
+Strict check markers         0 (360 s)                   0 (369 s, 4 threads)
+Routed utilization           not read                    58.9% (``make slice-channels``)
+===========================  ==========================  ==========================
+
+The slice alone passed the strict check before the change too. In a diagnostic run of the
+unchanged slice with the limit lowered to 50 (a scratch copy, not part of the flow), 18 gates read
+above 190, the worst 196.4 at a ``nor2_1`` inside the slice (Metal3 100.5, Metal4 94.0). These are
+the slice's own nets, which ``check_antennas`` judges with the same figures.

@@ -13,13 +13,25 @@ register block, memory BIST and a JTAG TAP.
 
 ## Targets and results
 
-**Both levels give SIGNOFF PASS** on the changed design: `signoff run --record` on the working
-build described below, from the checkout at commit ca5f19c (`runs/signoff.rst`, Whole sign-off of
+**The layout changed at commit 3901e0a.** Both levels now put an antenna diode beside every
+macro pin, and `make antenna-strict` runs the kit's antenna deck, made strict so that a driver or
+diode counts only from the metal that joins it, on the GDS of each level with the macros inside
+(`runs/antennas.rst`). The earlier top GDS broke the antenna limit of 200 on three nets (337, 282
+and 243, figures read with that deck on the build of commit 1081088, not run again here), which
+neither `signoff` nor the kit's own deck showed. The build of commit 3901e0a ("diode build"), made
+with `make -j2 slice-gds slice-views top-gds top-views` from an empty build folder, gives
+**SIGNOFF PASS for the slice** (`signoff run --record`, `runs/signoff.rst`, Macro pin diodes) and
+0 strict antenna markers in the slice. **The top of the diode build is not yet signed off**: its
+sign-off, its strict antenna check and its own checks are open (below).
+
+The layout before the diodes (the working build below) gave SIGNOFF PASS at both levels:
+`signoff run --record` from the checkout at commit ca5f19c (`runs/signoff.rst`, Whole sign-off of
 both levels at commit ca5f19c), with the locked limits compared and every goal met.
-`runs/signoff.csv` holds the figures of those two runs. Release 1.0 is commit 041f7dc; its release
-run, `make signoff` from a clean clone with an empty build folder (`runs/signoff.rst`, Release
-run), gave SIGNOFF PASS for the slice and SIGNOFF OPEN for the top, whose locked `die_aspect` goal
-then named figures that `signoff` does not measure.
+`runs/signoff.csv` holds the figures of the top's run there and of the slice's run on the diode
+build. Release 1.0 is commit 041f7dc; its release run, `make signoff` from a clean clone with an
+empty build folder (`runs/signoff.rst`, Release run), gave SIGNOFF PASS for the slice and SIGNOFF
+OPEN for the top, whose locked `die_aspect` goal then named figures that `signoff` does not
+measure.
 
 The RTL changed after the release. Commit 4a63389 and the commits after it mend five defects of
 the drain, enable and stream control (a joining lane's returns lost, a hang on enabling after a
@@ -32,17 +44,20 @@ and the top's tree stage puts store capture registers on leaves.
 
 The changed design was built in a working build with the RTL and flow of commit b1d3fbe
 ("working build" below, `runs/signoff.rst`, Mended drain control); the commits after b1d3fbe
-change the bench, documents, run records and a timing report script, not a stage of the build.
+up to 1081088 change the bench, documents, run records and a timing report script, not a stage
+of the build.
 Every own check passed on it. It was built stage by stage, not by one `make signoff` from a clean
 checkout, which has not been run on the changed design. Each figure below names the run that made
-it; "sign-off at ca5f19c" is the pair of runs above.
+it; "sign-off at ca5f19c" is the pair of runs above, on the layout before the diodes. Figures of
+the working build were not run again on the diode build unless the row says so.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, lock compared, goals met, figures recorded | sign-off at ca5f19c (and on commit 3fb9dd6's bench before it, the same figures) |
-| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, lock compared, goals met (`die_aspect` 1.500, die area, both bench figures), DRC 0 markers of 862 rules, figures recorded. Release run: SIGNOFF OPEN (30 checks pass, `goals` open on the old `die_aspect` formula) | sign-off at ca5f19c; release run |
-| setup, slow corner, 5% OCV | slack >= 0 | slice +0.163 ns; top +0.052 ns (routed before the ECO +0.078 ns, +0.004 ns at global route) | sign-off at ca5f19c; route figures: working build (`runs/top_route.rst`, Mended drain control) |
-| hold, fast corner | slack >= 0 | slice +0.054 ns; top +0.035 ns | sign-off at ca5f19c |
+| sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, lock compared, goals met, DRC 0, figures recorded (also at ca5f19c on the layout before the diodes) | diode build, slice sign-off (`runs/signoff.rst`, Macro pin diodes) |
+| sign-off, top | SIGNOFF PASS | diode build: not run (open). Layout before the diodes: **SIGNOFF PASS**, 30 checks, lock compared, goals met (`die_aspect` 1.500, die area, both bench figures), DRC 0 markers of 862 rules, figures recorded. Release run: SIGNOFF OPEN (30 checks pass, `goals` open on the old `die_aspect` formula) | sign-off at ca5f19c; release run |
+| setup, slow corner, 5% OCV | slack >= 0 | slice +0.144 ns (diode build; +0.163 ns at ca5f19c); top +0.052 ns (routed before the ECO +0.078 ns, +0.004 ns at global route) | sign-off at ca5f19c; route figures: working build (`runs/top_route.rst`, Mended drain control) |
+| hold, fast corner | slack >= 0 | slice +0.060 ns (diode build; +0.054 ns at ca5f19c); top +0.035 ns | slice: diode build's sign-off; top: sign-off at ca5f19c |
+| antenna ratio on the GDS, macros included | <= 200, the technology LEF's limit for every layer | slice 0 markers (369 s); top: not run on the diode build (open); the layout before the diodes had three gates over (337, 282, 243) | `make antenna-strict-slice` on the diode build; top figures read on the build of commit 1081088, not run here |
 | JTAG inputs `tms`, `tdi` | 10 ns for the block from the falling edge of `tck` | setup +8.106 ns (`tdi`, slow corner), hold +25.108 ns (`tms`, fast corner), in every mode; the block takes 1.9 ns | `make top-final-timing` in the working build |
 | throughput, reference workload | >= 3,380 returns per 1,000 cycles | 3,526 | bench `+test=workload` in the sign-off at ca5f19c (both levels) and in CI |
 | share of returns that change their list | >= 99% | 100% | same runs |
@@ -77,13 +92,20 @@ Closed:
   runs at commit ca5f19c; the top's detailed route clean by itself; every own check passing, the
   TAP and BIST runs on the final netlists among them (the table above); `make handoff` then
   collected the hand-off views, reports and logs (55 files, HANDOFF PASS, at commit cbbb86f).
-- Own checks, each seen to fail on its bad input under `tests/cases/`: scan shift, flat timing,
+- Antennas at macro pins (commit 3901e0a): a diode beside every macro pin at both levels, and
+  the strict antenna check on each level's GDS with its self-test in CI. The slice of the diode
+  build: SIGNOFF PASS (29 checks, figures recorded) and 0 strict antenna markers
+  (`runs/antennas.rst`, `runs/signoff.rst`, Macro pin diodes).
+- Own checks, each seen to fail on its bad input under `tests/cases/`: strict antenna, scan shift, flat timing,
   channels and utilization, IR at 1.25 times the virus power with the virus report and IR maps,
   grid via stacks, TAP and BIST on the final netlists (zero-delay and with SDF), and the
   four-state reset simulation.
 
 Open:
 
+- The top of the diode build: `signoff`, `make antenna-strict-top` and the own checks on its
+  routed layout. Until they pass, the top's figures above are those of the layout before the
+  diodes, whose GDS breaks the antenna limit on three nets.
 - `make signoff` and `make handoff` from a clean checkout on the changed design. The working
   build was made stage by stage in one build folder (the slice's route restarted twice from its
   setup pass); a clean run of both levels takes about seven hours and has not been made.
@@ -110,7 +132,7 @@ Verilator, KLayout, GNU make, Python 3 and the IHP SG13G2 kit with its SRAMs (`$
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what is missing, then `make ci` |
-| `make ci` | bench, coverage and mutants, the slice through global placement with its checks and their self-test, the slice's floorplan check, the early checks of both levels, the stream-out log check's self-test, and the four-state reset simulation with its self-test |
+| `make ci` | bench, coverage and mutants, the slice through global placement with its checks and their self-test, the slice's floorplan check, the early checks of both levels, the stream-out log check's self-test, the strict antenna check's self-test, and the four-state reset simulation with its self-test |
 | `make slice-route slice-gds slice-views` | the slice to GDS and its views (`build/rib_slice`) |
 | `make top-route top-gds top-views` | the top to GDS and its views (`build/rib_top`) |
 | `make signoff`, `make handoff` | both levels, `signoff` on each and the own checks, then the hand-off; the hand-off views, reports and logs with their manifest in `build/handoff` |
@@ -118,6 +140,7 @@ Verilator, KLayout, GNU make, Python 3 and the IHP SG13G2 kit with its SRAMs (`$
 | `make flat-timing`, `make slice-scan-shift top-scan-shift`, `make slice-channels top-channels`, `make virus-activity top-ir-virus`, `make grid-stacks` | the own checks of the specification, each with a `-selftest` target on its bad inputs |
 | `make virus-report`, `make ir-reports` | the virus window's SRAM enable duties and power, and the IR report and map of each level and rail (`build/virus`, `build/ir`) |
 | `make netsim-rtl`, `make netsim`, `make netsim-timed`, `make netsim-selftest` | TAP and BIST runs on the RTL and on the final netlists of both levels, zero-delay and with the slow and fast SDF (`build/netsim`) |
+| `make antenna-strict`, `make antenna-strict-slice`, `make antenna-strict-top`, `make antenna-strict-selftest` | the kit's KLayout antenna deck made strict at run time (a driver or diode counts only from the metal that joins it) on the GDS of each level, macros included; any marker fails; the self-test must catch both unprotected gates in `tests/cases/antenna_long_metal2.py` (`build/antenna`, `runs/antennas.rst`) |
 | `make slice-ir`, `make top-ir` | static IR estimate of a placed level |
 | `make slice-picture`, `make top-picture`, `make top-picture-routed` | the layout pictures |
 | `make xcheck`, `make xcheck-selftest` | four-state reset simulation of `rib_top` in Icarus: every control output must be known at each clock edge for 800 clk cycles after the resets, held at their minimum lengths; the self-test must catch the bad case in `tests/cases/` |
