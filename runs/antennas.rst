@@ -77,6 +77,35 @@ Strict check markers         0 (360 s)                   0 (369 s, 4 threads)
 Routed utilization           not read                    58.9% (``make slice-channels``)
 ===========================  ==========================  ==========================
 
+Top of the build of commit 3901e0a
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's global route put in 1,125 diodes beside macro pins and 213 from the antenna repair; the
+five ECO passes added 539 beside macro pins and 31 more from their repairs. The routed and
+finished top holds 1,664 macro pin diodes (1,224 on slice nets, 440 on store SRAM inputs) and 244
+repair diodes. Its detailed route ended with 0 violations after 26 iterations (route stage from global route at
+about 08:50 to 11:15 UTC), and
+``check_antennas`` left 23 nets to the ECO, which reported none after its first pass.
+
+A probe (a scratch stream-out of the routed database before the ECO, not part of the flow) gave
+263 strict markers at 57 places, the worst 639.2 on Metal3 at (833.7, 1121.7) um (Metal3 share 637.9).
+Whether each of these places is on one of the 23 nets that ``check_antennas`` left to the ECO was not traced.
+
+``make antenna-strict-top`` on the final GDS of that build (953 s, 8 threads) fails with 14
+markers at 4 places, on two gates:
+
+- a pin of the scan flop ``u_regs.u_count_pushed.events_q[3]`` (``sdfrbpq_1``) at (2,117.6,
+  1,072.3) um: 222.4 from Metal4 up (Metal4 share 213.1); its inputs carry ``evt_push_out[3]``,
+  ``rx_data[172]`` on SCD, the reset, the scan enable and the clock
+- a pin of ``_15388_`` (``nor3_1``) at (1,593.9, 1,483.7) um: 200.2 from Metal5 up (Metal5 share
+  17.7)
+
+The report gives the gate's place, not its pin, and the pins were not traced further. The first is
+a **miss**: 222.4 against the limit of 200, above the 220 that may stand. The second is 0.2 over
+the limit, within the 220 that may stand. Neither place is a macro pin; whether their nets reach a
+macro was not traced. A scripted ECO stage that puts a diode beside these gates and routes their
+nets again has not been written; it is the next step.
+
 The slice alone passed the strict check before the change too. In a diagnostic run of the
 unchanged slice with the limit lowered to 50 (a scratch copy, not part of the flow), 18 gates read
 above 190, the worst 196.4 at a ``nor2_1`` inside the slice (Metal3 100.5, Metal4 94.0). These are

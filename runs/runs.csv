@@ -93,3 +93,5 @@ mended_top_route,rib_top,route,0.078,,-0.004,,0,,,b1d3fbe
 mended_top_final,rib_top,eco_finish,0.052054,,0.034726,,,,,b1d3fbe
 diode_slice_final,rib_slice,final,0.14422,,0.05972,,0,325618,16292,3901e0a
 diode_top_grt,rib_top,grt,-0.018,,-0.388,0,,,,3901e0a
+diode_top_route,rib_top,route,,,,,0,,,3901e0a
+diode_top_final,rib_top,eco_finish,-0.072,-0.072,0.026,,,,,3901e0a

@@ -9,7 +9,7 @@ of the die around a cross-shaped top (`rib_top`) that holds ingress, window chec
 scheduler, a double-buffered column store of four 256x32 SRAMs, the stream output, an AXI4-Lite
 register block, memory BIST and a JTAG TAP.
 
-![rib_top routed: the four slices in the quadrants, the store SRAMs in the vertical spine, the TopMetal1 straps of the cross-shaped top](runs/rib_top_routed.png)
+![rib_top routed, build of commit 3901e0a: the four slices in the quadrants, the store SRAMs in the vertical spine, the TopMetal1 straps of the cross-shaped top](runs/rib_top_routed.png)
 
 ## Targets and results
 
@@ -21,8 +21,12 @@ and 243, figures read with that deck on the build of commit 1081088, not run aga
 neither `signoff` nor the kit's own deck showed. The build of commit 3901e0a ("diode build"), made
 with `make -j2 slice-gds slice-views top-gds top-views` from an empty build folder, gives
 **SIGNOFF PASS for the slice** (`signoff run --record`, `runs/signoff.rst`, Macro pin diodes) and
-0 strict antenna markers in the slice. **The top of the diode build is not yet signed off**: its
-sign-off, its strict antenna check and its own checks are open (below).
+0 strict antenna markers in the slice. **The top of the diode build is not signed off and misses
+two limits**: `make antenna-strict-top` finds two gates over 200, one of them a miss at 222.4 on
+Metal4 (`u_regs.u_count_pushed.events_q[3]`) and one at 200.2 on Metal5, and `make
+top-final-timing` reads setup -0.072 ns at the slow corner on one path (`in_valid[3]` to
+`u_front.g_lane[3].u_ingress.in_ready`). `signoff` and the other own checks have not run on the
+top of the diode build (below).
 
 The layout before the diodes (the working build below) gave SIGNOFF PASS at both levels:
 `signoff run --record` from the checkout at commit ca5f19c (`runs/signoff.rst`, Whole sign-off of
@@ -54,10 +58,10 @@ the working build were not run again on the diode build unless the row says so.
 | target | specification | measured | run |
 |---|---|---|---|
 | sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, lock compared, goals met, DRC 0, figures recorded (also at ca5f19c on the layout before the diodes) | diode build, slice sign-off (`runs/signoff.rst`, Macro pin diodes) |
-| sign-off, top | SIGNOFF PASS | diode build: not run (open). Layout before the diodes: **SIGNOFF PASS**, 30 checks, lock compared, goals met (`die_aspect` 1.500, die area, both bench figures), DRC 0 markers of 862 rules, figures recorded. Release run: SIGNOFF OPEN (30 checks pass, `goals` open on the old `die_aspect` formula) | sign-off at ca5f19c; release run |
-| setup, slow corner, 5% OCV | slack >= 0 | slice +0.144 ns (diode build; +0.163 ns at ca5f19c); top +0.052 ns (routed before the ECO +0.078 ns, +0.004 ns at global route) | sign-off at ca5f19c; route figures: working build (`runs/top_route.rst`, Mended drain control) |
-| hold, fast corner | slack >= 0 | slice +0.060 ns (diode build; +0.054 ns at ca5f19c); top +0.035 ns | slice: diode build's sign-off; top: sign-off at ca5f19c |
-| antenna ratio on the GDS, macros included | <= 200, the technology LEF's limit for every layer | slice 0 markers (369 s); top: not run on the diode build (open); the layout before the diodes had three gates over (337, 282, 243) | `make antenna-strict-slice` on the diode build; top figures read on the build of commit 1081088, not run here |
+| sign-off, top | SIGNOFF PASS | diode build: not run (open; setup and antenna misses below). Layout before the diodes: **SIGNOFF PASS**, 30 checks, lock compared, goals met (`die_aspect` 1.500, die area, both bench figures), DRC 0 markers of 862 rules, figures recorded. Release run: SIGNOFF OPEN (30 checks pass, `goals` open on the old `die_aspect` formula) | sign-off at ca5f19c; release run |
+| setup, slow corner, 5% OCV | slack >= 0 | slice +0.144 ns (diode build; +0.163 ns at ca5f19c); top of the diode build **-0.072 ns, a miss** (func and bist, one endpoint, `in_valid[3]` to `u_front.g_lane[3].u_ingress.in_ready`; -0.018 ns at global route), top before the diodes +0.052 ns (routed before the ECO +0.078 ns, +0.004 ns at global route) | sign-off at ca5f19c; diode build: `make top-final-timing`; route figures: working build (`runs/top_route.rst`, Mended drain control) |
+| hold, fast corner | slack >= 0 | slice +0.060 ns (diode build; +0.054 ns at ca5f19c); top +0.035 ns | slice: diode build's sign-off; top: sign-off at ca5f19c; top of the diode build +0.026 ns (`make top-final-timing`) |
+| antenna ratio on the GDS, macros included | <= 200, the technology LEF's limit for every layer | slice 0 markers (369 s); top of the diode build **14 markers on two gates, a miss**: 222.4 from Metal4 up at `u_regs.u_count_pushed.events_q[3]`, 200.2 from Metal5 up at `_15388_` (953 s); the layout before the diodes had three gates over (337, 282, 243) | `make antenna-strict-slice`, `make antenna-strict-top` on the diode build (`runs/antennas.rst`); figures before the diodes read on the build of commit 1081088, not run here |
 | JTAG inputs `tms`, `tdi` | 10 ns for the block from the falling edge of `tck` | setup +8.106 ns (`tdi`, slow corner), hold +25.108 ns (`tms`, fast corner), in every mode; the block takes 1.9 ns | `make top-final-timing` in the working build |
 | throughput, reference workload | >= 3,380 returns per 1,000 cycles | 3,526 | bench `+test=workload` in the sign-off at ca5f19c (both levels) and in CI |
 | share of returns that change their list | >= 99% | 100% | same runs |
@@ -103,9 +107,13 @@ Closed:
 
 Open:
 
-- The top of the diode build: `signoff`, `make antenna-strict-top` and the own checks on its
-  routed layout. Until they pass, the top's figures above are those of the layout before the
-  diodes, whose GDS breaks the antenna limit on three nets.
+- The top of the diode build misses two limits: the strict antenna check fails on two gates
+  (222.4 on Metal4, a miss above the 220 that may stand, and 200.2 on Metal5), and setup reads
+  -0.072 ns at the slow corner on `in_valid[3]` to `u_front.g_lane[3].u_ingress.in_ready`, whose
+  path carries a hold buffer (`hold5958`) at the input. A scripted ECO stage for both has not been
+  written. `signoff` and the own checks other than the strict antenna check and the final timing
+  have not run on it; the top's other figures above are those of the layout before the diodes,
+  whose GDS breaks the antenna limit on three nets.
 - `make signoff` and `make handoff` from a clean checkout on the changed design. The working
   build was made stage by stage in one build folder (the slice's route restarted twice from its
   setup pass); a clean run of both levels takes about seven hours and has not been made.
