@@ -125,7 +125,8 @@ $(eval $(call top_stage,route,$(TOP_BUILD)/grt.odb,flow/top/corners.tcl flow/kit
 # exception of the functional and BIST modes loaded, takes the sign-off run's last electrical and
 # clock-slew misses and the setup misses left; a finishing pass sets the top's clock insertion,
 # speeds up the last slow stages and mends the hold of paths from ports against flat timing's
-# reference, with every cell in free sites.
+# reference, with every cell in free sites; a mending pass puts diodes beside the gates that the
+# strict antenna check flagged and buffers the last slow outputs.
 TOP_EXTRACT = EXTRACT_DB=$(TOP_BUILD)/$(1).odb EXTRACT_SPEF=$(TOP_BUILD)/$(1).spef \
   $(TOP_OPENROAD) flow/extract.tcl > $(TOP_BUILD)/extract_$(1).log 2>&1 || (tail -20 $(TOP_BUILD)/extract_$(1).log; false)
 # A stage's database is held aside while it is extracted, so that a run stopped there redoes the
@@ -170,9 +171,20 @@ $(TOP_SUMS)/eco_finish.md5: $(TOP_BUILD)/eco_close.odb flow/top/eco.tcl flow/ant
     flow/top/corners.tcl flow/extract.tcl flow/kit_rc.tcl $(TOP_SDC) constraints/rib_top_scan_capture.sdc $(TOP_VIEWS)
 	$(update_checksums)
 
-$(TOP_BUILD)/final.odb: $(TOP_SUMS)/eco_finish.md5
-	ECO_CORNER=finish ECO_INPUT=eco_close ECO_OUTPUT=final $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco_finish.log 2>&1 \
+$(TOP_BUILD)/eco_finish.odb: $(TOP_SUMS)/eco_finish.md5
+	ECO_CORNER=finish ECO_INPUT=eco_close ECO_OUTPUT=eco_finish $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco_finish.log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/eco_finish.log; false)
+	$(call TOP_EXTRACT_LAST,eco_finish)
+
+# The mending pass takes the strict antenna check's and the final timing's findings on the
+# finishing pass's layout (flow/top/eco_mend.tcl), and writes the final database.
+$(TOP_SUMS)/eco_mend.md5: $(TOP_BUILD)/eco_finish.odb flow/top/eco_mend.tcl flow/top/free_sites.tcl flow/top/slices.tcl \
+    flow/top/corners.tcl flow/extract.tcl flow/kit_rc.tcl $(TOP_SDC) constraints/rib_top_scan_capture.sdc $(TOP_VIEWS)
+	$(update_checksums)
+
+$(TOP_BUILD)/final.odb: $(TOP_SUMS)/eco_mend.md5
+	$(TOP_OPENROAD) flow/top/eco_mend.tcl > $(TOP_BUILD)/eco_mend.log 2>&1 || (tail -20 $(TOP_BUILD)/eco_mend.log; false)
+	@grep -E "STA-03[0-9][0-9]|not found" $(TOP_BUILD)/eco_mend.log && exit 1 || true
 	$(call TOP_EXTRACT_LAST,final)
 
 # GDS
