@@ -519,11 +519,13 @@ Antennas at macro pins
 ----------------------
 
 A macro's abstract carries no antenna figures for the metal and gates inside it (none for the slice, partial ones for the SRAMs), so neither level's router sees what lies on the other side of a macro pin.
-Each level therefore puts an antenna diode (``sg13g2_antennanp``) within 30 um of its own side of every macro pin.
+Each level therefore puts an antenna diode (``sg13g2_antennanp``) beside its own side of every macro pin, and adds none where a diode of the net lies within 30 um.
+Where the rows near a pin are full, legalization puts the diode farther: on the top of the build of commit 3901e0a, 106 guarded pins, most of them slice inputs along the slices' port edges, have no diode within 30 um (``runs/antennas.rst``).
 The slice puts one beside each port pin, each gate that an input port drives, and each SRAM input.
 The top puts one beside each slice input pin, each top gate that a slice output drives, and each SRAM input.
 SRAM inputs driven by a tie cell take none, since the tie cell beside the pin is a diffusion of its own.
 The kit's antenna deck, made strict so that a driver or diode counts only from the metal that joins it, runs on the GDS of each level with the macros inside, and any ratio above the technology LEF's limit fails it (``runs/antennas.rst``).
+The top's last ECO stage (``flow/top/eco_mend.tcl``) puts a diode beside each gate that this check flagged on the layout before it, making room in the rows where none is.
 
 Power plan
 ==========

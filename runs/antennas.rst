@@ -55,8 +55,14 @@ SRAM inputs driven by a tie cell are left out, since the tie cell beside the pin
 its own. The diodes go in at global route after the timing and antenna repairs, so that each
 lands beside the gate that the repairs leave on its net, and every ECO pass adds diodes for the
 gates that its buffers put on such nets. A pin with a diode of its net within 30 um gets no
-other, because legalized diodes land up to about 25 um from their pins (median 13 um in the
-slice), beyond the SRAM halos and the core margin.
+other. In the slice, legalized diodes land up to about 25 um from their pins (median 13 um),
+beyond the SRAM halos and the core margin. In the top they often land farther: the rows along the
+slices' port edges are full, and the ECO passes' free-site search (``free_find`` in
+``flow/top/free_sites.tcl``) reads the part of a row before its search window as free, so a diode
+put on an occupied site is then moved by ``detailed_placement`` to wherever there is room. On the
+finished top, 106 guarded pins have no diode of their net within 30 um, and each of the five ECO
+passes added another diode for about the same pins (102 to 112 a pass, read from the pass logs).
+The strict check judges the result, not the distance.
 
 Results
 -------
@@ -91,20 +97,36 @@ A probe (a scratch stream-out of the routed database before the ECO, not part of
 263 strict markers at 57 places, the worst 639.2 on Metal3 at (833.7, 1121.7) um (Metal3 share 637.9).
 Whether each of these places is on one of the 23 nets that ``check_antennas`` left to the ECO was not traced.
 
-``make antenna-strict-top`` on the final GDS of that build (953 s, 8 threads) fails with 14
-markers at 4 places, on two gates:
+``make antenna-strict-top`` on the finishing pass's GDS (953 s, 8 threads) failed with 14 markers
+at 4 places, on two gates:
 
-- a pin of the scan flop ``u_regs.u_count_pushed.events_q[3]`` (``sdfrbpq_1``) at (2,117.6,
-  1,072.3) um: 222.4 from Metal4 up (Metal4 share 213.1); its inputs carry ``evt_push_out[3]``,
-  ``rx_data[172]`` on SCD, the reset, the scan enable and the clock
-- a pin of ``_15388_`` (``nor3_1``) at (1,593.9, 1,483.7) um: 200.2 from Metal5 up (Metal5 share
-  17.7)
+- the SCD gate of the scan flop ``u_regs.u_count_pushed.events_q[3]`` (``sdfrbpq_1``) at
+  (2,117.6, 1,072.3) um, net ``rx_data[172]``: 222.4 from Metal4 up (Metal4 share 213.1), above
+  the 220 that may stand. The gate was named from the marker's polygons in the cell's layout. The
+  net runs from a top flop to this gate, a ``nand2_1`` and the slice input ``rx_data[25]``; its
+  six macro pin diodes lie 43 to 80 um from that pin (x and y added). The marker counts no
+  diffusion on the gate's metal up to Metal4, so the driver and the diodes join it only on Metal5
+  (read from the marker, not traced in the layout).
+- the A gate of ``_15388_`` (``nor3_1``) at (1,593.9, 1,483.7) um, net ``net2788``: 200.2 from
+  Metal5 up (Metal2 share 143.9), within the 220 that may stand.
 
-The report gives the gate's place, not its pin, and the pins were not traced further. The first is
-a **miss**: 222.4 against the limit of 200, above the 220 that may stand. The second is 0.2 over
-the limit, within the 220 that may stand. Neither place is a macro pin; whether their nets reach a
-macro was not traced. A scripted ECO stage that puts a diode beside these gates and routes their
-nets again has not been written; it is the next step.
+Mending pass (commit f337de6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/top/eco_mend.tcl`` now follows the finishing pass and writes the final database. It
+names the two gates above and gives every gate input of their nets a diode within 10 um where a
+free site is; for the named gates it makes room where none is, by moving the cells between two
+free stretches of a row along it. On the build of commit 3901e0a it added three diodes:
+``mend_diode_0`` 5.3 um from the flop's SCD pin (room made by moving ``wire3631``, a ``buf_8``,
+by one site), and one 1.4 um from each of ``_15388_/A`` and ``_15838_/A``. Three gates had no
+free site within 10 um and got none: the slice pin ``u_slice3/rx_data[25]``, ``_18911_/B`` (both
+on ``rx_data[172]``) and ``wire2789/A`` (on ``net2788``). With the three timing buffers of the
+same pass, 10 nets were routed again; the detailed route ended with 0 violations and
+``check_antennas`` with none.
+
+``make antenna-strict-top`` on the final GDS of this pass: **0 markers** (1,178 s, 8 threads,
+16:18 to 16:37 UTC on 2026-12-28). The final top holds 1,664 macro pin diodes (1,224 on slice
+nets, 440 on store SRAM inputs), 244 diodes of the antenna repairs and the pass's 3.
 
 The slice alone passed the strict check before the change too. In a diagnostic run of the
 unchanged slice with the limit lowered to 50 (a scratch copy, not part of the flow), 18 gates read

@@ -95,3 +95,4 @@ diode_slice_final,rib_slice,final,0.14422,,0.05972,,0,325618,16292,3901e0a
 diode_top_grt,rib_top,grt,-0.018,,-0.388,0,,,,3901e0a
 diode_top_route,rib_top,route,,,,,0,,,3901e0a
 diode_top_final,rib_top,eco_finish,-0.072,-0.072,0.026,,,,,3901e0a
+diode_top_mend,rib_top,final,0.144009,,0.025914,,0,471111,26526,f337de6

@@ -9,30 +9,30 @@ of the die around a cross-shaped top (`rib_top`) that holds ingress, window chec
 scheduler, a double-buffered column store of four 256x32 SRAMs, the stream output, an AXI4-Lite
 register block, memory BIST and a JTAG TAP.
 
-![rib_top routed, build of commit 3901e0a: the four slices in the quadrants, the store SRAMs in the vertical spine, the TopMetal1 straps of the cross-shaped top](runs/rib_top_routed.png)
+![rib_top routed, build of commit 3901e0a with the mending pass of commit f337de6: the four slices in the quadrants, the store SRAMs in the vertical spine, the TopMetal1 straps of the cross-shaped top](runs/rib_top_routed.png)
 
 ## Targets and results
 
-**The layout changed at commit 3901e0a.** Both levels now put an antenna diode beside every
-macro pin, and `make antenna-strict` runs the kit's antenna deck, made strict so that a driver or
-diode counts only from the metal that joins it, on the GDS of each level with the macros inside
-(`runs/antennas.rst`). The earlier top GDS broke the antenna limit of 200 on three nets (337, 282
-and 243, figures read with that deck on the build of commit 1081088, not run again here), which
-neither `signoff` nor the kit's own deck showed. The build of commit 3901e0a ("diode build"), made
-with `make -j2 slice-gds slice-views top-gds top-views` from an empty build folder, gives
-**SIGNOFF PASS for the slice** (`signoff run --record`, `runs/signoff.rst`, Macro pin diodes) and
-0 strict antenna markers in the slice. **The top of the diode build is not signed off and misses
-two limits**: `make antenna-strict-top` finds two gates over 200, one of them a miss at 222.4 on
-Metal4 (`u_regs.u_count_pushed.events_q[3]`) and one at 200.2 on Metal5, and `make
-top-final-timing` reads setup -0.072 ns at the slow corner on one path (`in_valid[3]` to
-`u_front.g_lane[3].u_ingress.in_ready`). `signoff` and the other own checks have not run on the
-top of the diode build (below).
+**The layout changed at commit 3901e0a, and the top's at commit f337de6.** Both levels now put an
+antenna diode beside every macro pin, and `make antenna-strict` runs the kit's antenna deck, made
+strict so that a driver or diode counts only from the metal that joins it, on the GDS of each
+level with the macros inside (`runs/antennas.rst`). The earlier top GDS broke the antenna limit of
+200 on three nets (337, 282 and 243, figures read with that deck on the build of commit 1081088,
+not run again here), which neither `signoff` nor the kit's own deck showed. The build of commit
+3901e0a ("diode build"), made with `make -j2 slice-gds slice-views top-gds top-views` from an
+empty build folder, gives **SIGNOFF PASS for the slice** (`signoff run --record`,
+`runs/signoff.rst`, Macro pin diodes) and 0 strict antenna markers in the slice. Its top missed
+two limits after the finishing ECO pass: two gates over 200 in the strict check (222.4 and 200.2)
+and setup -0.072 ns on one path. Commit f337de6 adds a mending pass (`flow/top/eco_mend.tcl`) that
+puts diodes beside those gates and buffers the slow outputs of the last setup paths; the diode
+build's top with that pass ("mended top") reads **0 strict antenna markers**, setup +0.144 ns and
+hold +0.026 ns (`make top-final-timing`), and **SIGNOFF PASS for the top** (`signoff run
+--record`, 30 checks, `runs/signoff.rst`, Mending pass). Both levels of the diode build are now
+signed off, each by its own run; `runs/signoff.csv` holds the figures of both.
 
 The layout before the diodes (the working build below) gave SIGNOFF PASS at both levels:
 `signoff run --record` from the checkout at commit ca5f19c (`runs/signoff.rst`, Whole sign-off of
-both levels at commit ca5f19c), with the locked limits compared and every goal met.
-`runs/signoff.csv` holds the figures of the top's run there and of the slice's run on the diode
-build. Release 1.0 is commit 041f7dc; its release run, `make signoff` from a clean clone with an
+both levels at commit ca5f19c), with the locked limits compared and every goal met. Release 1.0 is commit 041f7dc; its release run, `make signoff` from a clean clone with an
 empty build folder (`runs/signoff.rst`, Release run), gave SIGNOFF PASS for the slice and SIGNOFF
 OPEN for the top, whose locked `die_aspect` goal then named figures that `signoff` does not
 measure.
@@ -53,29 +53,30 @@ of the build.
 Every own check passed on it. It was built stage by stage, not by one `make signoff` from a clean
 checkout, which has not been run on the changed design. Each figure below names the run that made
 it; "sign-off at ca5f19c" is the pair of runs above, on the layout before the diodes. Figures of
-the working build were not run again on the diode build unless the row says so.
+the working build were not run again on the diode build unless the row says so; the rows that name
+the mended top were run on it (commit f337de6's flow on the diode build, 2026-12-28).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, lock compared, goals met, DRC 0, figures recorded (also at ca5f19c on the layout before the diodes) | diode build, slice sign-off (`runs/signoff.rst`, Macro pin diodes) |
-| sign-off, top | SIGNOFF PASS | diode build: not run (open; setup and antenna misses below). Layout before the diodes: **SIGNOFF PASS**, 30 checks, lock compared, goals met (`die_aspect` 1.500, die area, both bench figures), DRC 0 markers of 862 rules, figures recorded. Release run: SIGNOFF OPEN (30 checks pass, `goals` open on the old `die_aspect` formula) | sign-off at ca5f19c; release run |
-| setup, slow corner, 5% OCV | slack >= 0 | slice +0.144 ns (diode build; +0.163 ns at ca5f19c); top of the diode build **-0.072 ns, a miss** (func and bist, one endpoint, `in_valid[3]` to `u_front.g_lane[3].u_ingress.in_ready`; -0.018 ns at global route), top before the diodes +0.052 ns (routed before the ECO +0.078 ns, +0.004 ns at global route) | sign-off at ca5f19c; diode build: `make top-final-timing`; route figures: working build (`runs/top_route.rst`, Mended drain control) |
-| hold, fast corner | slack >= 0 | slice +0.060 ns (diode build; +0.054 ns at ca5f19c); top +0.035 ns | slice: diode build's sign-off; top: sign-off at ca5f19c; top of the diode build +0.026 ns (`make top-final-timing`) |
-| antenna ratio on the GDS, macros included | <= 200, the technology LEF's limit for every layer | slice 0 markers (369 s); top of the diode build **14 markers on two gates, a miss**: 222.4 from Metal4 up at `u_regs.u_count_pushed.events_q[3]`, 200.2 from Metal5 up at `_15388_` (953 s); the layout before the diodes had three gates over (337, 282, 243) | `make antenna-strict-slice`, `make antenna-strict-top` on the diode build (`runs/antennas.rst`); figures before the diodes read on the build of commit 1081088, not run here |
+| sign-off, top | SIGNOFF PASS | mended top: **SIGNOFF PASS**, 30 checks, lock compared, goals met, DRC 0 markers of 862 rules, routing 0 violations, figures recorded. Layout before the diodes: SIGNOFF PASS, 30 checks (sign-off at ca5f19c). Release run: SIGNOFF OPEN (30 checks pass, `goals` open on the old `die_aspect` formula) | mended top's sign-off (`runs/signoff.rst`, Mending pass); sign-off at ca5f19c; release run |
+| setup, slow corner, 5% OCV | slack >= 0 | slice +0.144 ns (diode build; +0.163 ns at ca5f19c); mended top +0.144 ns (func and bist; the finishing pass had left -0.072 ns on `in_valid[3]` to `u_front.g_lane[3].u_ingress.in_ready`, -0.018 ns at global route); top before the diodes +0.052 ns | diode build's slice sign-off; mended top: its sign-off and `make top-final-timing` |
+| hold, fast corner | slack >= 0 | slice +0.060 ns (diode build; +0.054 ns at ca5f19c); mended top +0.026 ns (`make top-final-timing`), +0.013 ns flat through both levels (`make flat-timing`); top before the diodes +0.035 ns | slice: diode build's sign-off; mended top: its sign-off, `make top-final-timing`, `make flat-timing` |
+| antenna ratio on the GDS, macros included | <= 200, the technology LEF's limit for every layer | slice 0 markers (369 s); mended top **0 markers** (1,178 s); the finishing pass's top had 14 markers on two gates (222.4 from Metal4 up, 200.2 from Metal5 up), the layout before the diodes three gates over (337, 282, 243) | `make antenna-strict-slice`, `make antenna-strict-top` (`runs/antennas.rst`); figures before the diodes read on the build of commit 1081088, not run here |
 | JTAG inputs `tms`, `tdi` | 10 ns for the block from the falling edge of `tck` | setup +8.106 ns (`tdi`, slow corner), hold +25.108 ns (`tms`, fast corner), in every mode; the block takes 1.9 ns | `make top-final-timing` in the working build |
 | throughput, reference workload | >= 3,380 returns per 1,000 cycles | 3,526 | bench `+test=workload` in the sign-off at ca5f19c (both levels) and in CI |
 | share of returns that change their list | >= 99% | 100% | same runs |
-| size | about 75,000 placed cells, 20 SRAMs | slice 15,654 placed; top 25,643 placed; 88,259 in all | working build |
+| size | about 75,000 placed cells, 20 SRAMs | slice 16,292 placed (diode build); top 26,526 placed (mended top); 91,694 in all | the diode build's sign-off runs (fillers aside) |
 | outline | 3:2, goals of the locked limits | top 3,552.24 x 2,368.16 um (8,412,273 um2, aspect 1.500); slice 1,575,450 um2 | working build (goals of both levels read and met) |
-| register clock slew, typical corner | <= 150 ps | slice 79.3 ps; top 58.6 ps | sign-off at ca5f19c |
-| clock insertion, skew | <= 5.1 ns, <= 0.7 ns; 4.4 to 5.1 ns at port registers | both levels 4.322 to 4.921 ns, spread 0.599 ns, port registers from 4.601 ns; flat setup +0.052 ns, hold +0.022 ns | `make flat-timing` in the working build |
-| static IR drop at 1.25 x virus power | 2% per rail (top 1.25%, slice 0.75% at that power) | top 0.682% VDD, 0.600% VSS; slice 0.051% and 0.056%; both levels solved together 0.618% and 0.531%; virus power 263.5 mW | `make ir-reports` in the working build (`runs/virus_ir.rst`) |
-| grid via stacks | every strap crossing with its stack | top 10,440 crossings, 0 missing; slice 5,027, 0 missing | `make grid-stacks` in the working build |
+| register clock slew, typical corner | <= 150 ps | slice 78.6 ps (diode build); top 54.1 ps (mended top) | the diode build's sign-off runs |
+| clock insertion, skew | <= 5.1 ns, <= 0.7 ns; 4.4 to 5.1 ns at port registers | mended top with its slices 4.503 to 4.886 ns, spread 0.384 ns, port registers from 4.578 ns; flat setup +0.144 ns, hold +0.013 ns | `make flat-timing` on the mended top |
+| static IR drop at 1.25 x virus power | 2% per rail (top 1.25%, slice 0.75% at that power) | top 0.683% VDD, 0.602% VSS; slice 0.051% and 0.055%; both levels solved together 0.619% and 0.530%; virus power 263.7 mW | `make virus-report ir-reports` on the mended top (`runs/virus_ir.rst` holds the working build's) |
+| grid via stacks | every strap crossing with its stack | top 10,440 crossings, 0 missing (mended top); slice 5,027, 0 missing (working build) | `make grid-stacks` |
 | top detailed route | ends clean by itself | 0 violations after 17 iterations, 2 h 07 min (the release run's kept 1 short from iteration 14 to 30) | working build (`runs/top_route.rst`) |
-| ECO cells | few, at the last violations | 128 over five passes (116 in the release run) | working build |
-| scan | every chain shifts | slice 2 chains of 1,303 and 1,302 flops; top 8 chains of 1,676 to 1,749 flops, 3,077 top scan flops | `make slice-scan-shift top-scan-shift` in the working build |
-| BIST and TAP on the final netlists | pass | pass: tap, bist, fault and faults zero-delay on the RTL and the final netlists (the same cycle counts), tap and bist with the slow and with the fast SDF | `make netsim-rtl netsim netsim-timed` in the working build (`runs/netlist_sims.rst`, Mended drain control) |
-| mutants | 85% of 30, 70% of 20 in control logic | top 28 of 30, 18 of 20 (17 by its own bench alone); slice 29 of 30, 19 of 20 | sign-off at ca5f19c (`runs/mutants.rst`) |
+| ECO cells | few, at the last violations | 128 over five passes (116 in the release run); the mending pass adds 3 buffers and 3 diodes and moves one cell by a site | working build; mending pass on the diode build (`runs/antennas.rst`) |
+| scan | every chain shifts | slice 2 chains of 1,303 and 1,302 flops; top 8 chains of 1,676 to 1,749 flops, 3,077 top scan flops | `make top-scan-shift` on the mended top; slice: working build |
+| BIST and TAP on the final netlists | pass | pass: tap, bist, fault and faults zero-delay on the RTL and the final netlists (the same cycle counts), tap and bist with the slow and with the fast SDF | `make netsim-rtl netsim netsim-timed` on the mended top (tap 5,663, bist 7,915, fault 12,069, faults 35,053 cycles on the RTL and the netlists; 72 minutes); `runs/netlist_sims.rst` holds the working build's |
+| mutants | 85% of 30, 70% of 20 in control logic | top 28 of 30, 18 of 20 (17 by its own bench alone); slice 29 of 30, 19 of 20 | sign-off at ca5f19c (`runs/mutants.rst`); the diode build's sign-off runs gave the same |
 | coverage | 90% of lines and branches | top 99.1% and 97.1% (98.9% and 95.8% by its own bench alone); slice 99.1% and 99.2% | same runs |
 
 ## State of the work
@@ -100,6 +101,12 @@ Closed:
   the strict antenna check on each level's GDS with its self-test in CI. The slice of the diode
   build: SIGNOFF PASS (29 checks, figures recorded) and 0 strict antenna markers
   (`runs/antennas.rst`, `runs/signoff.rst`, Macro pin diodes).
+- Mending pass (commit f337de6): the last ECO stage of the top (`flow/top/eco_mend.tcl`) puts
+  diodes beside the two gates that the strict check flagged on the finishing pass's GDS and
+  buffers the slow outputs of the last setup paths. The mended top: 0 strict antenna markers,
+  setup +0.144 ns, hold +0.026 ns, SIGNOFF PASS (30 checks, figures recorded), and the own checks scan shift, flat
+  timing, channels, IR at 1.25 times the virus power, grid via stacks, and the TAP and BIST runs
+  on the final netlists (zero-delay and with SDF) pass on it.
 - Own checks, each seen to fail on its bad input under `tests/cases/`: strict antenna, scan shift, flat timing,
   channels and utilization, IR at 1.25 times the virus power with the virus report and IR maps,
   grid via stacks, TAP and BIST on the final netlists (zero-delay and with SDF), and the
@@ -107,13 +114,17 @@ Closed:
 
 Open:
 
-- The top of the diode build misses two limits: the strict antenna check fails on two gates
-  (222.4 on Metal4, a miss above the 220 that may stand, and 200.2 on Metal5), and setup reads
-  -0.072 ns at the slow corner on `in_valid[3]` to `u_front.g_lane[3].u_ingress.in_ready`, whose
-  path carries a hold buffer (`hold5958`) at the input. A scripted ECO stage for both has not been
-  written. `signoff` and the own checks other than the strict antenna check and the final timing
-  have not run on it; the top's other figures above are those of the layout before the diodes,
-  whose GDS breaks the antenna limit on three nets.
+- Diodes beside macro pins at the top: 106 guarded pins, most of them slice inputs along the
+  slices' port edges, have no diode of their net within 30 um, since the rows there are full and
+  the five earlier ECO passes' free-site search (`free_find` in `flow/top/free_sites.tcl`) reads
+  the part of a row before its search window as free, so their cells land on occupied sites and
+  `detailed_placement` moves them to wherever there is room. Each of those passes adds another
+  diode for about the same pins (539 in all). The mending pass uses a corrected search; mending
+  `free_find` itself reruns all five passes and has not been done. The strict check passes on
+  the result.
+- The earlier ECO passes' incremental global route (`flow/top/eco.tcl`) writes its congestion
+  report, when there is overflow, into the checkout's root under a name that changes from run to
+  run (376-byte files); the mending pass runs that call in the build folder.
 - `make signoff` and `make handoff` from a clean checkout on the changed design. The working
   build was made stage by stage in one build folder (the slice's route restarted twice from its
   setup pass); a clean run of both levels takes about seven hours and has not been made.
